@@ -108,7 +108,8 @@ significant bit of the term with the largest exponent seen in the row.
 For each beat with a nonzero T, in beat order:
 
 1. If the sum is empty, E becomes Et - 20, S becomes T x 2^20, C
-   becomes 0, and the sum is no longer empty.
+   becomes 0, and the sum is no longer empty. Steps 2 to 4 apply only
+   where the sum was not empty.
 2. Otherwise let D = (Et - 20) - E.
    If D > 0, both S and C are shifted right arithmetically by D bits
    (a shift of 47 or more leaves each word all sign bits), and E
@@ -180,14 +181,16 @@ zero beats), MXINT2 T = 1 at Et = 17, MXINT2 T = 1
 at Et = 0
 MXINT8 block of 32 products 1.0 x 1.0 (scales 127,     32.0            0x42000000
 127), then an all-zero block with scales 254, 254
-Sixty-five MXINT2 blocks of T = -1 at Et = 0, then     -63.0           0xC27C0000
+Twenty-nine MXINT2 blocks of T = -1 at Et = 0, then   -27.0           0xC1D80000
 one MXINT2 block of T = 1 at Et = 1
 =====================================================  ==============  ==========
 
 In the first case the exact sum would round to 0x54000001. The window
 keeps 2^17 but drops the final 1, so the kept sum is a tie and rounds to
-even. In the third case the last term raises E by one and shifts the
-pair, whose words are kept in range by the correction of section 3.2.
+even. In the third case the 29th add leaves the top two bits of both
+words at 01, the correction inverts them, and the last term raises E by
+one and shifts the pair. Without the correction the result would be
+2^28 - 27 (0x4D7FFFFE).
 
 3.6 Partial-sum word
 --------------------
@@ -227,10 +230,11 @@ once, to nearest even:
 3. Otherwise the significand is the 24 bits of |M| from the leading one
    down, rounded to nearest even on the remaining bits of |M|. A carry
    out of the rounding raises the exponent by one.
-4. The unbiased exponent is p + E (plus one after a carry). Where the
-   biased exponent p + E + 127 is 255 or more the result is infinity of
-   M's sign (0x7F800000 or 0xFF800000). Where it is 0 or less the result
-   is zero of M's sign (0x00000000 or 0x80000000).
+4. The unbiased exponent is p + E, plus one after a carry. Overflow and
+   flush are judged after the carry. Where that exponent plus 127 is 255
+   or more the result is infinity of M's sign (0x7F800000 or
+   0xFF800000). Where it is 0 or less the result is zero of M's sign
+   (0x00000000 or 0x80000000).
 
 Results are never subnormal.
 
@@ -243,7 +247,8 @@ Results are never subnormal.
 A block's length in beats is set by the format code of its first beat
 (Table 2). A block that opens with code 3 is one beat long. A later beat
 of a block whose code differs from the first beat's is accepted, its
-term is undefined, and the row gives NaN. Both cases set a bit of the
+term is undefined, and the row gives NaN. A beat with code 3 adds no
+term. Both cases set a bit of the
 ERROR register.
 
 Within a row, beat b of the row reads B memory word b, and block k reads
