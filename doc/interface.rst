@@ -50,9 +50,10 @@ Port                    Dir    Width  Function
 2 Tile ports
 ============
 
-The spine drives every tile input from the broadcast register of the
-tile's pair (edge 1 of the pipeline), and captures every tile output in
-a collector entry (edge 11). Table 2 lists the ports of ``dpc_tile``.
+The spine drives the beat inputs from the broadcast register of the
+tile's pair (edge 1 of the pipeline) and the load inputs from the pair's
+B-load register, and captures every tile output in a collector entry
+(edge 11). Table 2 lists the ports of ``dpc_tile``.
 
 ======================  =====  ==========  ================================================
 Port                    Dir    Width       Function
@@ -84,3 +85,115 @@ Port                    Dir    Width       Function
 ``scan_in``             in     4           chain inputs
 ``scan_out``            out    4           chain outputs
 ======================  =====  ==========  ================================================
+
+3 Ordering and collisions
+=========================
+
+Requests can meet on a memory, a register, the result port or the ring
+stop. Table 3 gives the outcome of every such case, with the section of
+the specification that holds the rule. Where the order is free, a
+checker must accept any order. Here a is the accepting edge of a row's
+first beat and z that of a row's last beat.
+
+===  ==============================  ====================================================  =============
+No.  Case                            Outcome                                               Section
+===  ==============================  ====================================================  =============
+1    B word offered during a pass    Not accepted. ``b_ready`` is 0 until the sequencer    5.1, 5.5
+     (START, PASS or DRAIN)          is back in IDLE, so no memory is written while a
+                                     pass reads it.
+2    B word and the first A beat     The B word is accepted, because ``b_ready`` is 1 and  5.1
+     offered in the same cycle in    ``a_ready`` is 0 in IDLE. ``a_valid`` at that edge
+     IDLE                            moves the sequencer to START, and the beat is
+                                     accepted in PASS, after the word has been written.
+                                     ``a_ready`` and ``b_ready`` are never 1 in the same
+                                     cycle.
+3    A beat offered while accepted   Held. ``a_ready`` is 0 in START until every accepted  5.1, 5.3, 5.5
+     B words are still being         word has been written at its edge 4, so the first
+     written                         beat reads the memories at its edge 2 after the last
+                                     write.
+4    A beat offered before the last  The pass starts on the memories as they are, and the  5.1
+     B word of a load                remaining B words wait for the next IDLE. The order
+                                     of loads and beats is the user's.
+5    Two B words to the same word    Written in the order of acceptance, each at its edge  5.5
+     of one memory                   4. The later word stays.
+6    B word to a target that is not  Accepted, and nothing is written.                     5.5
+     present
+7    Ring write to SHAPE during a    Applied to SHAPE a few ring cycles after its          4.3, 6.2
+     pass                            acknowledge. The pass in progress keeps the shape
+                                     that it took at its start, and the next pass takes
+                                     the new one.
+8    Ring write applied to SHAPE at  The pass takes the value that SHAPE held before that  4.3
+     the edge where a pass starts    edge.
+9    ERROR bit set by the hardware   The bit stays set.                                    6.4
+     in the cycle that a ring write
+     clears it
+10   Ring write to STATUS or to an   Acknowledged, with no effect.                         6.4
+     unlisted address
+11   Second ring write to the        The second is refused (COMMAND 3) and must be sent    6.2
+     cluster while the first is      again. The first is applied, and no write is lost.
+     still in the write buffer
+12   Ring write while the core is    Refused.                                              6.2, 7.2
+     in reset
+13   Ring read while a refresh is    Returns the mirror as it stands at that ring edge.    6.3
+     under way                       SHAPE, ERROR and STATUS are always from one core
+                                     cycle, and whether the read sees the new refresh is
+                                     free.
+14   Ring read after an              Returns the old value until the write has been        6.2, 6.3
+     acknowledged write to the same  applied and a refresh has carried it to the mirror.
+     register                        Which value a read returns in between is free.
+15   Ring read from a reset of       Refused.                                              6.3, 7.2
+     either domain until the first
+     refresh after it
+16   Packet to another stop,         Forwarded unchanged on the next ring edge, also       6.1, 7.2
+     acknowledge or refusal          while the core is in reset.
+17   Results of one column           Leave in row order.                                   5.4
+18   Results of different columns    The order is free. The tag identifies each result.    5.4
+     or tiles
+19   Rows shorter than               One row every 8 x ``COLUMNS`` cycles. The first beat  5.2, 5.4
+     8 x ``COLUMNS`` beats in the    of each row's last block is held until an entry is
+     last chunk, ``res_ready`` held  free in every tile.
+     at 1
+20   Row end while the entries of a  Cannot occur. The first beat of a row's last block    5.2
+     tile are full (``res_ready``    in the last chunk is held until an entry is free in
+     0)                              every tile, and that entry is reserved whatever the
+                                     block's format. A block whose first beat is accepted
+                                     is never split.
+21   Restore read of a row and save  Never on the same edge. A row's first beat is held    5.2, 5.3
+     write of an earlier row on one  for a cycle where a = z + 7, because its read at
+     partial-sum memory              a + 4 would fall on the write at z + 11.
+22   One-row passes back to back in  The next pass starts only after DRAIN has written     5.1
+     chunks that are not the first   all saves of the pass before, so its restore reads
+                                     the saved word.
+23   Core reset alone, in            ``a_ready`` and ``b_ready`` are 0 from the assertion  7.2
+     mid-traffic                     of ``rst_n`` until the reset has left the tiles, and
+                                     ``res_valid`` is 0. Beats, words and results in
+                                     flight are lost. SHAPE takes its reset value, ERROR
+                                     is cleared and memory contents are kept. The ring
+                                     stop forwards packets, refuses writes while the core
+                                     is in reset and refuses reads until the first
+                                     refresh after it.
+24   Ring write acknowledged but     Lost. The core reset clears both sides of both        7.2
+     not yet applied when ``rst_n``  handshakes, so that the toggles agree and no write
+     is asserted                     is applied after the reset.
+25   First cycle after a core reset  The sequencer is in IDLE. A B word is accepted at     5.1, 7.2
+                                     the first edge with ``b_ready`` at 1. An A beat
+                                     moves the sequencer to START and is accepted no
+                                     earlier than the edge after START ends.
+26   Ring reset alone, in            The ring stop ignores ``ring_in_valid``, and the      7.2
+     mid-traffic                     packets in its registers are lost. The write buffer
+                                     is emptied, so a write acknowledged but not yet
+                                     applied may be applied or lost, and the mirror
+                                     becomes invalid. SHAPE and ERROR are kept, a pass in
+                                     progress goes on, and the core ports are not
+                                     affected.
+27   First ring cycle after a ring   A read to this stop is refused until the first        6.2, 6.3, 7.2
+     reset                           refresh. A write is accepted, because the buffer is
+                                     empty, unless the core is in reset. Other packets
+                                     are forwarded.
+===  ==============================  ====================================================  =============
+
+In a chunk that is neither the first nor the last, the rule of case 21
+slows short rows offered back to back. Rows of 1 beat then take one row
+every 2 cycles, rows of 2 beats 4 rows every 9 cycles, rows of 3 beats 3
+rows every 10 cycles and rows of 6 beats 2 rows every 13 cycles. Rows
+that all have one other length run at one beat a cycle.
