@@ -207,10 +207,10 @@ Bits        Field      Content
 62          SIGN       1 where M < 0
 61:52       EXP        10-bit two's complement weight of MAG bit 0
 51:45       --         zero
-44:0        MAG        |M| normalized so that bit 44 is the leading one
+44:0        MAG        ``|M|`` normalized so that bit 44 is the leading one
 ==========  =========  ==================================================
 
-Let p be the position of the leading one of |M| (0 to 45). MAG is |M|
+Let p be the position of the leading one of ``|M|`` (0 to 45). MAG is ``|M|``
 shifted left by 44 - p, or right by 1 where p = 45 (the dropped bit is
 lost), and EXP = E + p - 44. A zero M is saved as MAG = 0, SIGN = 0,
 EXP = 0. A NaN row saves NAN = 1 and the other fields as computed.
@@ -227,8 +227,8 @@ once, to nearest even:
 
 1. NaN flag set: the result is 0x7FC00000.
 2. M = 0: the result is +0 (0x00000000).
-3. Otherwise the significand is the 24 bits of |M| from the leading one
-   down, rounded to nearest even on the remaining bits of |M|. A carry
+3. Otherwise the significand is the 24 bits of ``|M|`` from the leading one
+   down, rounded to nearest even on the remaining bits of ``|M|``. A carry
    out of the rounding raises the exponent by one.
 4. The unbiased exponent is p + E, plus one after a carry. Overflow and
    flush are judged after the carry. Where that exponent plus 127 is 255
