@@ -12,7 +12,9 @@ Biggar-DPC interface
 
 Every data interface of ``dpc`` is valid/ready. A transfer happens at a
 rising edge of ``clk`` where valid and ready are both 1. Every port is
-registered next to its pin, and every ready is a register output.
+registered next to its pin. Every ready is a register output, gated
+by the synchronized core reset so that it falls at the assertion of
+``rst_n``.
 
 Table 1 lists the ports of ``dpc``.
 
@@ -77,7 +79,7 @@ Port                    Dir    Width       Function
 ``load_target``         in     2           0 to COLUMNS-1: a column's B memory, 3: scales
 ``load_word``           in     8           memory word
 ``load_data``           in     64          B elements, or scale bytes in [31:0]
-``result_valid``        out    1           a row end, one cycle
+``result_valid``        out    1           a row end of a last chunk, one cycle, edge 10
 ``result_row``          out    7           row number of the row end
 ``result_data``         out    32*COLUMNS  FP32 result of column c in [32c+31:32c]
 ``scan_en``             in     1           scan shift enable

@@ -406,7 +406,7 @@ Bits        Field       Content
 
 A read or write whose STOP equals ``ring_id`` is answered in place: the
 stop forwards an acknowledge or a refusal with the same STOP and
-REGISTER. Every other packet, and every acknowledge or refusal, is
+REGISTER. A refusal carries the DATA of the request. Every other packet, and every acknowledge or refusal, is
 forwarded unchanged.
 
 6.2 Writes
@@ -434,8 +434,8 @@ refresh after it, the mirror is invalid and every read is refused.
 6.4 Registers
 -------------
 
-Table 8 gives the registers. Unlisted addresses read 0 and ignore
-writes.
+Table 8 gives the registers. Unlisted addresses and unlisted bits read
+0 and ignore writes.
 
 =======  ======  ======  ===========  ========================================
 Address  Name    Access  Reset        Fields
@@ -472,6 +472,10 @@ in the reset indicators of section 7.2.
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the
 pins. Each has a synchronizer with asynchronous assertion and
 synchronous release. Inside the cluster both resets are synchronous.
+Each synchronized reset ends at the second rising edge of its clock
+after the pin rises, and the core reset then takes three more edges to
+reach the tiles' logic. The ring stop ignores ``ring_in_valid`` until its
+reset has ended.
 
 A core reset alone clears the sequencer, the pipelines, the collector
 and the B-load path. Words, beats and results in flight are lost. SHAPE
@@ -480,7 +484,10 @@ kept. The ring stop keeps forwarding packets, refuses every write while
 the core is in reset, and refuses reads until the first refresh after
 the core reset. The ring side of both handshakes is cleared too and the
 write buffer is emptied, so a write that was acknowledged on the ring
-but not yet applied is lost and is never applied twice.
+but not yet applied is lost and is never applied twice. Writes are
+refused from about two ring cycles after the assertion of ``rst_n``
+until a few ring cycles after it rises, and a write acknowledged within
+the first two ring cycles of the core reset is lost.
 
 A ring reset alone clears the ring stop: packets in its registers are
 lost, the write buffer is emptied and the mirror becomes invalid. The
@@ -491,7 +498,8 @@ on.
 No port accepts a transfer while the logic behind it is in reset.
 ``a_ready``, ``b_ready`` and ``res_valid`` are 0 from the assertion of
 ``rst_n`` until the last stage of the reset distribution, in the tiles,
-has released.
+has released. Each ready is a register output gated by a synchronized
+copy of the core reset, so that it falls at the assertion of ``rst_n``.
 The ring stop ignores ``ring_in_valid`` while in reset.
 
 8 Test

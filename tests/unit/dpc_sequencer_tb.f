@@ -1,0 +1,3 @@
+rtl/dpc_pkg.sv
+rtl/spine/dpc_sequencer.sv
+tests/unit/dpc_sequencer_tb.sv
