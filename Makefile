@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------
+# Makefile    builds and checks every level of the cluster
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.NOTINTERMEDIATE:
+.SECONDEXPANSION:
+
+BUILD       := build
+THREADS     := 4
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+FLOW_HOME   ?= /opt/orfs/flow
+KIT_DIR     := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
+KIT_VTS     := RVT LVT SLVT
+
+KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEF := $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_RC       := $(KIT_DIR)/setRC.tcl
+KIT_RCX      := $(KIT_DIR)/rcx_patterns.rules
+
+# Liberty of one corner (SS, TT or FF) in every threshold flavour
+kit_lib = $(foreach vt,$(KIT_VTS),$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+
+KIT_SLOW_LIB    := $(call kit_lib,SS)
+KIT_TYPICAL_LIB := $(call kit_lib,TT)
+KIT_FAST_LIB    := $(call kit_lib,FF)
+
+# Memories ship one typical view, used at every corner
+kit_macro_lef = $(foreach macro,$(1),$(KIT_DIR)/lef/$(macro).lef)
+kit_macro_lib = $(foreach macro,$(1),$(KIT_LIB_DIR)/$(macro).lib)
+
+export KIT_DIR KIT_TECH_LEF KIT_CELL_LEF KIT_RC KIT_RCX
+export KIT_SLOW_LIB KIT_TYPICAL_LIB KIT_FAST_LIB
+export THREADS
+
+# ----------------------------------------------------------------------
+# Tools and levels
+# ----------------------------------------------------------------------
+
+CI_TARGETS :=
+
+include tools/tools.mk
+include $(sort $(wildcard flow/*.mk))
+
+# A prerequisite that never exists, so that keys are always worked out. It
+# must not be phony: make takes every target behind a phony one as new.
+FORCE:
+
+# ----------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------
+
+# A stage's key is the hash of its inputs, its settings and the key of the
+# stage before it. Every stage recipe runs on each call, but the tool runs
+# only when the key differs from the one stored after the last good run,
+# so a stage is redone on a change of content and never on a date alone.
+# $(call keyed,KEY,FILES,WORDS,COMMAND)
+define keyed
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2) /dev/null; echo '$(strip $(3))'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else rm -f $(1) && $(4) && mv $(1).new $(1); fi
+endef
+
+LAYOUT_STAGES := floorplan place cts route finish
+
+upstream_floorplan := synth
+upstream_place     := floorplan
+upstream_cts       := place
+upstream_route     := cts
+upstream_finish    := route
+
+output_synth := v
+output       = $(or $(output_$(1)),odb)
+
+# Generic and block files that each stage reads
+stage_files_floorplan := flow/stages/floorplan.tcl flow/common/grid.tcl flow/scan/swap.tcl
+stage_files_place     := flow/stages/place.tcl flow/scan/stitch.tcl
+stage_files_cts       := flow/stages/cts.tcl
+stage_files_route     := flow/stages/route.tcl
+stage_files_finish    := flow/stages/finish.tcl
+
+block_file_floorplan := floorplan.tcl
+block_file_cts       := clock.tcl
+block_file_finish    := eco.tcl
+
+# A level's block files lie in flow/BLOCK/, where BLOCK is the level's
+# name unless LEVEL_BLOCK names another (a variant of a block)
+block = $(or $($(1)_BLOCK),$(1))
+
+layout_files = $(sort $(wildcard flow/lib/*.tcl)) flow/$(call block,$(1))/setup.tcl $(stage_files_$(2)) \
+               $(if $(block_file_$(2)),$(wildcard flow/$(call block,$(1))/$(block_file_$(2)))) \
+               $($(1)_SDC) $($(1)_LEF) $($(1)_LIB) $($(1)_DEPENDS) $($(1)_EXTRA_$(2)) tools/tools.mk
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+$(BUILD)/%/synth.v: $$($$*_RTL) FORCE
+	$(call keyed,$(BUILD)/$*/synth.key,\
+	  $($*_RTL) $($*_SYNTH_SDC) $($*_LIB) $(KIT_SLOW_LIB) tools/synth.tcl tools/tools.mk $($*_DEPENDS),\
+	  $($*_TOP) $($*_DONT_USE) $(SYNTHESIS_VERSION),\
+	  $(call synthesize,$*))
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own,
+# with a DEF and a netlist beside it.
+define layout_rule
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(upstream_$(1)).$(call output,$(upstream_$(1))) FORCE
+	$$(call keyed,$(BUILD)/$$*/$(1).key,$(BUILD)/$$*/$(upstream_$(1)).key $$(call layout_files,$$*,$(1)),\
+	  $$($$*_TOP) $$($$*_MACROS) $$(LAYOUT_VERSION),\
+	  $$(call layout,$$*,$(1),$$<))
+$(BUILD)/%/$(1).def: $(BUILD)/%/$(1).odb ;
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(stage))))
+
+# ----------------------------------------------------------------------
+# Equivalence and early sign-off
+# ----------------------------------------------------------------------
+
+# The last netlist of the placement stage against the RTL
+$(BUILD)/%/prove.pass: $(BUILD)/%/place.odb FORCE
+	$(call keyed,$(BUILD)/$*/prove.key,$(BUILD)/$*/place.key $($*_RTL) tools/prove.sh tools/tools.mk,\
+	  $($*_TOP) $($*_PROVE_REMOVE) $($*_PROVE_HOLD) $(PROOF_VERSION),\
+	  $(call prove,$*,$(BUILD)/$*/place.v) && touch $@)
+
+# Constraints and taps of the placed design
+$(BUILD)/%/early.pass: $(BUILD)/%/place.odb FORCE
+	$(call keyed,$(BUILD)/$*/early.key,$(BUILD)/$*/place.key signoff/$*.toml signoff/$*.limits.toml designs/$*.json $($*_SDC_MODES),,\
+	  { signoff run signoff/$*.toml --early $(BUILD)/$*/place.def > $(BUILD)/$*/early.log 2>&1 || true;\
+	    tail -n 3 $(BUILD)/$*/early.log; tail -n 1 $(BUILD)/$*/early.log | grep -q 'SIGNOFF PARTIAL'; } && touch $@)
+
+# ----------------------------------------------------------------------
+# Continuous integration and housekeeping
+# ----------------------------------------------------------------------
+
+# Each level's file adds its own target to CI_TARGETS
+.PHONY: ci
+ci: $(CI_TARGETS)
+
+clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# dpc_tile.mk    sources, views and targets of the tile
+# ----------------------------------------------------------------------
+
+dpc_tile_TOP    := dpc_tile
+dpc_tile_RTL    := rtl/dpc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+dpc_tile_MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+dpc_tile_LEF    := $(call kit_macro_lef,$(dpc_tile_MACROS))
+dpc_tile_LIB    := $(call kit_macro_lib,$(dpc_tile_MACROS))
+
+# Constraints by mode; synthesis and layout time the functional mode
+dpc_tile_SDC       := constraints/dpc_tile.func.sdc
+dpc_tile_SYNTH_SDC := constraints/dpc_tile.func.sdc
+dpc_tile_SDC_MODES := constraints/dpc_tile.func.sdc constraints/dpc_tile.shift.sdc
+
+# Flip-flops without a scan twin, latches and the scan flops themselves are
+# barred, so that every register maps to DFFHQN and is swapped for SDFH
+# after the floorplan. The last two patterns are the kit's own bar on
+# its weakest sizes.
+dpc_tile_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+# Equivalence: scan outputs are new in the layout, and the enable is off
+dpc_tile_PROVE_REMOVE := scan_out
+dpc_tile_PROVE_HOLD   := scan_en=0
+
+# ----------------------------------------------------------------------
+# Variants of the sizing parameter
+# ----------------------------------------------------------------------
+
+# The tile at 1 and 3 columns, from a copy of the package with COLUMNS
+# changed, so that the floorplan's arrangement is checked against the
+# outline of each (dpc_tile_c1, dpc_tile_c3).
+define tile_variant
+dpc_tile_c$(1)_BLOCK       := dpc_tile
+dpc_tile_c$(1)_TOP         := $$(dpc_tile_TOP)
+dpc_tile_c$(1)_RTL         := $(BUILD)/dpc_tile_c$(1)/dpc_pkg.sv $$(filter-out rtl/dpc_pkg.sv,$$(dpc_tile_RTL))
+dpc_tile_c$(1)_MACROS      := $$(dpc_tile_MACROS)
+dpc_tile_c$(1)_LEF         := $$(dpc_tile_LEF)
+dpc_tile_c$(1)_LIB         := $$(dpc_tile_LIB)
+dpc_tile_c$(1)_SDC         := $$(dpc_tile_SDC)
+dpc_tile_c$(1)_SYNTH_SDC   := $$(dpc_tile_SYNTH_SDC)
+dpc_tile_c$(1)_DONT_USE    := $$(dpc_tile_DONT_USE)
+
+$(BUILD)/dpc_tile_c$(1)/dpc_pkg.sv: rtl/dpc_pkg.sv
+	@mkdir -p $$(@D)
+	sed -e 's/\(localparam int COLUMNS *= *\)[0-9]*/\1$(1)/' $$< > $$@
+	grep -q 'COLUMNS *= *$(1);' $$@
+endef
+$(foreach columns,1 3,$(eval $(call tile_variant,$(columns))))
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+.PHONY: tile ci-tile tile-columns
+tile: $(BUILD)/dpc_tile/finish.odb
+
+# Floorplans of the tile at 1 and 3 columns
+tile-columns: $(BUILD)/dpc_tile_c1/floorplan.odb $(BUILD)/dpc_tile_c3/floorplan.odb
+
+# Synthesis, floorplan and placement of the tile, proved and held to the
+# early sign-off checks
+CI_TARGETS += ci-tile
+ci-tile: $(BUILD)/dpc_tile/place.def $(BUILD)/dpc_tile/prove.pass $(BUILD)/dpc_tile/early.pass

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# dpc_tile.toml    sign-off configuration of the hardened tile
+# ----------------------------------------------------------------------
+
+# The feed points of the drop analysis follow the outline, so the
+# floorplan stage writes them beside the layout.
+include = ["signoff/dpc_tile.limits.toml", "build/dpc_tile/landings.toml"]
+design  = "designs/dpc_tile.json"
+
+[files]
+synth = "build/dpc_tile/synth.v"
+def   = "build/dpc_tile/finish.def"
+gds   = "build/dpc_tile/finish.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpc_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpc_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The spine's broadcast and collector registers stand within about 70 um
+# of every tile pin, and leave each side of the boundary 300 ps.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops take their scan twins after the floorplan and are chained after the first placement"
