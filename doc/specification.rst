@@ -85,7 +85,9 @@ The term exponent is the weight of T's least significant bit:
 
 where sA and sB are the A and B scales and F is the fraction width of
 Table 2 (2F is 12, 4 and 0). Et lies between -266 and 254. A beat whose
-A or B scale is 0xFF makes its column's row NaN.
+A or B scale is 0xFF makes its column's row NaN, and its term is still
+added as in section 3.2. A beat whose format differs from its block's
+first beat is computed in its own format.
 
 3 Accumulation
 ==============

@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// dpc_mem_psum.sv    partial-sum memory, 128 words of 64 bits
+// ----------------------------------------------------------------------
+
+module dpc_mem_psum (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram7_128x64 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule
