@@ -5,7 +5,7 @@
 package dpc_pkg;
 
   // Sizing
-  localparam int COLUMNS          = 2;
+  localparam int COLUMNS          = 3;
   localparam int TILES            = 8;
 
   // Scan chains
