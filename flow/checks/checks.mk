@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------
+# checks.mk    floorplan and scan check of each placed level
+# ----------------------------------------------------------------------
+
+# The check reads the placed DEF, the level's settings, the package and
+# the locked limits, and fails on any miss.
+check_lef = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $($(1)_LEF)
+
+$(BUILD)/%/floorplan.pass: $(BUILD)/%/place.def flow/checks/floorplan.tcl flow/%/setup.tcl \
+                           signoff/%.limits.toml rtl/dpc_pkg.sv
+	CHECK_LEVEL='$*' CHECK_INPUT='$<' CHECK_LEF='$(call check_lef,$*)' \
+	  openroad -exit -no_splash -threads $(THREADS) flow/checks/floorplan.tcl \
+	  > $(BUILD)/$*/floorplan.check.log 2>&1 || { cat $(BUILD)/$*/floorplan.check.log; exit 1; }
+	grep -E '^(pass|miss) ' $(BUILD)/$*/floorplan.check.log
+	touch $@
+
+# ----------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------
+
+# Each case names its level by prefix (tile_, top_) and the item that
+# must fail. A database case damages a copy of the placed DEF; a
+# settings case is read after the level's own settings. A case whose
+# item the level already misses proves nothing and counts as failed.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*/*.tcl))
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(BUILD)/dpc_tile/place.def $(BUILD)/dpc/place.def
+	@mkdir -p $(BUILD)/dpc/floorplan_cases
+	@for level in dpc_tile dpc; do \
+	  lef="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $$( [ $$level = dpc ] && echo '$(dpc_LEF)' || echo '$(dpc_tile_LEF)' )"; \
+	  CHECK_LEVEL=$$level CHECK_INPUT=$(BUILD)/$$level/place.def CHECK_LEF="$$lef" \
+	    openroad -exit -no_splash flow/checks/floorplan.tcl > $(BUILD)/dpc/floorplan_cases/$$level.log 2>&1 || true; \
+	done
+	@passed=0; failed=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  case $$name in tile_*) level=dpc_tile ;; *) level=dpc ;; esac; \
+	  expected=$$(sed -n 's/^set expected_miss *//p' $$case); \
+	  input=$(BUILD)/$$level/place.def; setup=flow/$$level/setup.tcl; \
+	  lef="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $$( [ $$level = dpc ] && echo '$(dpc_LEF)' || echo '$(dpc_tile_LEF)' )"; \
+	  log=$(BUILD)/dpc/floorplan_cases/$$name.log; \
+	  if grep -q "^miss  $$expected " $(BUILD)/dpc/floorplan_cases/$$level.log; then \
+	    echo "case $$name: not judged, $$level already misses $$expected"; failed=$$((failed+1)); continue; \
+	  fi; \
+	  if [ $$(basename $$(dirname $$case)) = database ]; then \
+	    CHECK_INPUT=$$input CHECK_LEF="$$lef" CHECK_CASE=$$case CHECK_OUTPUT=$(BUILD)/dpc/floorplan_cases/$$name.def \
+	      openroad -exit -no_splash flow/checks/damage.tcl > $$log 2>&1 || { echo "case $$name: damage failed"; failed=$$((failed+1)); continue; }; \
+	    input=$(BUILD)/dpc/floorplan_cases/$$name.def; \
+	  else \
+	    setup="$$setup $$case"; \
+	  fi; \
+	  CHECK_LEVEL=$$level CHECK_INPUT=$$input CHECK_LEF="$$lef" CHECK_SETUP="$$setup" \
+	    openroad -exit -no_splash flow/checks/floorplan.tcl >> $$log 2>&1 && status=0 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^miss  $$expected " $$log; then \
+	    echo "case $$name: fails on $$expected as it must"; passed=$$((passed+1)); \
+	  else \
+	    echo "case $$name: not caught (exit $$status, expected a miss on $$expected)"; failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
