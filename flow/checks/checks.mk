@@ -14,6 +14,9 @@ $(BUILD)/%/floorplan.pass: $(BUILD)/%/place.def flow/checks/floorplan.tcl flow/%
 	grep -E '^(pass|miss) ' $(BUILD)/$*/floorplan.check.log
 	touch $@
 
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/dpc_tile/floorplan.pass $(BUILD)/dpc/floorplan.pass
+
 # ----------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------

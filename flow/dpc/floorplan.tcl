@@ -153,7 +153,8 @@ for {set column 0} {$column < $row_size} {incr column} {
 
 # Each group fills its layer's column upwards from the south of the
 # strip, on the layer's tracks and a few tracks apart from the group
-# below.
+# below. Every pin stands wholly inside the strip, because a track can
+# lie on its edge.
 proc port_bits {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -172,7 +173,7 @@ proc place_ports {groups edge} {
         set pitch    [microns [lindex $tracks_y 2]]
         set width    [microns [[$::tech findLayer $layer] getWidth]]
         if {![dict exists $next $layer]} {
-            dict set next $layer $::strip_south
+            dict set next $layer [expr {$::strip_south + $width / 2}]
         }
         set y [expr {$offset + ceil(([dict get $next $layer] - $offset) / $pitch) * $pitch}]
         set x [expr {$edge eq "west" ? $::pin_length / 2 : $::die_width - $::pin_length / 2}]

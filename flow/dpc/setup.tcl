@@ -64,7 +64,7 @@ set cut_pitch_m8_m9     0.114
 
 # A BUFx4 at the slow corner drives 90 um of M4, or 105 um of M6, to a
 # 90 ps transition; taps along the bus and the 5% net derate leave 80 um.
-set slew_margin         30
+set repair_slew_margin  30
 set repeater_length     80
 
 set signal_layers       M2-M7

@@ -24,6 +24,16 @@ module dpc_reset_sync (
   end
 
   // Test bypass
-  assign reset_n = test_mode ? reset_n_async : second_stage;
+  // The bypass is a kit cell of its own, so that synthesis cannot merge
+  // it into the logic behind it, and test_mode at 0 cuts the pin from
+  // that logic. Y = test_mode & reset_n_async | second_stage equals the
+  // multiplexer in both modes, because the clear holds second_stage at 0
+  // while reset_n_async is low.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_n_async),
+    .B  (second_stage),
+    .Y  (reset_n)
+  );
 
 endmodule

@@ -61,14 +61,14 @@ above 0 for each, which the functional mode cannot give a port that only
 shifts. The false paths stay, and a ``[[crossing]]`` entry of scheme
 other, for the functional mode, gives the reason.
 
-3 Open
-======
+3 Reset crossing
+================
 
-The crossing check still fails on ``rst_n`` (run 6). Synthesis merges the
+The crossing check failed on ``rst_n`` (run 6). Synthesis merged the
 test bypass of the reset synchronizer, ``test_mode ? reset_n_async :
 second_stage``, into the gates that use the reset, so ``test_mode`` = 0
-no longer cuts the raw reset from the registers behind it, and the check
-takes those registers for synchronizer stages. The bypass needs to stay a
-gate of its own, which is a change of the reset synchronizer's wrapper
-and of synthesis, not of the constraints. The synchronizer and held-data
-entries of both handshakes and the reset indicators passed.
+no longer cut the raw reset from the registers behind it, and the check
+took those registers for synchronizer stages. The bypass is now a cell of
+its own, and the check passes (run record "Reset bypass and the crossing
+check", section 3). The synchronizer and held-data entries of both
+handshakes and the reset indicators passed in every run.

@@ -93,11 +93,15 @@ shortened.
 
 - The clock tree is not built, so hold is not repaired (worst -7 ps at
   ideal clocks on scan inputs of the port registers).
-- The flow's constraint check stops the top at the floorplan: it asks
+- The flow's constraint check stopped the top at the floorplan: it asked
   an input delay of ``rst_n``, ``ring_rst_n`` and ``ring_id``, which the
-  sign-off bounds by ``set_max_delay`` instead, and it counts a warning
-  on the tile view's tied ``scan_en`` as a gap.
+  sign-off bounds by ``set_max_delay`` instead, and it counted a warning
+  on the tile view's tied ``scan_en`` as a gap. The check was changed,
+  and the top now runs through the flow's own stages (run record "Top
+  through the project's flow", section 1).
 - The flow's stitch would remove the tiles at the top, where the tiles'
-  chains already drive ``scan_out[0]`` to ``scan_out[31]``. The top's own
-  stitch is used.
-- The tile's views are stand-ins written from its placement.
+  chains already drive ``scan_out[0]`` to ``scan_out[31]``. The
+  placement stage now sources the top's own stitch.
+- The tile's views in this run were stand-ins written from its
+  placement. The run record "Top through the project's flow" gives the
+  figures on the routed tile's views.
