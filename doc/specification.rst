@@ -507,8 +507,10 @@ The ring stop ignores ``ring_in_valid`` while in reset.
 8 Test
 ======
 
-``test_mode`` = 1 bypasses both reset synchronizers, so the pins drive
-the internal resets directly. Scan is full scan on every flip-flop but
+``test_mode`` = 1 bypasses the three reset synchronizers (core, port
+and ring), so the pins drive the internal resets directly. Each bypass
+is a gate of its own, so that ``test_mode`` = 0 cuts the pin from the
+logic behind it. Scan is full scan on every flip-flop but
 the reset synchronizers' flops (which have an asynchronous clear) and
 the first stage of each data synchronizer. ASAP7's scan flop SDFH has
 only an inverted output, so chains invert. In ``shift`` mode
