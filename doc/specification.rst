@@ -335,8 +335,8 @@ Edge   Stage                                                        Place
 0      A port register                                              spine
 1      broadcast register, one for each pair of facing tiles        spine
 2      column input registers (A copy, B and scale memory reads)    tile
-3      partial products, compressed to carry-save                   tile
-4      adder tree and carry-propagate add (the term)                tile
+3      partial products, first three levels of the tree (8 rows)    tile
+4      last two levels of the tree, carry-propagate add (the term)  tile
 5      term exponent, zero detect, alignment amount                 tile
 6      accumulator pair                                             tile
 7      resolve (carry-propagate add of the pair)                    tile

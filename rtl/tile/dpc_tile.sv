@@ -59,10 +59,10 @@ module dpc_tile
   logic [COLUMNS-1:0] column_enable;
   logic [7:0]         scale_a;
   logic               beat_fault;
-  logic               valid_4;
-  logic               first_4;
-  logic               cut_4;
-  logic               chunk_first_4;
+  logic [COLUMNS-1:0] valid_4;
+  logic [COLUMNS-1:0] first_4;
+  logic [COLUMNS-1:0] cut_4;
+  logic [COLUMNS-1:0] chunk_first_4;
   logic               result_load;
 
   dpc_tile_control u_control (
@@ -144,10 +144,10 @@ module dpc_tile
       .scale_a       (scale_a),
       .scale_b       (scale_data[8*column +: 8]),
       .beat_fault    (beat_fault),
-      .valid_4       (valid_4),
-      .first_4       (first_4),
-      .cut_4         (cut_4),
-      .chunk_first_4 (chunk_first_4),
+      .valid_4       (valid_4[column]),
+      .first_4       (first_4[column]),
+      .cut_4         (cut_4[column]),
+      .chunk_first_4 (chunk_first_4[column]),
       .psum_enable   (psum_enable),
       .psum_write    (psum_write),
       .psum_address  (psum_address),

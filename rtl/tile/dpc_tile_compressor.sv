@@ -1,16 +1,22 @@
 // ----------------------------------------------------------------------
-// dpc_tile_compressor.sv    4:2 compressor tree to a carry-save pair
+// dpc_tile_compressor.sv    4:2 compressor tree over rows of bits
 // ----------------------------------------------------------------------
 
-// Sums are taken modulo 2^WIDTH: carries out of the top bit are dropped.
+// The tree stops at the first level with OUTPUTS rows or fewer. Sums are
+// taken modulo 2^WIDTH: carries out of the top bit are dropped.
+//
+// Each 4:2 compressor is built from the parity of its four inputs in two
+// levels of XOR, held apart by kept nets, so that its sum is three XOR
+// gates deep. Synthesis would otherwise build it from two full-adder
+// cells, whose weak sum outputs each take a slew buffer once placed.
 
 module dpc_tile_compressor #(
-  parameter int INPUTS = 64,
-  parameter int WIDTH  = 19
+  parameter int INPUTS  = 64,
+  parameter int OUTPUTS = 2,
+  parameter int WIDTH   = 19
 ) (
-  input  logic [INPUTS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]             sum,
-  output logic [WIDTH-1:0]             carry
+  input  logic [INPUTS-1:0][WIDTH-1:0]  rows,
+  output logic [OUTPUTS-1:0][WIDTH-1:0] outputs
 );
 
   // Rows left after one level
@@ -38,7 +44,7 @@ module dpc_tile_compressor #(
     int levels;
     count  = INPUTS;
     levels = 0;
-    while (count > 2) begin
+    while (count > OUTPUTS) begin
       count  = reduce(count);
       levels = levels + 1;
     end
@@ -66,24 +72,28 @@ module dpc_tile_compressor #(
 
       // 4:2 compressors
       for (genvar quad = 0; quad < QUADS; quad++) begin : g_quad
-        logic [WIDTH-1:0] in_0;
-        logic [WIDTH-1:0] in_1;
-        logic [WIDTH-1:0] in_2;
-        logic [WIDTH-1:0] in_3;
-        logic [WIDTH-1:0] first_sum;
-        logic [WIDTH-2:0] first_carry;
-        logic [WIDTH-1:0] first_shifted;
-        logic [WIDTH-2:0] second_carry;
+        logic [WIDTH-1:0]            in_0;
+        logic [WIDTH-1:0]            in_1;
+        logic [WIDTH-1:0]            in_2;
+        logic [WIDTH-1:0]            in_3;
+        logic [WIDTH-2:0]            first_carry;
+        logic [WIDTH-1:0]            first_shifted;
+        logic [WIDTH-2:0]            second_carry;
+        (* keep *) logic [WIDTH-1:0] low_parity;
+        (* keep *) logic [WIDTH-1:0] high_parity;
+        (* keep *) logic [WIDTH-1:0] parity;
 
         assign in_0           = g_level[level-1].node[4*quad];
         assign in_1           = g_level[level-1].node[4*quad+1];
         assign in_2           = g_level[level-1].node[4*quad+2];
         assign in_3           = g_level[level-1].node[4*quad+3];
-        assign first_sum      = in_0 ^ in_1 ^ in_2;
         assign first_carry    = majority(in_0[WIDTH-2:0], in_1[WIDTH-2:0], in_2[WIDTH-2:0]);
         assign first_shifted  = {first_carry, 1'b0};
-        assign second_carry   = majority(first_sum[WIDTH-2:0], in_3[WIDTH-2:0], first_shifted[WIDTH-2:0]);
-        assign node[2*quad]   = first_sum ^ in_3 ^ first_shifted;
+        assign low_parity     = in_0 ^ in_1;
+        assign high_parity    = in_2 ^ in_3;
+        assign parity         = low_parity ^ high_parity;
+        assign second_carry   = (parity[WIDTH-2:0] & first_shifted[WIDTH-2:0]) | (~parity[WIDTH-2:0] & in_3[WIDTH-2:0]);
+        assign node[2*quad]   = parity ^ first_shifted;
         assign node[2*quad+1] = {second_carry, 1'b0};
       end
 
@@ -109,13 +119,13 @@ module dpc_tile_compressor #(
     end
   end
 
-  // Two rows at the last level, or one where INPUTS is 1
-  if (rows_at(LEVELS) == 2) begin : g_two
-    assign sum   = g_level[LEVELS].node[0];
-    assign carry = g_level[LEVELS].node[1];
-  end else begin : g_one
-    assign sum   = g_level[LEVELS].node[0];
-    assign carry = '0;
+  // Rows of the last level, and zero rows where it has fewer
+  for (genvar row = 0; row < OUTPUTS; row++) begin : g_output
+    if (row < rows_at(LEVELS)) begin : g_row
+      assign outputs[row] = g_level[LEVELS].node[row];
+    end else begin : g_zero
+      assign outputs[row] = '0;
+    end
   end
 
 endmodule

@@ -45,10 +45,10 @@ module dpc_tile_control
   output logic [COLUMNS-1:0] column_enable,
   output logic [7:0]         scale_a,
   output logic               beat_fault,
-  output logic               valid_4,
-  output logic               first_4,
-  output logic               cut_4,
-  output logic               chunk_first_4,
+  output logic [COLUMNS-1:0] valid_4,
+  output logic [COLUMNS-1:0] first_4,
+  output logic [COLUMNS-1:0] cut_4,
+  output logic [COLUMNS-1:0] chunk_first_4,
   output logic               result_load,
 
   // Row ends
@@ -125,6 +125,10 @@ module dpc_tile_control
   logic       chunk_first_3;
   logic       chunk_last_3;
 
+  // The edge 4 controls of the columns (valid_4, first_4, cut_4 and
+  // chunk_first_4) are registered once for each column, which keeps
+  // their fanout inside the column. The slice keeps its own valid.
+  logic       beat_valid_4;
   logic       last_4;
   logic [6:0] row_4;
   logic       chunk_last_4;
@@ -148,25 +152,27 @@ module dpc_tile_control
     chunk_first_3 <= chunk_first_2;
     chunk_last_3  <= chunk_last_2;
 
-    first_4       <= first_3;
+    first_4       <= {COLUMNS{first_3}};
     last_4        <= last_3;
-    cut_4         <= cut_3;
+    cut_4         <= {COLUMNS{cut_3}};
     row_4         <= row_3;
-    chunk_first_4 <= chunk_first_3;
+    chunk_first_4 <= {COLUMNS{chunk_first_3}};
     chunk_last_4  <= chunk_last_3;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
-      valid_4 <= 1'b0;
-      valid_5 <= 1'b0;
+      valid_2      <= 1'b0;
+      valid_3      <= 1'b0;
+      beat_valid_4 <= 1'b0;
+      valid_4      <= '0;
+      valid_5      <= 1'b0;
     end else begin
-      valid_2 <= beat_valid;
-      valid_3 <= valid_2;
-      valid_4 <= valid_3;
-      valid_5 <= valid_4;
+      valid_2      <= beat_valid;
+      valid_3      <= valid_2;
+      beat_valid_4 <= valid_3;
+      valid_4      <= {COLUMNS{valid_3}};
+      valid_5      <= beat_valid_4;
     end
   end
 
@@ -195,7 +201,7 @@ module dpc_tile_control
       save_valid   <= 1'b0;
       result_row   <= '0;
     end else begin
-      finish       <= {finish[8:5], valid_4 & last_4};
+      finish       <= {finish[8:5], beat_valid_4 & last_4};
       result_valid <= finish[9] & finish_last[9];
       save_valid   <= finish[9] & ~finish_last[9];
       if (finish[9]) begin
@@ -225,7 +231,7 @@ module dpc_tile_control
   // accumulator, or a row end is anywhere in the drain.
   logic in_flight;
 
-  assign in_flight     = beat_valid | valid_2 | valid_3 | valid_4 | valid_5 | (|finish[9:6]);
+  assign in_flight     = beat_valid | valid_2 | valid_3 | beat_valid_4 | valid_5 | (|finish[9:6]);
   assign column_enable = {COLUMNS{in_flight}};
 
   // ====================================================================

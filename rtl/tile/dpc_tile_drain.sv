@@ -20,23 +20,11 @@ module dpc_tile_drain
 );
 
   localparam int MAGNITUDE_BITS = WINDOW_BITS - 2;
-  localparam int COUNT_BITS     = $clog2(MAGNITUDE_BITS + 1);
+  localparam int COUNT_BITS     = $clog2(MAGNITUDE_BITS);
   localparam int RESULT_BITS    = EXP_BITS + 1;
   localparam int RESULT_BIAS    = 127 + MAGNITUDE_BITS - 1;
 
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
-
-  // Leading zeros above the leading one, MAGNITUDE_BITS for zero
-  function automatic logic [COUNT_BITS-1:0] leading_zeros(input logic [MAGNITUDE_BITS-1:0] value);
-    logic [COUNT_BITS-1:0] count;
-    count = COUNT_BITS'(MAGNITUDE_BITS);
-    for (int position = 0; position < MAGNITUDE_BITS; position++) begin
-      if (value[position]) begin
-        count = COUNT_BITS'(MAGNITUDE_BITS - 1 - position);
-      end
-    end
-    return count;
-  endfunction
 
   // ====================================================================
   // Edge 6: row state beside the final pair
@@ -62,7 +50,14 @@ module dpc_tile_drain
   logic [EXP_BITS-1:0]       exponent_7;
   logic                      nan_7;
 
-  assign total = sum + carry;
+  dpc_tile_adder #(
+    .WIDTH (WINDOW_BITS)
+  ) u_resolve (
+    .a        (sum),
+    .b        (carry),
+    .carry_in (1'b0),
+    .sum      (total)
+  );
 
   always_ff @(posedge clk) begin
     resolved      <= total[MAGNITUDE_BITS-1:0];
@@ -75,21 +70,43 @@ module dpc_tile_drain
   // Edge 8: magnitude and leading-one position
   // ====================================================================
 
-  logic [MAGNITUDE_BITS-1:0] absolute;
-  logic [MAGNITUDE_BITS-1:0] magnitude;
-  logic [COUNT_BITS-1:0]     zeros;
-  logic                      negative;
-  logic [EXP_BITS-1:0]       exponent_8;
-  logic                      nan_8;
+  // Both exponents take their constant parts here, so that edge 9 only
+  // subtracts the normalizing shift.
+  logic [MAGNITUDE_BITS-1:0]     absolute;
+  logic [COUNT_BITS-1:0]         absolute_zeros;
+  logic                          absolute_zero;
+  logic [MAGNITUDE_BITS-1:0]     magnitude;
+  logic [COUNT_BITS-1:0]         zeros;
+  logic                          zero_8;
+  logic                          negative;
+  logic [EXP_BITS-1:0]           save_base;
+  logic signed [RESULT_BITS-1:0] result_base;
+  logic                          nan_8;
 
-  assign absolute = resolved_sign ? -resolved : resolved;
+  dpc_tile_negator #(
+    .WIDTH (MAGNITUDE_BITS)
+  ) u_absolute (
+    .value  (resolved),
+    .negate (resolved_sign),
+    .result (absolute)
+  );
+
+  dpc_tile_leading_zeros #(
+    .WIDTH (MAGNITUDE_BITS)
+  ) u_leading_zeros (
+    .value (absolute),
+    .count (absolute_zeros),
+    .zero  (absolute_zero)
+  );
 
   always_ff @(posedge clk) begin
-    magnitude  <= absolute;
-    zeros      <= leading_zeros(absolute);
-    negative   <= resolved_sign;
-    exponent_8 <= exponent_7;
-    nan_8      <= nan_7;
+    magnitude   <= absolute;
+    zeros       <= absolute_zeros;
+    zero_8      <= absolute_zero;
+    negative    <= resolved_sign;
+    save_base   <= exponent_7 + EXP_BITS'(1);
+    result_base <= RESULT_BITS'(signed'(exponent_7)) + RESULT_BITS'(RESULT_BIAS);
+    nan_8       <= nan_7;
   end
 
   // ====================================================================
@@ -98,20 +115,39 @@ module dpc_tile_drain
 
   // The leading one moves to bit MAGNITUDE_BITS-1. The saved exponent is
   // the weight of the saved magnitude's bit 0, one place above that of
-  // the normalized word.
-  logic        [MAGNITUDE_BITS-1:0] normalized;
+  // the normalized word. Bits below the rounding guard are kept only as
+  // their sticky OR, and the rounding carry and the exponent limits are
+  // prepared for both outcomes of the rounding.
+  logic        [MAGNITUDE_BITS-1:0] shifted;
+  logic signed [RESULT_BITS-1:0]    shifted_exponent;
+  logic        [MAGNITUDE_BITS-1:1] normalized;
+  logic                             sticky;
+  logic                             fraction_full;
   logic        [EXP_BITS-1:0]       save_exponent;
-  logic signed [RESULT_BITS-1:0]    result_exponent;
+  logic        [7:0]                result_field;
+  logic                             overflow_plain;
+  logic                             overflow_carry;
+  logic                             flush_plain;
+  logic                             flush_carry;
   logic                             negative_9;
   logic                             zero_9;
   logic                             nan_9;
 
+  assign shifted          = magnitude << zeros;
+  assign shifted_exponent = result_base - RESULT_BITS'(zeros);
+
   always_ff @(posedge clk) begin
-    normalized      <= magnitude << zeros;
-    save_exponent   <= exponent_8 + EXP_BITS'(1) - EXP_BITS'(zeros);
-    result_exponent <= RESULT_BITS'(signed'(exponent_8)) + RESULT_BITS'(RESULT_BIAS) - RESULT_BITS'(zeros);
+    normalized      <= shifted[MAGNITUDE_BITS-1:1];
+    sticky          <= |shifted[MAGNITUDE_BITS-26:0];
+    fraction_full   <= &shifted[MAGNITUDE_BITS-2 -: 23];
+    save_exponent   <= save_base - EXP_BITS'(zeros);
+    result_field    <= shifted_exponent[7:0];
+    overflow_plain  <= shifted_exponent >= 255;
+    overflow_carry  <= shifted_exponent >= 254;
+    flush_plain     <= shifted_exponent <= 0;
+    flush_carry     <= shifted_exponent <= -1;
     negative_9      <= negative;
-    zero_9          <= zeros == COUNT_BITS'(MAGNITUDE_BITS);
+    zero_9          <= zero_8;
     nan_9           <= nan_8;
   end
 
@@ -121,27 +157,45 @@ module dpc_tile_drain
 
   // The hidden bit is always set here, so a carry out of the fraction
   // is the carry out of the significand.
-  logic [22:0]                   fraction;
-  logic                          guard;
-  logic                          sticky;
-  logic                          round_up;
-  logic [23:0]                   rounded;
-  logic signed [RESULT_BITS-1:0] biased;
-  logic [31:0]                   result_next;
+  logic [22:0] fraction;
+  logic        guard;
+  logic        round_up;
+  logic        round_carry;
+  logic [22:0] rounded;
+  logic [7:0]  biased;
+  logic        overflow;
+  logic        flush;
+  logic [31:0] result_next;
 
   assign fraction    = normalized[MAGNITUDE_BITS-2 -: 23];
   assign guard       = normalized[MAGNITUDE_BITS-25];
-  assign sticky      = |normalized[MAGNITUDE_BITS-26:0];
   assign round_up    = guard & (sticky | fraction[0]);
-  assign rounded     = {1'b0, fraction} + 24'(round_up);
-  assign biased      = result_exponent + RESULT_BITS'(rounded[23]);
+  assign round_carry = round_up & fraction_full;
+  assign overflow    = round_carry ? overflow_carry : overflow_plain;
+  assign flush       = round_carry ? flush_carry : flush_plain;
+
+  dpc_tile_incrementer #(
+    .WIDTH (23)
+  ) u_round (
+    .value    (fraction),
+    .carry_in (round_up),
+    .sum      (rounded)
+  );
+
+  dpc_tile_incrementer #(
+    .WIDTH (8)
+  ) u_biased (
+    .value    (result_field),
+    .carry_in (round_carry),
+    .sum      (biased)
+  );
 
   always_comb begin
-    result_next = {negative_9, biased[7:0], rounded[22:0]};
-    if (biased >= 255) begin
+    result_next = {negative_9, biased, rounded};
+    if (overflow) begin
       result_next = {negative_9, 8'hFF, 23'd0};
     end
-    if (biased <= 0) begin
+    if (flush) begin
       result_next = {negative_9, 31'd0};
     end
     if (zero_9) begin
@@ -168,7 +222,7 @@ module dpc_tile_drain
     save_nan       <= nan_9;
     save_sign      <= negative_9;
     save_weight    <= zero_9 ? '0 : save_exponent;
-    save_magnitude <= normalized[MAGNITUDE_BITS-1:1];
+    save_magnitude <= normalized;
   end
 
   assign save_word = {save_nan, save_sign, save_weight, 7'd0, save_magnitude};

@@ -60,12 +60,13 @@ module dpc_tile_exponent
   assign restored_zero      = restored_magnitude == '0;
 
   // A magnitude below 2^45 with its sign fits in 46 bits
-  always_comb begin
-    restored_sum = (WINDOW_BITS-2)'(restored_magnitude);
-    if (restored_sign) begin
-      restored_sum = -(WINDOW_BITS-2)'(restored_magnitude);
-    end
-  end
+  dpc_tile_negator #(
+    .WIDTH (WINDOW_BITS-2)
+  ) u_restore_sign (
+    .value  ((WINDOW_BITS-2)'(restored_magnitude)),
+    .negate (restored_sign),
+    .result (restored_sum)
+  );
 
   // ====================================================================
   // State before this beat
@@ -96,28 +97,64 @@ module dpc_tile_exponent
   // Compare and alignment amounts
   // ====================================================================
 
-  logic               zero;
-  logic signed [11:0] difference;
-  logic signed [11:0] negated;
-  logic               raise;
-  logic [5:0]         raise_amount;
-  logic [5:0]         lower_amount;
+  // The term is compared with the running and with the restored
+  // exponent at once, and the restore picks the outcome, so that the
+  // late memory data and the row-start controls meet only at the end.
+  logic             zero;
+  logic [1:0][11:0] difference;
+  logic [1:0][11:0] negated;
+  logic [1:0]       raise_of;
+  logic [1:0][5:0]  raise_amount_of;
+  logic [1:0][5:0]  lower_amount_of;
+  logic             raise;
+  logic [5:0]       raise_amount;
+  logic [5:0]       lower_amount;
 
-  assign zero       = ~valid | cut | (term_in == '0);
-  assign difference = 12'(signed'(term_exponent)) - 12'(signed'(base_exponent));
-  assign negated    = 12'(signed'(base_exponent)) - 12'(signed'(term_exponent));
-  assign raise      = difference > 0;
+  assign zero = ~valid | cut | (term_in == '0);
 
-  always_comb begin
-    raise_amount = difference[5:0];
-    lower_amount = negated[5:0];
-    if (difference > SHIFT_LIMIT) begin
-      raise_amount = SHIFT_LIMIT[5:0];
-    end
-    if (negated > SHIFT_LIMIT) begin
-      lower_amount = SHIFT_LIMIT[5:0];
+  for (genvar source = 0; source < 2; source++) begin : g_source
+    logic [EXP_BITS-1:0] other;
+
+    assign other = (source == 0) ? exponent : restored_exponent;
+
+    // Differences as sums with the other operand inverted
+    dpc_tile_adder #(
+      .WIDTH (12)
+    ) u_difference (
+      .a        (12'(signed'(term_exponent))),
+      .b        (~12'(signed'(other))),
+      .carry_in (1'b1),
+      .sum      (difference[source])
+    );
+
+    dpc_tile_adder #(
+      .WIDTH (12)
+    ) u_negated (
+      .a        (12'(signed'(other))),
+      .b        (~12'(signed'(term_exponent))),
+      .carry_in (1'b1),
+      .sum      (negated[source])
+    );
+
+    // The term's exponent is the larger exactly where the other minus
+    // the term is negative, so the sign alone decides
+    assign raise_of[source] = negated[source][11];
+
+    always_comb begin
+      raise_amount_of[source] = difference[source][5:0];
+      lower_amount_of[source] = negated[source][5:0];
+      if ($signed(difference[source]) > SHIFT_LIMIT) begin
+        raise_amount_of[source] = SHIFT_LIMIT[5:0];
+      end
+      if ($signed(negated[source]) > SHIFT_LIMIT) begin
+        lower_amount_of[source] = SHIFT_LIMIT[5:0];
+      end
     end
   end
+
+  assign raise        = restore ? raise_of[1] : raise_of[0];
+  assign raise_amount = restore ? raise_amount_of[1] : raise_amount_of[0];
+  assign lower_amount = restore ? lower_amount_of[1] : lower_amount_of[0];
 
   // ====================================================================
   // Edge 5 registers

@@ -14,12 +14,26 @@ failed=0
 mkdir -p "$build"
 cd "$root" || exit 1
 
+# COLUMNS other than the package's, from a copy of the package
+package=rtl/dpc_pkg.sv
+if [ -n "${UNIT_COLUMNS:-}" ]; then
+  package=$build/dpc_pkg.sv
+  sed -e "s/\(localparam int COLUMNS *= *\)[0-9]*/\1$UNIT_COLUMNS/" rtl/dpc_pkg.sv > "$package"
+  if ! grep -q "COLUMNS *= *$UNIT_COLUMNS;" "$package"; then
+    echo "FAIL package: COLUMNS not set to $UNIT_COLUMNS"
+    exit 1
+  fi
+  echo "COLUMNS = $UNIT_COLUMNS"
+fi
+
 # Sources by testbench
-tile_sources="rtl/dpc_pkg.sv rtl/lib/dpc_mem_b.sv rtl/lib/dpc_mem_psum.sv rtl/lib/dpc_mem_scale.sv
+tile_sources="$package rtl/lib/dpc_mem_b.sv rtl/lib/dpc_mem_psum.sv rtl/lib/dpc_mem_scale.sv
               rtl/lib/dpc_clock_gate.sv rtl/tile/*.sv sim/macros/*.sv $cells"
-product_sources="rtl/dpc_pkg.sv rtl/tile/dpc_tile_multiplier.sv rtl/tile/dpc_tile_compressor.sv
-                 rtl/tile/dpc_tile_product.sv"
-accumulator_sources="rtl/dpc_pkg.sv rtl/tile/dpc_tile_exponent.sv rtl/tile/dpc_tile_accumulator.sv
+product_sources="$package rtl/tile/dpc_tile_adder.sv rtl/tile/dpc_tile_multiplier.sv
+                 rtl/tile/dpc_tile_compressor.sv rtl/tile/dpc_tile_product.sv"
+accumulator_sources="$package rtl/tile/dpc_tile_adder.sv rtl/tile/dpc_tile_incrementer.sv
+                     rtl/tile/dpc_tile_negator.sv rtl/tile/dpc_tile_leading_zeros.sv
+                     rtl/tile/dpc_tile_exponent.sv rtl/tile/dpc_tile_accumulator.sv
                      rtl/tile/dpc_tile_drain.sv"
 
 build_bench() {
