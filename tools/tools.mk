@@ -43,3 +43,15 @@ prove = echo "equivalence of $(1)" && \
   PROVE_REMOVE='$($(1)_PROVE_REMOVE)' PROVE_HOLD='$($(1)_PROVE_HOLD)' \
   PROVE_DIR='$(BUILD)/$(1)/prove' PROVE_THREADS='$(THREADS)' \
   tools/prove.sh $(2)
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+# One session for each corner, named in FLOW_CORNER
+# $(call views,LEVEL,CORNER,INPUT)
+views = echo "views of $(1) at $(2)" && \
+  { FLOW_LEVEL='$(1)' FLOW_BLOCK='$(call block,$(1))' FLOW_TOP='$($(1)_TOP)' FLOW_STAGE='views_$(2)' FLOW_CORNER='$(2)' \
+    FLOW_INPUT='$(3)' FLOW_DIR='$(BUILD)/$(1)' FLOW_SDC='$($(1)_SDC)' FLOW_LEF='$($(1)_LEF)' FLOW_LIB='$($(1)_LIB)' FLOW_EXTRA='' \
+    laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/views_$(2).log flow/stages/views.tcl > /dev/null \
+    || { grep -A3 'FLOW FAIL\|^Error\|ERROR' $(BUILD)/$(1)/views_$(2).log | head -n 20; false; }; }
