@@ -97,7 +97,7 @@ block = $(or $($(1)_BLOCK),$(1))
 
 layout_files = $(sort $(wildcard flow/lib/*.tcl)) flow/$(call block,$(1))/setup.tcl $(stage_files_$(2)) \
                $(if $(block_file_$(2)),$(wildcard flow/$(call block,$(1))/$(block_file_$(2)))) \
-               $($(1)_SDC) $($(1)_LEF) $($(1)_LIB) $($(1)_DEPENDS) $($(1)_EXTRA_$(2)) tools/tools.mk
+               $($(1)_SDC) $($(1)_LEF) $($(1)_LIB) $($(1)_DEPENDS) $($(1)_EXTRA_$(2)) tools/tools.mk tools/hooks.tcl
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -125,6 +125,32 @@ endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(stage))))
 
 # ----------------------------------------------------------------------
+# Stream and picture
+# ----------------------------------------------------------------------
+
+# The final DEF with the kit's cell layouts and the level's own GDS
+# (LEVEL_GDS); a macro without one stays a black box.
+KIT_GDS    := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LAYERS := $(KIT_DIR)/KLayout/asap7.lyt
+
+$(BUILD)/%/finish.gds: $(BUILD)/%/finish.def FORCE
+	$(call keyed,$(BUILD)/$*/stream.key,$(BUILD)/$*/finish.key flow/stages/stream.py $($*_GDS),,\
+	  echo "stream of $*" && klayout -zz -r flow/stages/stream.py -rd design=$(BUILD)/$*/finish.def \
+	    -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEF) $($*_LEF)' -rd layouts='$(KIT_GDS) $($*_GDS)' \
+	    -rd technology=$(KIT_LAYERS) -rd output=$@ > $(BUILD)/$*/stream.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/stream.log; false; })
+
+# A picture small enough to keep in the repository
+PICTURE_WIDTH := 450
+PICTURE_LIMIT := 300000
+
+$(BUILD)/%/finish.png: $(BUILD)/%/finish.def flow/stages/picture.tcl
+	PICTURE_LEF='$($*_LEF)' PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/stages/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/picture.log; false; }
+	test $$(stat -c %s $@) -lt $(PICTURE_LIMIT) || { echo "$@ is over $(PICTURE_LIMIT) bytes"; rm $@; false; }
+
+# ----------------------------------------------------------------------
 # Equivalence and early sign-off
 # ----------------------------------------------------------------------
 
@@ -136,7 +162,7 @@ $(BUILD)/%/prove.pass: $(BUILD)/%/place.odb FORCE
 
 # Constraints and taps of the placed design
 $(BUILD)/%/early.pass: $(BUILD)/%/place.odb FORCE
-	$(call keyed,$(BUILD)/$*/early.key,$(BUILD)/$*/place.key signoff/$*.toml signoff/$*.limits.toml designs/$*.json $($*_SDC_MODES),,\
+	$(call keyed,$(BUILD)/$*/early.key,$(BUILD)/$*/place.key signoff/$*.toml signoff/$*.limits.toml $(or $($*_DESIGN),designs/$*.json) $($*_SDC_MODES),,\
 	  { signoff run signoff/$*.toml --early $(BUILD)/$*/place.def > $(BUILD)/$*/early.log 2>&1 || true;\
 	    tail -n 3 $(BUILD)/$*/early.log; tail -n 1 $(BUILD)/$*/early.log | grep -q 'SIGNOFF PARTIAL'; } && touch $@)
 

@@ -53,7 +53,7 @@ $(foreach columns,1 3,$(eval $(call tile_variant,$(columns))))
 # ----------------------------------------------------------------------
 
 .PHONY: tile ci-tile tile-columns
-tile: $(BUILD)/dpc_tile/finish.odb
+tile: $(BUILD)/dpc_tile/finish.gds tile-views
 
 # Floorplans of the tile at 1 and 3 columns
 tile-columns: $(BUILD)/dpc_tile_c1/floorplan.odb $(BUILD)/dpc_tile_c3/floorplan.odb
@@ -62,3 +62,45 @@ tile-columns: $(BUILD)/dpc_tile_c1/floorplan.odb $(BUILD)/dpc_tile_c3/floorplan.
 # early sign-off checks
 CI_TARGETS += ci-tile
 ci-tile: $(BUILD)/dpc_tile/place.def $(BUILD)/dpc_tile/prove.pass $(BUILD)/dpc_tile/early.pass
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Abstract, Liberty at each corner and parasitics of the routed tile,
+# each corner from a session of its own; the SS session also writes the
+# abstract and the parasitics.
+VIEW_CORNERS   := SS TT FF
+dpc_tile_VIEWS := $(BUILD)/dpc_tile/views
+
+$(dpc_tile_VIEWS)/dpc_tile_%.lib: $(BUILD)/dpc_tile/finish.odb FORCE
+	$(call keyed,$(dpc_tile_VIEWS)/$*.key,$(BUILD)/dpc_tile/finish.key flow/stages/views.tcl \
+	  $(sort $(wildcard flow/lib/*.tcl)) $(dpc_tile_SDC) $(dpc_tile_LIB) tools/tools.mk tools/hooks.tcl,\
+	  $* $(LAYOUT_VERSION),\
+	  $(call views,dpc_tile,$*,$<))
+$(dpc_tile_VIEWS)/dpc_tile.lef $(dpc_tile_VIEWS)/dpc_tile.spef: $(dpc_tile_VIEWS)/dpc_tile_SS.lib ;
+
+.PHONY: tile-views tile-gds tile-picture
+tile-views: $(foreach corner,$(VIEW_CORNERS),$(dpc_tile_VIEWS)/dpc_tile_$(corner).lib) \
+            $(dpc_tile_VIEWS)/dpc_tile.lef $(dpc_tile_VIEWS)/dpc_tile.spef
+tile-gds: $(BUILD)/dpc_tile/finish.gds
+
+# Layout picture of the routed tile for the documents
+tile-picture: doc/dpc_tile.png
+doc/dpc_tile.png: $(BUILD)/dpc_tile/finish.png
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Own checks of the routed tile
+# ----------------------------------------------------------------------
+
+# Clock insertion, skew and slew, the memories' lead and the hold
+# buffers' share, which the sign-off command does not measure
+.PHONY: check-tile-clock
+check-tile-clock: $(BUILD)/dpc_tile/clock_tree.pass
+$(BUILD)/dpc_tile/clock_tree.pass: $(BUILD)/dpc_tile/finish.def flow/checks/clock_tree.tcl $(dpc_tile_SDC)
+	CHECK_LEVEL=dpc_tile CHECK_INPUT=$< CHECK_LEF='$(dpc_tile_LEF)' CHECK_LIB='$(dpc_tile_LIB)' CHECK_SDC=$(dpc_tile_SDC) \
+	  openroad -exit -no_splash -threads $(THREADS) flow/checks/clock_tree.tcl > $(BUILD)/dpc_tile/clock_tree.log 2>&1 \
+	  || { grep -E '^(pass|miss|note) |rror' $(BUILD)/dpc_tile/clock_tree.log; exit 1; }
+	grep -E '^(pass|miss|note) ' $(BUILD)/dpc_tile/clock_tree.log
+	touch $@

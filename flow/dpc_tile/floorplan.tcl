@@ -97,11 +97,36 @@ proc on_grid {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
+# A memory's pins lie on M4, every sixth M4 track, and the router reaches
+# none of them off the tracks. The macro therefore moves by whole rows,
+# nearest first and within the core, until its pins stand on the tracks.
+proc pins_on_tracks {inst} {
+    set layer  [[$::block getTech] findLayer M4]
+    lassign [[$::block findTrackGrid $layer] getGridPatternY 0] origin count step
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] ne "SIGNAL"} continue
+        set box [$term getBBox]
+        return [expr {([$box yCenter] - $origin) % $step == 0}]
+    }
+    return 1
+}
+
 proc put_macro {name x y orientation} {
-    set x [on_grid $x $::core_west $::site_width]
-    set y [on_grid $y $::core_south $::row_height]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    [$::block findInst $name] setPlacementStatus FIRM
+    set x    [on_grid $x $::core_west $::site_width]
+    set y    [on_grid $y $::core_south $::row_height]
+    set inst [$::block findInst $name]
+    set high [expr {$::core_north - [microns [[$inst getMaster] getHeight]]}]
+    foreach rows {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set moved [expr {$y + $rows * $::row_height}]
+        if {$moved < $::core_south - 1e-6 || $moved > $high + 1e-6} continue
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $moved] -orientation $orientation -exact
+        if {[pins_on_tracks $inst]} break
+    }
+    if {![pins_on_tracks $inst]} {
+        fail "floorplan: no row puts the pins of $name on the M4 tracks"
+    }
+    $inst setPlacementStatus FIRM
 }
 
 # Side stacks: B against the side edge macro_top_gap below the north edge,

@@ -15,6 +15,9 @@ file mkdir $flow_reports
 
 set_thread_count $::env(THREADS)
 
+# Options that only the layout tool of the day has
+source tools/hooks.tcl
+
 # ----------------------------------------------------------------------
 # Loading
 # ----------------------------------------------------------------------
@@ -39,10 +42,36 @@ proc open_stage {} {
     }
 }
 
-# Reads the constraints, then sets the wire values of the kit. The timer
-# only warns where a query matches nothing, so each query is wrapped to
-# fail instead while the constraints are read.
-proc read_constraints {} {
+# Reads the database of the stage before with each named corner (SS, TT
+# or FF) as a corner of its own, for repair and reports at several
+# corners. The memories' typical view serves every corner. A level's own
+# view named NAME_SS.lib stands for NAME_TT.lib and NAME_FF.lib beside it.
+proc open_corners {args} {
+    set kit_libraries {SS KIT_SLOW_LIB TT KIT_TYPICAL_LIB FF KIT_FAST_LIB}
+    define_corners {*}$args
+    foreach corner $args {
+        foreach file $::env([dict get $kit_libraries $corner]) {
+            read_liberty -corner $corner $file
+        }
+        foreach file $::env(FLOW_LIB) {
+            set view [string map [list _SS. _$corner.] $file]
+            if {![file exists $view]} {
+                fail "no $corner view $view"
+            }
+            read_liberty -corner $corner $view
+        }
+    }
+    read_db $::env(FLOW_INPUT)
+}
+
+# Reads the constraints (the level's own unless a file is named), then
+# sets the wire values of the kit. The timer only warns where a query
+# matches nothing, so each query is wrapped to fail instead while the
+# constraints are read.
+proc read_constraints {{sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc $::env(FLOW_SDC)
+    }
     foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         rename ::$query ::flow_inner_$query
         proc ::$query {args} [string map [list QUERY $query] {
@@ -53,7 +82,7 @@ proc read_constraints {} {
             return $found
         }]
     }
-    set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+    set failed [catch {read_sdc $sdc} message]
     foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         rename ::$query {}
         rename ::flow_inner_$query ::$query
@@ -63,6 +92,15 @@ proc read_constraints {} {
     }
 
     source $::env(KIT_RC)
+}
+
+# Extracts the routed wires and hands them to the timer through a SPEF
+# file beside the stage's database
+proc extract_wires {} {
+    set spef $::flow_dir/$::flow_stage.spef
+    extract_parasitics -ext_model_file $::env(KIT_RCX)
+    write_spef $spef
+    read_spef $spef
 }
 
 # ----------------------------------------------------------------------
@@ -86,11 +124,18 @@ proc fail {message} {
     error $message
 }
 
-# Every endpoint is timed and every port has its delay
+# Every endpoint is timed, every register has one clock and every loop
+# is cut. A port without a delay is not a gap by itself, because the
+# top bounds its resets and its strap by set_max_delay alone. Warning
+# STA-3793 names pins of a block's timing view that case analysis ties,
+# and is not a gap either.
 proc check_constraints {} {
     set report $::flow_reports/$::flow_stage.setup.rpt
-    check_setup -verbose > $report
-    if {[file size $report] > 0} {
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
+    set file [open $report]
+    set gaps [lsearch -all -inline -not -regexp [split [string trim [read $file]] \n] {STA-3793}]
+    close $file
+    if {[llength $gaps]} {
         fail "constraints leave gaps, see $report"
     }
 }
@@ -147,6 +192,101 @@ proc check_supply {args} {
                         -error_file $::flow_reports/$::flow_stage.[$net getName].grid.rpt} message]} {
             fail "supply net [$net getName] is not one grid: $message"
         }
+    }
+}
+
+# Ports whose nets meet other cells directly, with no buffer of their
+# own between. Clock ports are left to the tree's root, and a port
+# without loads, such as an unread strap, counts as buffered.
+proc bare_ports {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set bare {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[string map {\\ {}} [$term getName]] in $clock_ports} continue
+        set cells [$net getITerms]
+        if {![llength $cells]} continue
+        set master [[[lindex $cells 0] getInst] getMaster]
+        if {[llength $cells] > 1 || ![regexp {^BUF} [$master getName]]} {
+            lappend bare $term
+        }
+    }
+    return $bare
+}
+
+# Puts a buffer beside the pin of each bare port, so that every port that
+# switches is driven or received by a buffer. Repair would take such a
+# buffer out again as useless, so it is kept untouched.
+proc buffer_bare_ports {buffer_cell} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set buffers {}
+    foreach term [bare_ports] {
+        set box   [[lindex [$term getBPins] 0] getBBox]
+        set place [list [expr {double([$box xCenter]) / $micron}] [expr {double([$box yCenter]) / $micron}]]
+        lappend buffers [insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$term getNet] getName]] -location $place]
+    }
+    if {[llength $buffers]} {
+        set_dont_touch $buffers
+    }
+    puts "$::flow_stage: [llength $buffers] ports buffered"
+}
+
+proc check_port_buffers {} {
+    set bare [bare_ports]
+    if {[llength $bare]} {
+        fail "[llength $bare] ports meet logic with no buffer between, first [[lindex $bare 0] getName]"
+    }
+}
+
+# No row has a gap: the standard cells, taps and fill of each row cover
+# it from end to end. Rows stop short of the macros' halos.
+proc check_filled_rows {} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set gaps 0
+    foreach row [$block getRows] {
+        set box   [$row getBBox]
+        set spans [expr {[dict exists $cells [$box yMin]] ? [dict get $cells [$box yMin]] : {}}]
+        set reach [$box xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span west east
+            if {$east <= [$box xMin] || $west >= [$box xMax]} continue
+            if {$west > $reach} {
+                incr gaps
+            }
+            set reach [expr {max($reach, $east)}]
+        }
+        if {$reach < [$box xMax]} {
+            incr gaps
+        }
+    }
+    if {$gaps > 0} {
+        fail "$gaps gaps in the rows are left unfilled"
+    }
+}
+
+# The router's report of violations is empty, or names each violation
+proc check_route_report {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set count [regexp -all -line {^\s*violation type:} $text]
+    if {$count > 0} {
+        fail "$count routing violations, see $report"
+    }
+    if {[string trim $text] ne ""} {
+        fail "routing report $report holds no violation that could be read"
     }
 }
 
@@ -212,4 +352,43 @@ proc report_stage {} {
     report_checks -path_delay max -group_path_count 20 -format end >> $report
     report_checks -path_delay max -fields {slew cap fanout} -digits 1 \
         > $::flow_reports/$::flow_stage.paths.rpt
+}
+
+# Buffers of the hold repair, which names them holdN, as a share of the
+# standard-cell area
+proc report_hold_buffers {} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set added  0.0
+    set count  0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^hold\d+$} [$inst getName]]} continue
+        set master [$inst getMaster]
+        set added [expr {$added + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+        incr count
+    }
+    lassign [utilization] cells
+    set summary [format "%s: %d hold buffers, %.1f um2, %.2f%% of the cell area" \
+        $::flow_stage $count $added [expr {100 * $added / $cells}]]
+    puts $summary
+    set file [open $::flow_reports/$::flow_stage.rpt a]
+    puts $file $summary
+    close $file
+}
+
+# Worst setup slack and its total, and worst hold slack, at each corner
+# of the session, as one line of the stage's timing report; the first
+# line of a session starts the file anew
+proc report_timing_summary {label} {
+    set figures {}
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        lappend figures [format "%s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $scene \
+            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+            [sta::worst_slack -min -scene $scene]]
+    }
+    set summary "$label: [join $figures {; }]"
+    puts $summary
+    set file [open $::flow_reports/$::flow_stage.timing.rpt [expr {[info exists ::timing_started] ? "a" : "w"}]]
+    set ::timing_started 1
+    puts $file $summary
+    close $file
 }

@@ -97,7 +97,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $term disconnect
         odb::dbInst_destroy $tie
     }
-    set buffer [odb::dbInst_create $block [$database findMaster $scan_out_buffer] ${out_name}_buffer]
+    # The buffer's name holds no brackets, which the parasitics files
+    # escape differently from the netlist
+    set buffer [odb::dbInst_create $block [$database findMaster $scan_out_buffer] scan_out_${chain}_buffer]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
     set pin [[lindex [[$block findBTerm $out_name] getBPins] 0] getBBox]

@@ -11,7 +11,11 @@ set_dont_use $repair_dont_use
 
 # First placement, which orders the scan chains
 global_placement -density $place_density -skip_io
-source flow/scan/stitch.tcl
+if {[file exists flow/$flow_block/stitch.tcl]} {
+    source flow/$flow_block/stitch.tcl
+} else {
+    source flow/scan/stitch.tcl
+}
 check_constraints
 
 # Timing-driven placement of the stitched netlist
