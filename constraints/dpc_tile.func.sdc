@@ -14,9 +14,8 @@ create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold  5  [get_clocks clk]
 
-# Functional mode: test_mode is low. scan_en stays free here, so that the
-# layout also repairs the paths through the scan inputs of the flops.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode. scan_en stays free here, so that the layout also
+# repairs the paths through the scan inputs of the flops.
 
 # ----------------------------------------------------------------------
 # Derates and limits
@@ -66,7 +65,7 @@ set_output_delay {*}$outside -max 300 $result_ports
 set_output_delay {*}$outside -min 0   $result_ports
 
 # Reset and scan
-set control_ports [get_ports {rst_n scan_en test_mode scan_in*}]
+set control_ports [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 300 $control_ports
 set_input_delay {*}$outside -min 0   $control_ports
 

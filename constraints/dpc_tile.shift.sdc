@@ -60,7 +60,7 @@ set_output_delay {*}$outside -max 300 $result_ports
 set_output_delay {*}$outside -min 0   $result_ports
 
 # Reset and scan
-set control_ports [get_ports {rst_n test_mode scan_in*}]
+set control_ports [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -max 300 $control_ports
 set_input_delay {*}$outside -min 0   $control_ports
 

@@ -83,7 +83,6 @@ Port                    Dir    Width       Function
 ``result_row``          out    7           row number of the row end
 ``result_data``         out    32*COLUMNS  FP32 result of column c in [32c+31:32c]
 ``scan_en``             in     1           scan shift enable
-``test_mode``           in     1           test mode
 ``scan_in``             in     4           chain inputs
 ``scan_out``            out    4           chain outputs
 ======================  =====  ==========  ================================================

@@ -589,8 +589,7 @@ same block mirrored about the x axis.
 All pins are on the north edge, on M5 at one track in three (0.144 um),
 with M3 where needed. At ``COLUMNS`` = 2 the 263 signal pins take about
 38 um at the middle of the edge. The beat inputs stand over the input
-registers, with ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` at
-their centre. The load inputs lie west of them and the results, a narrow
+registers, with ``clk``, ``rst_n`` and ``scan_en`` at their centre. The load inputs lie west of them and the results, a narrow
 group, east of them. Each chain's scan pins stand over the flops that
 the chain runs through.
 
@@ -692,9 +691,9 @@ Collector control  full flags of the four eastern tiles, grant of      10
 Ring out           valid 1, data 48                                    49
 Scan               16 chain inputs of the eastern tiles, 16 chain      38
                    outputs of the western tiles, 6 spine chains
-Reset and test     core reset, ``scan_en`` and ``test_mode``           3
+Reset and test     core reset and ``scan_en``                          2
 Clock trunk        one net at double width and spacing, in tracks      3
-Total              in tracks                                           330
+Total              in tracks                                           329
 =================  ==================================================  =====
 
 The strip routes these buses on M4 (pitch 0.048 um, 20.83 tracks a

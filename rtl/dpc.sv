@@ -340,7 +340,6 @@ module dpc
     .result_row   (result_row[0]),
     .result_data  (result_data[0]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[3:0]),
     .scan_out     (scan_out[3:0])
   );
@@ -369,7 +368,6 @@ module dpc
     .result_row   (result_row[1]),
     .result_data  (result_data[1]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[7:4]),
     .scan_out     (scan_out[7:4])
   );
@@ -398,7 +396,6 @@ module dpc
     .result_row   (result_row[2]),
     .result_data  (result_data[2]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[11:8]),
     .scan_out     (scan_out[11:8])
   );
@@ -427,7 +424,6 @@ module dpc
     .result_row   (result_row[3]),
     .result_data  (result_data[3]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[15:12]),
     .scan_out     (scan_out[15:12])
   );
@@ -456,7 +452,6 @@ module dpc
     .result_row   (result_row[4]),
     .result_data  (result_data[4]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[19:16]),
     .scan_out     (scan_out[19:16])
   );
@@ -485,7 +480,6 @@ module dpc
     .result_row   (result_row[5]),
     .result_data  (result_data[5]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[23:20]),
     .scan_out     (scan_out[23:20])
   );
@@ -514,7 +508,6 @@ module dpc
     .result_row   (result_row[6]),
     .result_data  (result_data[6]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[27:24]),
     .scan_out     (scan_out[27:24])
   );
@@ -543,7 +536,6 @@ module dpc
     .result_row   (result_row[7]),
     .result_data  (result_data[7]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in[31:28]),
     .scan_out     (scan_out[31:28])
   );

@@ -66,7 +66,7 @@ set result_nets    [expr {[ports res_data*] + [ports res_tag*] + [ports res_vali
 set ring_nets      [ports ring_out*]
 set spine_chains   [expr {[ports scan_in*] - [llength $tiles] * [tile_pins scan_in*]}]
 set scan_nets      [expr {$row_size * ([tile_pins scan_in*] + [tile_pins scan_out*]) + $spine_chains}]
-set control_nets   [expr {[tile_pins rst_n] + [tile_pins scan_en] + [tile_pins test_mode]}]
+set control_nets   [expr {[tile_pins rst_n] + [tile_pins scan_en]}]
 set strip_nets     [expr {$broadcast_nets + $load_nets + $result_nets + $collector_nets + $ring_nets \
                           + $scan_nets + $control_nets + $clock_tracks}]
 

@@ -197,7 +197,7 @@ proc place_pin_row {ports west} {
 
 set beat_bits   [concat [port_bits beat_*] [port_bits chunk_*]]
 set half        [expr {[llength $beat_bits] / 2}]
-set beat_group  [concat [lrange $beat_bits 0 [expr {$half - 1}]] clk rst_n scan_en test_mode \
+set beat_group  [concat [lrange $beat_bits 0 [expr {$half - 1}]] clk rst_n scan_en \
                         [lrange $beat_bits $half end]]
 set load_group  [port_bits load_*]
 set result_group [port_bits result_*]

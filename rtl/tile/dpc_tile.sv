@@ -36,7 +36,6 @@ module dpc_tile
 
   // Test
   input  logic                  scan_en,
-  input  logic                  test_mode,
   input  logic [3:0]            scan_in,
   output logic [3:0]            scan_out
 );

@@ -36,7 +36,6 @@ module dpc_tile_tb;
   logic [6:0]            result_row;
   logic [32*COLUMNS-1:0] result_data;
   logic                  scan_en;
-  logic                  test_mode;
   logic [3:0]            scan_in;
   logic [3:0]            scan_out;
 
@@ -64,7 +63,6 @@ module dpc_tile_tb;
     .result_row   (result_row),
     .result_data  (result_data),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
@@ -299,7 +297,6 @@ module dpc_tile_tb;
     failed    = 0;
     results   = 0;
     scan_en   = 1'b0;
-    test_mode = 1'b0;
     scan_in   = '0;
     rst_n     = 1'b0;
     next_cycle();
