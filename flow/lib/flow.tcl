@@ -229,7 +229,20 @@ proc buffer_bare_ports {buffer_cell} {
     foreach term [bare_ports] {
         set box   [[lindex [$term getBPins] 0] getBBox]
         set place [list [expr {double([$box xCenter]) / $micron}] [expr {double([$box yCenter]) / $micron}]]
-        lappend buffers [insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$term getNet] getName]] -location $place]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$term getNet] getName]] -location $place]
+        lappend buffers $buffer
+
+        # The buffer takes every load of the net, so an output port that
+        # the logic also reads hands those loads back to the buffer's input
+        if {[$term getIoType] eq "OUTPUT"} {
+            set inst     [[ord::get_db_block] findInst [get_full_name $buffer]]
+            set input    [[$inst findITerm A] getNet]
+            foreach load [[$term getNet] getITerms] {
+                if {[$load getInst] eq $inst} continue
+                $load disconnect
+                $load connect $input
+            }
+        }
     }
     if {[llength $buffers]} {
         set_dont_touch $buffers
