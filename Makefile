@@ -49,6 +49,7 @@ CI_TARGETS :=
 
 include tools/tools.mk
 include $(sort $(wildcard flow/*.mk))
+include tests/tests.mk
 
 # A prerequisite that never exists, so that keys are always worked out. It
 # must not be phony: make takes every target behind a phony one as new.
@@ -172,7 +173,8 @@ $(BUILD)/%/early.pass: $(BUILD)/%/place.odb FORCE
 
 # Each level's file adds its own target to CI_TARGETS
 .PHONY: ci
-ci: $(CI_TARGETS)
+ci:
+	tests/run_ci.sh model-test unit-test bench-check $(CI_TARGETS)
 
 clean-%:
 	rm -rf $(BUILD)/$*
