@@ -1,0 +1,48 @@
+..
+   ======================================================================
+   runs.rst    table of the runs of both levels
+   ======================================================================
+
+###########
+Run table
+###########
+
+Each row is one run of the flow that decided something. Timing is at SS
+(0.63 V, 100 C) with 5% derates, 10% on the memories and 33 ps setup
+uncertainty; hold is the worse of SS and FF with 5 ps. Before the clock
+tree the clocks are ideal. Figures that rest on the memories'
+typical-only timing are estimates. The record of each run is named in
+the last column.
+
+=====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
+Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  DRC   Cell area    Record
+                                                            (ps)                       (um2)
+=====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
+1      dpc_tile  2      placement      -193.2    -5,811     --        --        --    1,450.5      tile-placement
+2      dpc_tile  3      placement      -192.0    -13,822    --        --        --    2,582.1      tile-timing
+3      dpc_tile  3      placement      +54.1     0          --        --        --    3,545.4      tile-timing
+4      dpc_tile  3      GDS            +169.1    0          +10.7     0         0     3,517        tile-route,
+                                                                                                   tile-clock-tree
+5      dpc_tile  3      sign-off       +179.4    0          +6.7      0         0     3,517        tile-signoff
+6      dpc_tile  3      GDS            +163.8    0          +10.5     0         0     3,586.6      --
+7      dpc       3      placement      +70.2     0          -6.2      --        --    2,291.5      dpc_flow
+8      dpc       3      placement      +45.7     0          --        --        --    2,312.6      --
+=====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
+
+Notes on the rows:
+
+- Run 1 is the first placement of the tile at COLUMNS = 2 (commit
+  9879594). Its product compressor missed the clock.
+- Runs 2 and 3 place the tile at COLUMNS = 3 before and after the
+  product stage and the drain were rebuilt in the RTL (commit 8630dca).
+- Run 4 routes the tile (commit e510750). The hold figure is the FF
+  corner of the flow's own extraction.
+- Run 5 is the tile's fourth sign-off run on the netlist of run 4, which
+  failed only structure (an unread ``test_mode`` port, since removed)
+  and record. It read a design description made for the run, so it does
+  not stand for the tree.
+- Run 6 is the tile after ``test_mode`` was removed and the port buffers
+  were kept apart from internal loads (commit 13e69d4).
+- Runs 7 and 8 place the top with the routed tile's views (commit
+  7e0c4cf, and 13e69d4 with the tile of run 6). Hold is not repaired
+  before the tree.
