@@ -58,10 +58,10 @@ tile: $(BUILD)/dpc_tile/finish.gds tile-views
 # Floorplans of the tile at 1 and 3 columns
 tile-columns: $(BUILD)/dpc_tile_c1/floorplan.odb $(BUILD)/dpc_tile_c3/floorplan.odb
 
-# Synthesis, floorplan and placement of the tile, proved and held to the
-# early sign-off checks
+# Synthesis, floorplan and placement of the tile, held to the floorplan
+# targets, proved and held to the early sign-off checks
 CI_TARGETS += ci-tile
-ci-tile: $(BUILD)/dpc_tile/place.def $(BUILD)/dpc_tile/prove.pass $(BUILD)/dpc_tile/early.pass
+ci-tile: $(BUILD)/dpc_tile/place.def $(BUILD)/dpc_tile/floorplan.pass $(BUILD)/dpc_tile/prove.pass $(BUILD)/dpc_tile/early.pass
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -156,16 +156,29 @@ foreach column {0 1} side {west east} orientation {MY R0} {
 }
 
 # The scale memory at the middle of the south edge. A third column puts
-# its B memory west of it and its partial-sum memory east of it, each
-# facing the middle across a channel for their pins.
+# its two memories on the south edge instead, facing each other across
+# the middle column's logic, and the scale memory just east of them with
+# its pins east. Every pin side keeps macro_pin_front of open core in
+# front of it, which the side stacks' partial-sum memories share.
 set scale [lindex $scale_memories 0]
 lassign [size $scale] s_width s_height
-set s_x [expr {$core_mid - $s_width / 2}]
-put_macro $scale $s_x $core_south R0
 if {$columns == 3} {
-    lassign [size [lindex $b_memories 2]] b_width b_height
-    put_macro [lindex $b_memories 2] [expr {$s_x - $macro_pin_channel - $b_width}] $core_south MY
-    put_macro [lindex $partial_memories 2] [expr {$s_x + $s_width + $macro_pin_channel}] $core_south R0
+    set b_memory [lindex $b_memories 2]
+    set p_memory [lindex $partial_memories 2]
+    lassign [size $b_memory] b_width b_height
+    lassign [size $p_memory] p_width p_height
+    set b_x [expr {$core_west + $p_width + $macro_pin_front}]
+    set p_x [expr {$b_x + $b_width + $macro_pin_front}]
+    set s_x [expr {$p_x + $p_width + $macro_halo / 2}]
+    set room [expr {$core_east - $p_width - ($s_x + $s_width)}]
+    if {$room < $macro_pin_front} {
+        fail "floorplan: the south row leaves [format %.2f $room] um before the east stack, needs $macro_pin_front"
+    }
+    put_macro $b_memory $b_x $core_south MY
+    put_macro $p_memory $p_x $core_south R0
+    put_macro $scale    $s_x $core_south MY
+} else {
+    put_macro $scale [expr {$core_mid - $s_width / 2}] $core_south R0
 }
 
 # ----------------------------------------------------------------------

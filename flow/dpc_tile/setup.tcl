@@ -15,7 +15,7 @@ set core_margin       1.08
 set macro_halo        2.0
 set macro_top_gap     2.7
 set macro_stack_gap   4.0
-set macro_pin_channel 6.0
+set macro_pin_front   10.2
 
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
