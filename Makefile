@@ -171,10 +171,12 @@ $(BUILD)/%/early.pass: $(BUILD)/%/place.odb FORCE
 # Continuous integration and housekeeping
 # ----------------------------------------------------------------------
 
-# Each level's file adds its own target to CI_TARGETS
+# Each level's file adds its own target to CI_TARGETS. The bench check
+# comes last because the top's sign-off configuration includes the bump
+# sites that its floorplan writes.
 .PHONY: ci
 ci:
-	tests/run_ci.sh model-test unit-test bench-check $(CI_TARGETS)
+	tests/run_ci.sh model-test unit-test $(CI_TARGETS) bench-check
 
 clean-%:
 	rm -rf $(BUILD)/$*
