@@ -14,9 +14,15 @@ Biggar-DPC is the MX block dot-product cluster of a training
 accelerator, delivered as one hard block, ``dpc``, in ASAP7 for a 900
 MHz core clock. The chip carries 512 clusters on a daisy-chained
 register ring. Each cluster holds eight hardened tiles (``dpc_tile``) in
-two rows of four and a spine between the rows. At ``COLUMNS`` = 2 the
-block is planned at 405.0 x 189.0 um, an estimate that the frozen
-netlist replaces at RTL freeze (specification, section 9).
+two rows of four and a spine between the rows.
+
+Each tile has three columns (``COLUMNS`` = 3), so the cluster holds 24
+output columns and 56 memories, seven a tile. It performs 192, 384 or
+768 multiply-accumulates a cycle in MXINT8, MXINT4 and MXINT2, and a row
+end gives 24 results. The block's outline is 446.742 x 206.820 um,
+derived from the present routed tile of 109.782 x 92.070 um with
+channels of 2.538 um between the tiles (specification, section 9.4).
+The outline is computed again from the frozen netlist at RTL freeze.
 
 Every data port is valid/ready and registered next to its pin. The A,
 B-load and result ports, the clocks, the resets, ``ring_id``, the ring
@@ -25,40 +31,65 @@ output and the scan outputs stand on the east end, so that clusters
 chain from west to east. The block routes signals on M1 to M7 and
 carries its power mesh on M8 and M9. The chip routes nothing across it.
 
-2 Views
-=======
+2 Views and status
+==================
 
-Table 1 lists the views of the block. The flow is to write them with
-``make views`` into ``build/views/``, and only the constraints are
+The tile is routed to GDS, and its views are written. The top is placed
+on the routed tile's views, and its clock tree and routing are in
+progress. The block is not signed off. Table 1 gives the state of each
+step.
+
+==============================  ==========================  =========================================
+Step                            Tile                        Top
+==============================  ==========================  =========================================
+Synthesis, scan, placement      done                        done
+Clock tree, routing, fill, GDS  done                        in progress
+Views                           written by ``make tile``    not yet written
+Sign-off                        four runs, the last failed  not run
+                                only structure and record
+==============================  ==========================  =========================================
+
+The tile's sign-off runs read a design description made for them, so
+their verdict does not yet stand for the tree. The structure check
+failed on the tile's unread ``test_mode`` port, which has since been
+removed.
+
+Table 2 lists the views of the block. The flow is to write them into
+``build/`` once the top is routed, and only the constraints are
 committed. The memories have a typical timing view only, and all timing
 figures that rest on them are estimates and carry a 10% derate.
 
 =======  ==============================  ============================================  ===============
 View     File                            Content                                       Status
 =======  ==============================  ============================================  ===============
-GDS      ``dpc.gds``                     merged layout of the top and its tiles. The   to be written
-                                         memories ship no layout and stay empty        by the flow
+GDS      ``dpc.gds``                     merged layout of the top and its tiles. The   not yet written
+                                         memories ship no layout and stay empty
                                          cells, so chip DRC and LVS take them as
                                          black boxes.
-LEF      ``dpc.lef``                     outline, pins, supply pins on M9 and          to be written
-                                         obstructions over M1 to M8                    by the flow
-Liberty  ``dpc_ss.lib``,                 timing at SS (0.63 V, 100 C), TT (0.70 V, 25  to be written
-         ``dpc_tt.lib``, ``dpc_ff.lib``  C) and FF (0.77 V, 0 C), each written in a    by the flow
+LEF      ``dpc.lef``                     outline, pins, supply pins on M9 and          not yet written
+                                         obstructions over M1 to M8
+Liberty  ``dpc_ss.lib``,                 timing at SS (0.63 V, 100 C), TT (0.70 V, 25  not yet written
+         ``dpc_tt.lib``, ``dpc_ff.lib``  C) and FF (0.77 V, 0 C), each written in a
                                          session of its own, from constraints without
                                          driving cells
-Netlist  ``dpc.v``                       routed netlist with the tile as a module of   to be written
-                                         its own, scan chains stitched                 by the flow
-SPEF     ``dpc.spef``,                   one extraction for every corner, since the    to be written
-         ``dpc_tile.spef``               kit has one set of RC rules. The tile's file  by the flow
+Netlist  ``dpc.v``                       routed netlist with the tile as a module of   not yet written
+                                         its own, scan chains stitched
+SPEF     ``dpc.spef``,                   one extraction for every corner, since the    not yet written
+         ``dpc_tile.spef``               kit has one set of RC rules. The tile's file
                                          applies to each of its eight copies.
 SDC      ``constraints/dpc.func.sdc``,   functional mode and scan shift mode           committed
          ``constraints/dpc.shift.sdc``
 =======  ==============================  ============================================  ===============
 
+The tile's own views are written the same way today: its GDS, its
+routed netlist, an abstract with its supply pins on the M6 straps,
+Liberty at SS, TT and FF, one SPEF, and the constraints of each corner.
+The top reads the abstract and the Liberty.
+
 3 Clocks and resets
 ===================
 
-Table 2 gives the clock and reset ports. Both clocks come from the chip,
+Table 3 gives the clock and reset ports. Both clocks come from the chip,
 and the block divides neither of them.
 
 ==============  ==============================  ====================================================
@@ -76,7 +107,12 @@ Port            Function                        Inside the block
                                                 synchronizer
 ==============  ==============================  ====================================================
 
-The chip may reset either domain alone. Table 3 gives what each reset
+Each tile builds its own clock tree behind its ``clk`` pin, with an
+insertion delay of 205 ps at SS and 114 ps at FF on the routed tile
+(specification, section 11.6). The top's tree is balanced against it,
+and the block's insertion delay is known only once that tree is built.
+
+The chip may reset either domain alone. Table 4 gives what each reset
 does, as section 7.2 of the specification states it. Section 3 of the
 interface gives the first cycle after each reset.
 
@@ -96,8 +132,10 @@ Reset                 Effect
 ====================  ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset. With
-``test_mode`` at 1 both synchronizers are bypassed, and the pins drive
-the internal resets directly.
+``test_mode`` at 1 the spine's three reset synchronizers (core, port and
+ring) are bypassed, and the pins drive the internal resets directly.
+``test_mode`` goes no further than those synchronizers, and the tiles
+have no such port.
 
 4 Register ring
 ===============
@@ -119,48 +157,54 @@ timed as a static input, bounded to one ring period with no hold check.
 ======
 
 All flip-flops are on chains except the reset synchronizers' flops and
-the first stage of each data synchronizer. Table 4 gives the chain
-ports, 38 inputs and 38 outputs.
+the first stage of each data synchronizer. Table 5 gives the chain
+ports, 38 inputs and 38 outputs, with the lengths of the present
+layouts.
 
-========================================  ============================  ============  ==============
-Ports                                     Chain                         Shift clock   Length
-========================================  ============================  ============  ==============
-``scan_in[4t+k]``, ``scan_out[4t+k]``     chain k of tile t (t 0 to 7,  ``clk``       to be written
-                                          k 0 to 3)                                   by the flow
-``scan_in[36:32]``, ``scan_out[36:32]``   spine, core domain            ``clk``       to be written
-                                                                                      by the flow
-``scan_in[37]``, ``scan_out[37]``         spine, ring domain            ``ring_clk``  to be written
-                                                                                      by the flow
-========================================  ============================  ============  ==============
+========================================  ============================  ============  ====================
+Ports                                     Chain                         Shift clock   Length (flops)
+========================================  ============================  ============  ====================
+``scan_in[4t+k]``, ``scan_out[4t+k]``     chain k of tile t (t 0 to 7,  ``clk``       633, 634, 633 and
+                                          k 0 to 3)                                   634 for k 0 to 3
+``scan_in[36:32]``, ``scan_out[36:32]``   spine, core domain            ``clk``       588, 588, 589, 588
+                                                                                      and 589
+``scan_in[37]``, ``scan_out[37]``         spine, ring domain            ``ring_clk``  150
+========================================  ============================  ============  ====================
+
+The tile's lengths are those of the flow run of commit b1780c8, and the
+spine's those of the top's placement (run record "Top through the
+project's flow"). The frozen netlist sets the final lengths.
 
 In ``shift`` mode ``scan_en`` is 1, ``test_mode`` is 1 and both clocks
 run at 10 ns. ``scan_en`` also opens every clock gate. The kit's scan
 flop has only an inverted output, so each stage inverts, and a chain of
-odd length inverts from its input to its output. The four chains of a
-tile are balanced, and the spine's core chains are planned at about the
-same length. At the first placement of the tile its chains held 359, 359,
-359 and 360 flops, and the frozen netlist sets the final lengths.
+odd length inverts from its input to its output.
 
 6 Power
 =======
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
 straps of its M9 mesh, which M8 and M7 join to the tiles' M6 grids. The
-block assumes bumps on a 40 um grid over it, ``VDD`` and ``VSS`` in a
-checkerboard, 25 sites for each rail, and its drop analysis is fed only
-at those sites. The static drop is held to 2% of the supply from the
-bumps to the tile pins and the spine's cells and to 1% inside the tiles.
-The chip's own drop above the bumps is not part of these 3%.
+block assumes bumps on a 40 um grid over it, half a pitch in from its
+corner, ``VDD`` and ``VSS`` in a checkerboard. Its outline holds 11 x 5
+sites, 28 for ``VDD`` and 27 for ``VSS``, and its drop analysis is fed
+only at those sites. The static drop is held to 2% of the supply from
+the bumps to the tile pins and the spine's cells and to 1% inside the
+tiles. The chip's own drop above the bumps is not part of these 3%.
 
-The first estimate of the block's current is 257 mA at 0.70 V, about 10
-mA a ``VDD`` bump (specification, section 10.3). The memories account
-for 112 mW of it, and the logic's share is an estimate that the workload
-run replaces.
+The present estimate of the block's power is 363 mW, or 519 mA at
+0.70 V and about 18.5 mA a ``VDD`` bump (specification, section 10.3).
+It takes each tile at the 43.5 mW of the tile's sign-off run, 38.0 mW
+of it in the memories, and the spine at 15 mW. The memories' figures
+rest on their typical views, so these are estimates, as is the routed
+tile's drop of 0.87% against its 1%. An estimate of the top's drop at this power is 1.8% on ``VDD``
+and 2.0% on ``VSS`` against the 2% share, so the block's own drop
+analysis, on the routed top, may still change the mesh.
 
 7 Port budgets
 ==============
 
-Table 5 gives the port budgets of section 11.2 of the specification,
+Table 6 gives the port budgets of section 11.2 of the specification,
 counted from the mean clock arrival at the block's registers. An input
 budget is the latest arrival at the pin after the clock edge, and an
 output budget is the time that the chip takes after the pin. All minimum
@@ -181,6 +225,8 @@ every clocked port, ``shift`` mode                  in, out    its clock     5 n
 
 ``ring_id`` is bounded to one ring period, and ``rst_n`` and
 ``ring_rst_n`` to one period of the clock that each resets.
+``test_mode`` is held by the mode, at 0 in the functional mode and at 1
+in the ``shift`` mode.
 
 8 Revision B0
 =============
@@ -192,6 +238,7 @@ topology of A0 and touches at most 4% of each level's instances, so the
 GDS changes but the LEF and the bump plan of A0 stay valid for B0. The
 Liberty, netlist and SPEF views are delivered again with B0.
 
-At this revision A0 has not been routed. The ECO scripts of B0 and its
-sign-off configuration are to be written, and section 12 of the
-specification states how A0 is built so that B0 fits its budget.
+The routed tile leaves B0 little to do: 1 net above 90 ps and 4 hold
+endpoints under 10 ps, 0.02% of its 29,189 instances (specification,
+section 12.2). The top is not routed, so its count is still open. The
+ECO scripts of B0 and its sign-off configuration are to be written.

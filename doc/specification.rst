@@ -545,38 +545,64 @@ footprints, as the placer counts density. The sign-off figure
 utilisation_pct, which also counts the memories as used area, is higher
 and is reported beside it.
 
+``COLUMNS`` is 3, the value that brings the cluster nearest the
+requirements' cell count (run record "Column count from synthesis").
 Table 10 gives the memories of a tile.
 
 ===================  ==========================  =============  ==========  ========
 Macro                Use                         Size (um)      Area (um2)  Per tile
 ===================  ==========================  =============  ==========  ========
-``fakeram_256x64``   B blocks of one column      16.72 x 42.00  702.24      COLUMNS
-``fakeram7_128x64``  partial sums of one column  16.72 x 21.60  361.15      COLUMNS
+``fakeram_256x64``   B blocks of one column      16.72 x 42.00  702.24      3
+``fakeram7_128x64``  partial sums of one column  16.72 x 21.60  361.15      3
 ``fakeram7_256x32``  B scales                    8.36 x 42.00   351.12      1
 ===================  ==========================  =============  ==========  ========
 
-At ``COLUMNS`` = 2 the memories cover 2,477.9 um2. The architecture plan
-(section 8) estimates the cells at about 3,000 um2. The frozen netlist's
-area, with scan flops and taps, replaces this estimate at RTL freeze.
-The core area A, its height H and its width W = 1.2 H follow:
+The seven memories cover 3,541.3 um2.
+
+The floorplan script sizes the core from the synthesized netlist. It
+counts every flop at the area of its scan twin, adds an allowance for
+the taps, and rounds the core up to the site (0.054 um) and the row
+(0.27 um). The tile's last synthesis (the flow run of commit b1780c8)
+gave 26,647 cells and 3,171.8 um2. The scan swap turns each of its
+2,534 flops from DFFHQNx1 (1.08 x 0.27 um) into SDFHx1 (1.35 x 0.27 um),
+which adds 184.7 um2 and gives 3,356.5 um2. A first core follows:
 
 ::
 
-   A = 3,000 / 0.56 + 2,477.9  = 7,835.0 um2
-   H = sqrt(A / 1.2)           = 80.80 um
-   W = 1.2 H                   = 96.96 um
+   A = 3,356.5 / 0.56 + 3,541.3  = 9,535.1 um2
+   H = sqrt(A / 1.2)             = 89.14 um
+   W = 1.2 H                     = 106.97 um
 
-The width is rounded up to the site (0.054 um) and the height to the row
-(0.27 um), which gives a core of 96.984 x 81.000 um (300 rows) at 55.8%
-utilization. With a margin of 1.08 um (four rows) around the core for
-the pins and the ends of the grid, the tile's outline is 99.144 x 83.160
-um, or 1.19:1.
+Its 330 rows (89.14 / 0.27) take a tap at each end and one every 25 um, about 2,073
+taps of 0.029 um2 (60.4 um2). With the taps the core is:
 
-The first synthesis of the tile's RTL at ``COLUMNS`` = 2 came to about
-1,580 um2 with scan flops and taps, for a core of 79.920 x 66.690 um (run
-record "Tile placement and binding paths", section 1). The outline, and
-every figure of the top below that follows from it, is computed again
-from the frozen netlist.
+::
+
+   A = (3,356.5 + 60.4) / 0.56 + 3,541.3  = 9,643.0 um2
+   W = sqrt(1.2 A)  = 107.57 um, up to 1,993 sites  = 107.622 um
+   H = W / 1.2      = 89.685 um, up to 333 rows     = 89.910 um
+
+With a margin of 1.08 um (four rows) around the core for the pins and
+the ends of the grid, the tile's outline is 109.782 x 92.070 um, or
+1.19:1. The routed tile of the same run has this outline. Table 11 gives
+its utilization at each stage, from the floorplan and scan check and the
+stage reports of that run.
+
+=======================  ===========  ===========  ===============
+Stage                    Cells (um2)  Utilization  With memories
+=======================  ===========  ===========  ===============
+Floorplan, scan netlist  3,401.6      55.4%        71.8%
+Placement, after repair  3,538        57.7%        73.2%
+Routed                   3,569.5      58.2%        73.5%
+=======================  ===========  ===========  ===============
+
+The core is 9,676.3 um2 and its free part 6,135 um2. The last column
+counts the memories as used area, as the sign-off figure does. The
+floorplan and scan check reports 73.2% at placement, and it holds the
+placement to 56% within 2 points and the aspect ratio to 1.2:1 within
+1%, both of which pass. The tile's RTL can still change before it is
+frozen, so the outline, and every figure of the top that follows from
+it, is computed again from the frozen netlist at RTL freeze.
 
 9.2 Placement in the tile
 -------------------------
@@ -586,73 +612,100 @@ and return to the same edge. The arrangement is given for a tile of the
 lower row, whose spine edge is north. Tiles of the upper row are the
 same block mirrored about the x axis.
 
-All pins are on the north edge, on M5 at one track in three (0.144 um),
-with M3 where needed. At ``COLUMNS`` = 2 the 263 signal pins take about
-38 um at the middle of the edge. The beat inputs stand over the input
-registers, with ``clk``, ``rst_n`` and ``scan_en`` at their centre. The load inputs lie west of them and the results, a narrow
-group, east of them. Each chain's scan pins stand over the flops that
-the chain runs through.
+All 294 signal and clock pins are on the north edge, on M5 at one
+track in three (0.144 um). The beat inputs stand over the input registers, with
+``clk``, ``rst_n`` and ``scan_en`` at their centre. The load inputs lie
+west of them and the results, a narrow group, east of them. The three
+groups take the middle 43.0 um of the edge, from 35.39 to 78.40 um.
+Each chain's scan pins stand over the flops that the chain runs
+through, at 14.5, 33.4, 79.5 and 95.2 um. The middle two chains' pins
+are moved just outside the groups.
 
 The input registers and the control slice sit at the middle of the north
-edge. Column 0 occupies the west half and column 1 the east half. A
-memory's pins are all on one side edge, on M4 (west in R0), and each
-memory is turned to face the logic that it serves. Table 11 gives the
-place of each memory at ``COLUMNS`` = 2.
+edge. Column 0 occupies the west side, column 1 the east side and column
+2 the middle. A memory's pins are all on one side edge, on M4 (west in
+R0), and each memory is turned so that open core lies in front of its
+pins. The script places the memories as follows:
 
-======================  ==============================================  ======================
-Memory                  Place                                           Orientation
-======================  ==============================================  ======================
-B, column 0             against the west edge, 2.7 um below the north   MY, pins east
-                        edge of the core, level with the multipliers
-B, column 1             against the east edge, 2.7 um below the north   R0, pins west
-                        edge of the core
-Partial sums, column c  below the B memory of column c, 4.0 um from     as the B memory above
-                        it, level with the accumulators
-Scales                  at the middle of the south edge, beside the     R0
-                        exponent logic of both columns
-======================  ==============================================  ======================
+- Columns 0 and 1 each have a side stack against their side edge, the B
+  memory above the partial-sum memory. The B memory is level with the
+  multipliers and is planned 2.7 um below the north edge of the core.
+  The partial-sum memory is level with the accumulators and is planned
+  4.0 um below the B memory. The west stack is mirrored (MY), so that
+  the pins of both stacks face the middle.
+- The third column's B memory (MY, pins east) and partial-sum memory
+  (R0, pins west) stand on the south edge and face each other across the
+  middle column's logic.
+- The scale memory stands just east of them on the south edge, with its
+  pins east (MY).
 
-A side stack needs 70.3 um of height with both gaps (42.00 and 21.60 um
-of memories, 2.7 um above and 4.0 um between). Where the core is lower,
-the two gaps shrink alike, down to nothing at 63.6 um. A halo of 2 um
-around each memory keeps cells off its edges. Results return to the
-north edge on a narrow path east of the beat inputs.
+Every pin side has 10.2 um of open core in front of it, and two pin
+sides that face each other share that space. The script stops where the south row would leave less than that
+before the east stack.
+
+A memory's pins are short M4 stubs on every sixth M4 track (0.288 um),
+and the router reaches none of them off the tracks. The script therefore
+moves each memory by whole rows, nearest first and within the core,
+until its pins stand on the M4 tracks. Row and M4 pitch meet every eight
+rows (2.16 um), so no memory moves by more than four rows (run record
+"Tile routing and memory pins"). Table 12 gives the places in the routed
+tile of the flow run of commit b1780c8, with the lower-left corner
+counted from the tile's origin.
+
+======================  ================  ===========  ==============================
+Memory                  Corner (um)       Orientation  In front of the pins
+======================  ================  ===========  ==============================
+B, column 0             1.080, 45.360     MY           open core, 74.16 um to the B
+                                                       memory of column 1
+Partial sums, column 0  1.080, 21.600     MY           10.17 um of core, then the back
+                                                       of the B memory of column 2
+B, column 1             91.962, 45.360    R0           open core
+Partial sums, column 1  91.962, 21.600    R0           10.97 um of core, shared with
+                                                       the scale memory
+B, column 2             27.972, 2.160     MY           10.23 um of core, shared with
+                                                       the partial sums of column 2
+Partial sums, column 2  54.918, 2.160     R0           the same 10.23 um
+Scales                  72.630, 2.160     MY           10.97 um of core, shared with
+                                                       the partial sums of column 1
+======================  ================  ===========  ==============================
+
+The core runs from 1.080 to 108.702 um in x and from 1.080 to 90.990 um
+in y. After the moves onto the tracks the B memories of the side stacks
+stand 3.63 um below the north edge of the core, the partial-sum memories
+2.16 um below them, and the south row 1.08 um above the south edge. The
+10.17 um in front of the west partial-sum memory is the 10.2 um rounded
+down to the site. A halo of 2 um around each memory keeps cells off its
+edges. Results return to the north edge on a narrow path east of the
+beat inputs.
 
 9.3 Arrangement by COLUMNS
 --------------------------
 
 The floorplan script derives the arrangement from ``COLUMNS`` and checks
-it against the outline. At ``COLUMNS`` = 3 the third column takes the
-middle of the tile. Its B memory stands on the south edge west of the
-scale memory (MY) and its partial-sum memory east of it (R0), each 6 um
-from the scale memory, so that their pins face the middle.
+it against the outline. At ``COLUMNS`` = 2 the two side stacks stand as
+at 3, and the scale memory stands alone at the middle of the south edge
+(R0). A side stack needs 70.3 um of core height with both gaps (42.00
+and 21.60 um of memories, 2.7 um above and 4.0 um between). Where the
+core is lower, the two gaps shrink alike, down to nothing at 63.6 um. At
+``COLUMNS`` = 1 the east stack is left out. The core is then lower than
+63.6 um, so the partial-sum memory stands against the free east edge at
+the south (R0, pins west), and the B memory keeps its place against the
+west edge (run record "Tile memory stacks and the outline").
 
-At ``COLUMNS`` = 1 the east stack is left out. The core is then 58.59 um
-high, less than the 63.6 um of a side stack without gaps. The
-partial-sum memory therefore stands against the free east edge at the
-south (R0, pins west), and the B memory keeps its place against the west
-edge.
+Table 13 gives the tile at each value. The figures at 1 and 2 come from
+placements of the RTL after its timing changes (run record "Tile timing
+closed in the RTL", Table 3) and are not carried further. Those at 3
+come from the flow run of commit b1780c8.
 
-Table 12 gives the outlines. The cell areas scale the estimate of
-section 9.1 by the column count (1,500 um2 a column). All figures but
-the memory area are therefore estimates, and each outline is computed
-again from the synthesized netlist before ``COLUMNS`` is set.
-
-===========================  ================  ================  =================
-Figure                       COLUMNS 1         COLUMNS 2         COLUMNS 3
-===========================  ================  ================  =================
-Cell area, estimate (um2)    1,500             3,000             4,500
-Memory area (um2)            1,414.5           2,477.9           3,541.3
-Core (um)                    70.092 x 58.59    96.984 x 81.00    117.882 x 98.28
-Utilization                  55.7%             55.8%             55.9%
-Tile outline (um)            72.252 x 60.75    99.144 x 83.16    120.042 x 100.44
-Tile pitch in the top (um)   74.304            101.952           122.688
-Top outline (um)             295.2 x 144.2     405.0 x 189.0     488.1 x 223.6
-Farthest pair register (um)  259               355               428
-===========================  ================  ================  =================
-
-The last line is the length of the A broadcast from the port register at
-the west end to the register of the farthest pair (section 11.5).
+===========================  ===============  ===============  =================
+Figure                       COLUMNS 1        COLUMNS 2        COLUMNS 3
+===========================  ===============  ===============  =================
+Cell area, synthesis (um2)   1,097.7          2,132.4          3,171.8
+Memory area (um2)            1,414.5          2,477.9          3,541.3
+Tile outline (um)            67.4 x 56.7      91.2 x 76.4      109.782 x 92.070
+Partial-sum memories         east edge,       side stacks      side stacks and
+                             south                             south edge
+===========================  ===============  ===============  =================
 
 9.4 Top
 -------
@@ -665,8 +718,14 @@ the M5 track (0.048 um) and the M7 track (0.064 um). Pins, grid landings
 and rows then fall on the top's grids in all eight copies. In y the
 origins stand on the row grid. The tile pitch is the smallest step of
 that grid that leaves a channel of at least 2 um, the halo kept around
-each tile. This is 59 steps, or 101.952 um, and leaves channels of 2.808
-um against the limit of 10 um. The channels hold no cells.
+each tile:
+
+::
+
+   (109.782 + 2) / 1.728 = 64.7, up to 65 steps = 112.320 um
+
+This leaves channels of 2.538 um against the limit of 10 um. The
+channels hold no cells.
 
 Each pair of facing tiles has its broadcast register, its B-load
 register and the four collector entries of its two tiles in the strip
@@ -675,7 +734,7 @@ collector's arbiter and the ring stop stand at the west end of the
 strip.
 
 The strip's height is set by the horizontal tracks that the long buses
-need at its centre. Table 13 counts the nets that cross the centre of
+need at its centre. Table 14 counts the nets that cross the centre of
 the strip.
 
 =================  ==================================================  =====
@@ -691,7 +750,7 @@ Collector control  full flags of the four eastern tiles, grant of      10
 Ring out           valid 1, data 48                                    49
 Scan               16 chain inputs of the eastern tiles, 16 chain      38
                    outputs of the western tiles, 6 spine chains
-Reset and test     core reset and ``scan_en``                          2
+Reset and scan     core reset and ``scan_en``                          2
 Clock trunk        one net at double width and spacing, in tracks      3
 Total              in tracks                                           329
 =================  ==================================================  =====
@@ -704,10 +763,10 @@ pin access, the M6 power straps and spacing along the long nets.
 
 ::
 
-   330 / (0.40 x 36.46) = 22.63 um, rounded up to 84 rows = 22.68 um
+   329 / (0.40 x 36.46) = 22.56 um, rounded up to 84 rows = 22.68 um
 
-The bus widths do not depend on ``COLUMNS``, and the strip is 22.68 um
-high at all three column counts.
+The bus widths do not depend on ``COLUMNS``. The 40% share is a
+planning figure, which the top's routing confirms or changes.
 
 The ports stand on the ends of the strip, on M4 and M6. The west end
 holds A in, B load, results out, the clocks and resets, ``ring_id``,
@@ -719,11 +778,15 @@ The top's outline follows:
 
 ::
 
-   width  = 3 x 101.952 + 99.144  = 405.0 um
-   height = 2 x 83.16 + 22.68     = 189.0 um
+   width  = 3 x 112.320 + 109.782  = 446.742 um
+   height = 2 x 92.070 + 22.68     = 206.820 um
 
-The top routes signals on M1 to M7. M8 and M9 carry the power mesh
-(section 10).
+The last floorplan and placement of the top, on the routed tile of
+commit b1780c8, have this outline. The floorplan and scan check was last
+run on the top of the earlier routed tile (109.026 x 91.260 um, top
+445.986 x 205.200 um, channels 3.294 um), where it passed every item
+(run record "Top through the project's flow"). The top routes signals
+on M1 to M7. M8 and M9 carry the power mesh (section 10).
 
 10 Power grid and IR drop
 =========================
@@ -733,8 +796,8 @@ The top routes signals on M1 to M7. M8 and M9 carry the power mesh
 
 The cluster has one supply, VDD and VSS. The tile's grid uses M1 to M6,
 and the top adds a mesh on M8 and M9 that is joined to the tiles through
-M7. Table 14 gives the layers. A pitch runs from a strap to the next
-strap of the same net, and the top's IR run sets the M8 and M9 straps.
+M7. Table 15 gives the layers. A pitch runs from a strap to the next
+strap of the same net.
 
 =====  ======  ==========  ====================================  ==========  ==========
 Level  Layer   Direction   Use                                   Width (um)  Pitch (um)
@@ -746,23 +809,25 @@ tile   M6      horizontal  straps, which are the tile's supply   0.288       5.4
                            pins
 top    M7      vertical    straps that land on the tiles' M6     0.544       10.24
                            straps
-top    M8      horizontal  mesh                                  IR run      IR run
-top    M9      vertical    mesh, fed at the bumps                IR run      IR run
+top    M8      horizontal  mesh                                  1.6         6.0
+top    M9      vertical    mesh, fed at the bumps, a pair        1.6         8.0
+                           either side of each bump column
 =====  ======  ==========  ====================================  ==========  ==========
 
-In the strip and the channels the top draws rails and M5 and M6 straps
-like the tile's. Over each tile the top's M7 straps stand at fixed
-places, counted from the tile's west edge, which the mirror about the x
-axis leaves alone. VDD lands at 2.56 + 10.24 k um and VSS half a pitch
-further on. Both levels' grid scripts read these figures from one
-setting, and the tile's analysis therefore assumes the landings that the
-top draws.
+The M8 and M9 straps were set by the drop estimate on the placed top
+(run record "Top floorplan and supply mesh", section 4). In the strip
+the top draws rails and M5 and M6 straps like the tile's. Over each tile
+the top's M7 straps stand at fixed places, counted from the tile's west
+edge, which the mirror about the x axis leaves alone. VDD lands at
+2.56 + 10.24 k um and VSS half a pitch further on. Both levels' grid
+scripts read these figures from one setting, and the tile's analysis
+therefore assumes the landings that the top draws.
 
 10.2 Drop budget
 ----------------
 
 The static drop on each rail is limited to 3% of the supply at the
-typical corner (0.70 V). The drops of the two levels add, and Table 15
+typical corner (0.70 V). The drops of the two levels add, and Table 16
 shares the limit out between them.
 
 =====  =====  =======  ==============================  ==============================
@@ -776,68 +841,88 @@ top    2%     14.0 mV  the bump sites                  the landing points and th
 
 The tile's analysis is fed only at the landing points, never along whole
 straps, so the run along M6 between landings counts inside the tile's
-1%. The top's analysis is fed only at the bump sites. Bumps are assumed
-on a 40 um grid over the cluster, VDD and VSS in a checkerboard. The
-cluster's 405.0 x 189.0 um hold 10 x 5 sites, 25 for each rail.
+1%. On the tile of 109.782 um these are 11 VDD and 10 VSS landings on
+each of its 17 M6 straps of a net, 187 VDD and 170 VSS points. The top's
+analysis is fed only at the bump sites. Bumps are assumed on a 40 um
+grid over the cluster, half a pitch in from its corner, VDD and VSS in a
+checkerboard. The cluster's 446.742 x 206.820 um hold 11 x 5 sites, 28
+for VDD and 27 for VSS.
 
 10.3 Currents
 -------------
 
-Each ``fakeram_256x64`` and ``fakeram7_128x64`` draws 3 mW, and each
-``fakeram7_256x32`` 2 mW. The logic's power is a first estimate, from
-the cell counts of the requirements (24,000 a tile and 12,000 in the
-spine) at about 0.33 uW a cell at 900 MHz, clock included. The workload
-run's power replaces it. Table 16 gives each level's current at 0.70 V.
+The requirements take 3 mW for each ``fakeram_256x64`` and
+``fakeram7_128x64`` and 2 mW for each ``fakeram7_256x32``, which is
+20 mW for the seven memories of a tile. The tile's fourth sign-off run
+measured 43.5 mW on the routed tile, 38.0 mW of it in the memories, with
+the tile's unit testbench clocked at 1.111 ns (run record "Tile sign-off
+runs", section 3). Both figures rest on the memories' typical views and
+are estimates. The memories' share is nearly twice the requirements'
+figure, and the drop analysis takes the measured power. The spine's
+15 mW is the estimate that the top's drop estimate took, where each
+cluster figure is eight tiles and 15 mW (run record "Top floorplan and
+supply mesh", Table 4). Table 17 gives each level's current at 0.70 V.
 
-==================================  ==========  ============
-Item                                Power (mW)  Current (mA)
-==================================  ==========  ============
-Memories of one tile, COLUMNS = 2   14          20.0
-Logic of one tile, estimate         8           11.4
-One tile                            22          31.4
-Spine logic, estimate               4           5.7
-Cluster                             180         257
-Each of the 25 VDD bumps                        10.3
-==================================  ==========  ============
+============================================  ==========  ============
+Item                                          Power (mW)  Current (mA)
+============================================  ==========  ============
+Memories of one tile, requirements' figures   20          28.6
+Memories of one tile, sign-off run            38.0        54.3
+Logic of one tile, sign-off run               5.5         7.9
+One tile, sign-off run                        43.5        62.1
+Spine, estimate                               15          21.4
+Cluster, eight tiles and the spine            363         519
+Each of the 28 VDD bumps                                  18.5
+============================================  ==========  ============
 
-The cluster draws about 2.4 W/mm2, of which the memories are 1.5 W/mm2.
+The cluster draws about 3.9 W/mm2 over its 0.0924 mm2, of which the
+memories are 3.3 W/mm2. The power of the cluster's workload run, on the
+routed top, replaces these figures.
 
-10.4 First drop estimate
-------------------------
+10.4 Drop estimates
+-------------------
 
-Table 17 estimates the tile's drop on one rail for the grid of Table 14,
-the platform's wire and via resistances and an even 4.0 uA/um2. Each
-line is the largest drop along one kind of segment between feeds of the
-same net.
+Table 18 estimates the tile's drop on one rail for the grid of Table 15,
+the platform's wire and via resistances and an even current density.
+Each line is the largest drop along one kind of segment between feeds of
+the same net. The first estimate took 4.0 uA/um2. The tile's 62.1 mA
+over its 10,108 um2 is 6.1 uA/um2, and every line scales with it.
 
-========================================================  ==========
-Segment                                                   Drop (mV)
-========================================================  ==========
-M1 and M2 rails between M5 straps, 5.4 um                 0.22
-Vias from the rails to M5 (V2, V3 and V4, one cut each)   0.54
-M5 straps between M6 straps, 5.4 um                       0.30
-Vias from M5 to M6 (V5, two cuts)                         0.69
-M6 straps between landings, 10.24 um                      0.37
-Total                                                     2.1 (0.3%)
-========================================================  ==========
+========================================================  ==========  ==========
+Segment                                                   4.0 uA/um2  6.1 uA/um2
+                                                          (mV)        (mV)
+========================================================  ==========  ==========
+M1 and M2 rails between M5 straps, 5.4 um                 0.22        0.34
+Vias from the rails to M5 (V2, V3 and V4, one cut each)   0.54        0.82
+M5 straps between M6 straps, 5.4 um                       0.30        0.46
+Vias from M5 to M6 (V5, two cuts)                         0.69        1.05
+M6 straps between landings, 10.24 um                      0.37        0.56
+Total                                                     2.1 (0.3%)  3.2 (0.5%)
+========================================================  ==========  ==========
 
-The memories draw about 1.5 times the average density over their
-footprints, which still leaves the tile well within 7.0 mV.
+The tile's fourth sign-off run, fed at the landing points, measured
+6.09 mV (0.87%) against the 7.0 mV of the tile's share, about twice the
+even estimate. The even estimate spreads the memories' current over the
+whole tile, whereas the memories draw 54.3 of the 62.1 mA over 3,541 um2
+(15.3 uA/um2, against 1.3 uA/um2 in the logic). The tile keeps 0.9 mV
+of its share, so a workload with more activity, or the memories' real
+power, could take it over.
 
-The top's share depends on how the mesh spreads each bump's 10.3 mA. Fed
-at one point a bump, the drop out to the middle between two bumps of one
-rail (about 28 um) is near
+The top's drop was estimated on an earlier placed top (404.406 x
+187.920 um, 10 x 5 bump sites) with the bump sites as the only sources,
+the mesh of Table 15 and each tile drawing a set power (run record "Top
+floorplan and supply mesh", Table 4). At 30 mW a tile it gave 1.22%
+(VDD) and 1.39% (VSS), and at 40 mW 1.63% and 1.85%. Carried on
+linearly to the 43.5 mW of the tile's sign-off run, this gives:
 
 ::
 
-   V = I Rs ln(28 / 0.8) / (2 pi)
+   VDD  1.63 + 3.5 x (1.63 - 1.22) / 10  = 1.77%
+   VSS  1.85 + 3.5 x (1.85 - 1.39) / 10  = 2.01%
 
-where Rs is the sheet resistance of M8 and M9 (about 0.4 ohm a square)
-divided by the share of each layer that one net covers. At a share of
-16% (straps of 1.6 um every 10 um) this gives about 15 mV, over the 14.0
-mV of the top, and at 32% about 7 mV. The mesh is therefore planned with
-each net covering about a third of M8 and of M9, and the top's IR run
-settles the straps.
+VSS is then at the limit of the top's 2% share. These figures are
+estimates on an earlier outline. The sign-off's drop analysis of the
+routed top settles the mesh.
 
 11 Timing budgets
 =================
@@ -849,7 +934,7 @@ Both clocks are timed for setup at the slow corner (SS, 0.63 V, 100 C)
 and for hold at the slow and the fast corner (FF, 0.77 V, 0 C), with 5%
 on-chip variation, early and late, on cells and nets. The memories,
 which have a typical view only, carry 10%. Power and IR drop are taken
-at the typical corner (TT, 0.70 V, 25 C). Table 18 gives the clock
+at the typical corner (TT, 0.70 V, 25 C). Table 19 gives the clock
 targets by mode.
 
 =====  ============  ========  =================  ========  ========
@@ -861,7 +946,11 @@ shift  both          10 ns     33 ps              5 ps      10 ps
 =====  ============  ========  =================  ========  ========
 
 ``clk`` and ``ring_clk`` are asynchronous in both modes. In ``shift``
-mode ``scan_en`` and ``test_mode`` are 1.
+mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` ends at the
+spine's three reset synchronizers, and the tile has no such port. The
+tile's ``shift`` mode holds only ``scan_en`` at 1, and its ``func`` mode
+leaves ``scan_en`` free, so that the layout also repairs the paths
+through the scan inputs of the flops.
 
 11.2 Cluster ports
 ------------------
@@ -872,7 +961,7 @@ latest arrival at the pin after the clock edge, and an output budget is
 the time that the outside takes after the pin, so an output must reach
 its pin that long before the next edge. All minimum delays are 0. The
 ready of each interface is held to the stricter figure of the two
-directions. Table 19 gives the budgets.
+directions. Table 20 gives the budgets.
 
 ==================================================  =========  ============  =======
 Ports                                               Direction  Clock         Budget
@@ -897,18 +986,16 @@ each is bounded to one period of the clock that it resets.
 The spine drives the beat inputs of a tile from the broadcast register
 of the tile's pair and the load inputs from the pair's B-load register,
 and it captures the tile outputs in a collector entry of the pair. These
-registers stand in the strip at the middle of the pair. The farthest pin
-of a tile's spine edge is about 70 um from them along the wires. This is
-half the tile's width (49.6 um), half the strip (11.3 um), the tile's
-margin (1.1 um) and an allowance for detours. At ``COLUMNS`` = 2 the
-pins take only the middle 38 um of the edge, and most of these wires are
-about half as long.
+registers stand in the strip at the middle of the pair. At ``COLUMNS`` =
+3 the bus pins lie within 23.5 um of the tile's middle (section 9.2), so
+the farthest is 23.5 + 11.3 + 1.1 = 35.9 um from these registers before
+detours, with half the strip (11.3 um) and the tile's margin (1.1 um).
+The derivation below keeps the 70 um wire of the first plan, about twice
+that, for detours.
 
-Tile inputs arrive at most 300 ps after the clock, and tile outputs must
-reach their pins 300 ps before the next edge. Table 20 derives both
-figures at the slow corner from the kit's Liberty (RVT cells) and the
-platform's M4 resistance. The figures in ps are estimates until the
-first routed run.
+Table 21 derives the tile's budgets at the slow corner from the kit's
+Liberty (RVT cells) and the platform's M4 resistance. Its figures in ps
+are estimates.
 
 ==============================================================  ======  ======
 Item                                                            Input   Output
@@ -924,15 +1011,33 @@ Budget                                                          300     300
 Reserve                                                         70      146
 ==============================================================  ======  ======
 
+The tile's constraints give every port the same budget of 300 ps, as
+Table 22 lists. A budget counts from the mean clock arrival at the
+tile's registers. Every input is driven by a BUFx4 and every output
+loads 10 fF. The ``shift`` mode keeps the same budgets on its 10 ns
+clock.
+
+======================================  =========  =======  =======
+Ports                                   Direction  Maximum  Minimum
+======================================  =========  =======  =======
+``beat_*``, ``chunk_*``                 in         300 ps   0
+``load_*``                              in         300 ps   0
+``result_*``                            out        300 ps   0
+``rst_n``, ``scan_en``, ``scan_in``     in         300 ps   0
+``scan_out``                            out        300 ps   0
+======================================  =========  =======  =======
+
 The tile takes its 33 ps of setup uncertainty inside its own budget, and
-it is not counted here. A tile path from an input pin to a register
-therefore has 1,111 - 300 - 33 ps less the register's setup, and a path
-from a register to an output pin has 778 ps. The reserve covers the
-spread of the pins and the difference between the tile's timing view and
-flat timing. All tile ports have a minimum delay of 0. At the fast
-corner the spine's fastest input arrives about 80 ps after the clock
-(register and repeater), which covers the 10 ps hold uncertainty of B0
-and 30 ps of skew.
+it is not counted in Table 21. A tile path from an input pin to a
+register therefore has 1,111 - 300 - 33 ps less the register's setup,
+and a path from a register to an output pin has 778 ps. The reserve
+covers the spread of the pins and the difference between the tile's
+timing view and flat timing. At the fast corner the spine's fastest
+input arrives an estimated 80 ps after the clock (register and
+repeater), which covers the 10 ps hold uncertainty of B0 and 30 ps of
+skew. In its fourth sign-off run the routed tile met setup with 179.4 ps
+to spare at SS, port paths included, and its port skew was 5.6 ps (run
+record "Tile sign-off runs", Table 2).
 
 11.4 Memories
 -------------
@@ -943,7 +1048,7 @@ corner, or 240 ps with the 10% derate. Each memory's clock pin is
 clocked 50 ps ahead of the registers that drive its inputs, measured at
 the fast corner. Hold at the memory inputs then needs only the hold
 uncertainty and takes few hold buffers, while the read path gains 50 ps.
-The input paths lose the same 50 ps. Table 21 gives the resulting
+The input paths lose the same 50 ps. Table 23 gives the resulting
 budgets at the slow corner.
 
 ============  ================  ============================  ====================================
@@ -955,19 +1060,62 @@ Read          memory read data  partial-product registers     1,111 + 50 - 240 -
                                 (edge 3)
 ============  ================  ============================  ====================================
 
+On the routed tile the seven clock pins lead the registers by 46.8 to
+56.4 ps at FF, and the tile's clock check holds each to 50 +- 10 ps
+(section 11.6). These leads rest on the memories' typical views and are
+estimates.
+
 11.5 Broadcast hop
 ------------------
 
 The A broadcast runs from the port register at the west end to the
-register of each pair, 355 um to the farthest pair at ``COLUMNS`` = 2
-(Table 12). The first repeater stands beside the port register, and the
-wire is repeated every 100 um on M6 or every 75 um on M4 (BUFx8). At the
-slow corner the far register then sees the beat an estimated 360 ps (M6)
-to 425 ps (M4) after the clock, with transitions under 50 ps at each
-stage, against the 1,033 ps (1,111 - 33 - 45) that the period leaves
-before variation. The other long nets of the strip (the B-load trunk,
-the result read bus, ring out and the scan nets) are repeated at the
-same spacing.
+register of each pair. The farthest pair's register stands at the middle
+of the last tile, 3 x 112.320 + 109.782 / 2 = 392 um from the west end.
+The first repeater stands beside the port register. A BUFx4 at the slow
+corner drives 90 um of M4, or 105 um of M6, to a 90 ps transition, and
+the taps along the bus and the 5% net derate leave 80 um, so the top
+keeps its repeaters within 80 um of each other. The period leaves the
+hop 1,033 ps (1,111 - 33 - 45) before variation.
+
+The top's placement repairs every data net to 84 ps, which put the A
+broadcast's repeaters about 50 um apart (BUFx3), with no transition over
+90 ps (run record "Top placement and binding paths", section 2). The
+other long nets of the strip (the B-load trunk, the result read bus,
+ring out and the scan nets) are repeated the same way. On the placed top
+of the earlier routed tile the registers of the A broadcast had 165.5 ps
+of slack at SS with ideal clocks (run record "Top through the project's
+flow", Table 3).
+
+11.6 Tile clock tree
+--------------------
+
+Each tile builds its own tree from its ``clk`` pin, and the memories'
+clock pins hang on a branch of their own that leads the registers
+(section 11.4). The top's tree is balanced against the tile's insertion
+delay, so that spine registers on tile ports see the same arrival as the
+tile registers behind them. Table 24 gives the tree of the routed tile,
+from the tile's clock check (run record "Tile clock tree and early
+memory clocks", run 4 of the run table) and its fourth sign-off run.
+The FF figures and the leads rest on the memories' typical views and are
+estimates.
+
+=========================================  ==============================
+Figure                                     Value
+=========================================  ==============================
+Register insertion delay, SS               201.4 to 210.7 ps, mean 205.3
+Register insertion delay, FF               110.2 to 116.9 ps, mean 113.7
+Skew between registers, clock check        9.3 ps at SS, 6.7 ps at FF
+Skew between registers, sign-off run       10.1 ps
+Largest clock pin transition, SS           44.0 ps (limit 80 ps)
+Memory clock lead at FF                    46.8 to 56.4 ps (50 +- 10 ps)
+Hold buffers, share of the cell area       330, 0.77% (limit 8%)
+=========================================  ==============================
+
+Three delay buffers ahead of the tree's root delay the whole register
+tree until the latest memory leads by 50 ps, so the insertion delay is
+higher than the tree alone would give (151 to 159 ps at SS from the tree
+builder). The top's tree must match it. The clock check was not repeated
+on the tile of commit b1780c8.
 
 12 Revision B0 readiness
 ========================
@@ -980,7 +1128,7 @@ rules of the next stepping. It adds, resizes or moves cells and nothing
 else. It is a script on A0's routed database, and any change of RTL or
 tests is a patch that make applies to a copy. B0 has its own sign-off
 configuration with the same limits, a table of what is frozen and its
-own targets. Table 22 compares the two revisions.
+own targets. Table 25 compares the two revisions.
 
 ==================  ========================  ========================================
 Rule                A0                        B0
@@ -996,33 +1144,45 @@ Frozen                                        RTL, floorplan, pins, memory place
                                               grid and clock-tree topology
 ==================  ========================  ========================================
 
+The ECO scripts of B0 and its sign-off configuration are not written
+yet.
+
 12.2 A0 built for B0
 --------------------
 
 A0 is built so that B0 fits in its budget:
 
 - Clock trees are built to at most 80 ps of transition at SS, because
-  B0 cannot change their topology.
+  B0 cannot change their topology. The routed tile's largest clock pin
+  transition is 44.0 ps (Table 24).
 - Data nets are repaired to 84 ps, 30% below A0's limit of 120 ps.
 - The long nets of the strip are repeated as section 11.5 states, which
-  keeps them far below 90 ps.
-- Placement keeps whitespace beside hold-critical endpoints (memory
-  inputs, the tile's input registers, the collector entries and the scan
-  inputs of flops), so that a hold buffer can stand next to each without
-  moving its neighbours.
-
-Table 23 gives the budget of each level. The instance counts are the
-requirements' estimates, and the frozen netlists' counts replace them.
-
-=====  ========================  ===========================  ===========================
-Level  Instances                 B0 budget, 4%                A0 trigger, 2%
-=====  ========================  ===========================  ===========================
-tile   24,000                    960                          480
-top    12,000 and its repeaters  480 and 4% of the repeaters  240 and 2% of the repeaters
-=====  ========================  ===========================  ===========================
+  keeps them below 90 ps.
+- Placement is planned to keep whitespace beside hold-critical endpoints
+  (memory inputs, the tile's input registers, the collector entries and
+  the scan inputs of flops), so that a hold buffer can stand next to
+  each without moving its neighbours. The flow does not keep it yet.
 
 From the first routed A0 run on, each level's nets above 90 ps at the
 slow corner and its hold endpoints under 10 ps at either corner are
-counted, as a share of the level's instances, and recorded in the run
-table. Where repairing them would touch more than 2% of a level's
-instances, A0's flow is changed rather than B0's budget spent.
+counted, as a share of the level's instances. Where repairing them would
+touch more than 2% of a level's instances, A0's flow is changed rather
+than B0's budget spent. The tile's clock check prints the count, and
+does not judge it. Table 26 gives the budget of each level and the
+count so far.
+
+=====  ======================  ==============  ===============  ============================
+Level  Instances               B0 budget (4%)  A0 trigger (2%)  Count
+=====  ======================  ==============  ===============  ============================
+tile   29,189, routed          1,167           583              1 net over 90 ps at SS and
+                                                                4 hold endpoints under
+                                                                10 ps, 0.02%
+top    16,269 at placement,    650             325              not counted, the top is not
+       with taps                                                routed
+=====  ======================  ==============  ===============  ============================
+
+The tile's count comes from its clock check on the routed tile of run 4
+of the run table. The top's instances are those of its placement in the
+run record "Top through the project's flow" (Table 2), and its clock
+tree and routing will add to them. The frozen netlists' counts replace
+both.
