@@ -27,6 +27,7 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  
 6      dpc_tile  3      GDS            +163.8    0          +10.5     0         0     3,586.6      --
 7      dpc       3      placement      +70.2     0          -6.2      --        --    2,291.5      dpc_flow
 8      dpc       3      placement      +45.7     0          --        --        --    2,312.6      --
+9      dpc_tile  3      GDS            +138.5    0          +11.1     0         0     3,569.5      --
 =====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -43,6 +44,9 @@ Notes on the rows:
   not stand for the tree.
 - Run 6 is the tile after ``test_mode`` was removed and the port buffers
   were kept apart from internal loads (commit 13e69d4).
+- Run 9 is the tile after the third column's memories and the scale
+  memory were given open core in front of their pins (commit b1780c8).
+  Its floorplan check passes every item.
 - Runs 7 and 8 place the top with the routed tile's views (commit
   7e0c4cf, and 13e69d4 with the tile of run 6). Hold is not repaired
   before the tree.
