@@ -55,3 +55,12 @@ views = echo "views of $(1) at $(2)" && \
     FLOW_INPUT='$(3)' FLOW_DIR='$(BUILD)/$(1)' FLOW_SDC='$($(1)_SDC)' FLOW_LEF='$($(1)_LEF)' FLOW_LIB='$($(1)_LIB)' FLOW_EXTRA='' \
     laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/views_$(2).log flow/stages/views.tcl > /dev/null \
     || { grep -A3 'FLOW FAIL\|^Error\|ERROR' $(BUILD)/$(1)/views_$(2).log | head -n 20; false; }; }
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# A check script in a session of the layout tool; the caller sets its
+# CHECK_* variables
+# $(call layout_check,SCRIPT,LOG)
+layout_check = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
