@@ -20,11 +20,16 @@ options = kit.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
-cell_layouts = []
+# All layouts go into one library. A hardened block's GDS holds its own
+# copies of the kit's cells; read after the kit's, they are skipped by
+# name, so the block's instances fall onto the kit's cells instead of
+# copies renamed CELL$1. A level with the kit's GDS alone reads the same.
+cells = pya.Layout()
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in layout_files:
-    cells = pya.Layout()
-    cells.read(path)
-    cell_layouts.append(cells)
+    cells.read(path, merge)
+cell_layouts = [cells]
 options.lefdef_config.macro_layouts = cell_layouts
 
 design_layout = pya.Layout()
