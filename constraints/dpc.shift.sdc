@@ -64,7 +64,7 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
     lappend core_chain_outputs scan_out[$chain]
 }
 
-set core_inputs  [get_ports [concat {a_valid a_data[*] a_scale[*] a_format[*] b_valid b_data[*] b_addr[*] res_ready rst_n} $core_chain_inputs]]
+set core_inputs  [get_ports [concat {a_valid a_data[*] a_scale[*] a_format[*] b_valid b_data[*] b_addr[*] res_ready} $core_chain_inputs]]
 set core_outputs [get_ports [concat {a_ready b_ready res_valid res_data[*] res_tag[*]} $core_chain_outputs]]
 
 set_input_delay  {*}$core -max 5000 $core_inputs
@@ -78,12 +78,27 @@ set_output_delay {*}$core -min 0    $core_outputs
 
 set ring [at_mean_arrival ring_clk]
 
-set ring_inputs  [get_ports [list ring_in_valid ring_in_data[*] ring_id[*] ring_rst_n scan_in[$ring_chain]]]
+set ring_inputs  [get_ports [list ring_in_valid ring_in_data[*] ring_id[*] scan_in[$ring_chain]]]
 set ring_outputs [get_ports [list ring_out_valid ring_out_data[*] scan_out[$ring_chain]]]
 set_input_delay  {*}$ring -max 5000 $ring_inputs
 set_input_delay  {*}$ring -min 0    $ring_inputs
 set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+
+# The reset pins are asynchronous to both clocks, and with test_mode
+# high they drive the internal resets straight through the bypass. The
+# tester holds them steady while it shifts, so they are bounded to one
+# shift period with no hold check, as in functional mode.
+set_max_delay  10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# The ring reset likewise
+set_max_delay  10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # ----------------------------------------------------------------------
 # Clock domain crossings
