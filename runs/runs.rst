@@ -28,6 +28,11 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  
 7      dpc       3      placement      +70.2     0          -6.2      --        --    2,291.5      dpc_flow
 8      dpc       3      placement      +45.7     0          --        --        --    2,312.6      --
 9      dpc_tile  3      GDS            +138.5    0          +11.1     0         0     3,569.5      --
+10     dpc       3      GDS            +153.1    0          +13.7     0         0     2,423.3      dpc_clock_tree,
+                                                                                                   dpc_route
+11     dpc       3      sign-off       +166.0    0          +14.1     0         16    2,423.3      dpc_signoff
+12     dpc       3      sign-off,      --        --         --        --        20    --           dpc_signoff
+                        decks
 =====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -44,9 +49,18 @@ Notes on the rows:
   not stand for the tree.
 - Run 6 is the tile after ``test_mode`` was removed and the port buffers
   were kept apart from internal loads (commit 13e69d4).
-- Run 9 is the tile after the third column's memories and the scale
-  memory were given open core in front of their pins (commit b1780c8).
-  Its floorplan check passes every item.
 - Runs 7 and 8 place the top with the routed tile's views (commit
   7e0c4cf, and 13e69d4 with the tile of run 6). Hold is not repaired
   before the tree.
+- Run 9 is the tile after the third column's memories and the scale
+  memory were given open core in front of their pins (commit b1780c8).
+  Its floorplan check passes every item.
+- Run 10 routes the top on the tile of run 9 (commit 38b7078). Hold
+  buffers are 3.4% of cell area.
+- Runs 11 and 12 are the top's sign-off runs on the layout of run 10,
+  the first on the layout and timing groups, the second on DRC and LVS.
+  Run 11 failed the shift mode's slack on paths from ``rst_n`` (since
+  bounded as in functional mode), 16 routing markers at the tiles'
+  ``scan_out[1]`` pins, and power and drop, whose workload run failed.
+  Run 12 passed LVS and failed DRC rule M4.S.2 with 20 markers inside
+  the tiles. Both read a design description made for the runs.
