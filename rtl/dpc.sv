@@ -63,7 +63,7 @@ module dpc
     .reset_n       (core_reset_n)
   );
 
-  // Own synchronizer for the ready gates at the A and B ports
+  // Own synchronizer for the ready gates and the result valid
   dpc_reset_sync u_port_reset_sync (
     .clk           (clk),
     .reset_n_async (rst_n),
@@ -230,6 +230,7 @@ module dpc
   dpc_collector u_collector (
     .clk            (clk),
     .reset_n        (core_reset_n),
+    .port_reset_n   (port_reset_n),
     .row_drained    (row_drained),
     .result_valid   (result_valid),
     .result_row     (result_row),

@@ -7,6 +7,7 @@ module dpc_collector
 (
   input  logic                               clk,
   input  logic                               reset_n,
+  input  logic                               port_reset_n,
 
   // Row end of the last chunk accepted at the A port
   input  logic                               row_drained,
@@ -250,19 +251,24 @@ module dpc_collector
   // res_ready reaches only the output register and the valid bits. The
   // arbiter sees the skid buffer's state, which is a register.
   logic                                      output_load;
+  logic                                      output_valid;
   logic                                      skid_valid;
   logic [31:0]                               skid_data;
   logic [11:0]                               skid_tag;
 
+  // The port's reset synchronizer clears res_valid at the assertion of
+  // rst_n, a cycle before the core reset reaches the output register
+  assign res_valid      = output_valid & port_reset_n;
+
   assign upstream_ready = ~skid_valid;
-  assign output_load    = ~res_valid | res_ready;
+  assign output_load    = ~output_valid | res_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      res_valid  <= 1'b0;
+      output_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (output_load) begin
-      res_valid  <= skid_valid | push;
+      output_valid <= skid_valid | push;
       skid_valid <= 1'b0;
     end else if (push) begin
       skid_valid <= 1'b1;
@@ -290,7 +296,7 @@ module dpc_collector
     if (!reset_n)
       result_waiting <= 1'b0;
     else
-      result_waiting <= (entry_full != '0) | res_valid | skid_valid;
+      result_waiting <= (entry_full != '0) | output_valid | skid_valid;
   end
 
   // ====================================================================
