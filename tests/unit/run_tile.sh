@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNIT_BUILD:-$root/build/unit}
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells=${KIT_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 passed=0
 failed=0
 
