@@ -196,13 +196,24 @@ proc port_bits {pattern} {
     }]
 }
 
+# The router must enter each pin through a via inside it. Metal of the
+# pin's net that sticks out of the pin's inner end reaches the abstract
+# as a short obstruction against the pin, which the top cannot route
+# around. The inner end therefore stands half an M4 pitch below an M4
+# track, so that a via from the lowest track in the pin keeps its M5
+# inside. A pin is at least pin_length long.
+lassign [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_step
+set m4_step   [microns $m4_step]
+set pin_inner [on_grid [expr {$die_height - $pin_length}] [expr {[microns $m4_origin] - $m4_step / 2}] $m4_step]
+
 proc place_pin_row {ports west} {
-    set track [microns [[[$::block getTech] findLayer $::pin_layer] getPitch]]
-    set y     [expr {$::die_height - $::pin_length / 2}]
-    set x     [on_grid $west 0 $track]
+    set track  [microns [[[$::block getTech] findLayer $::pin_layer] getPitch]]
+    set length [expr {$::die_height - $::pin_inner}]
+    set y      [expr {$::die_height - $length / 2}]
+    set x      [on_grid $west 0 $track]
     foreach port $ports {
         place_pin -pin_name $port -layer $::pin_layer -location [list [expr {$x + $track / 4}] $y] \
-            -pin_size [list [expr {$track / 2}] $::pin_length]
+            -pin_size [list [expr {$track / 2}] $length]
         set x [expr {$x + $::pin_pitch}]
     }
     return $x
@@ -229,6 +240,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     place_pin_row [list scan_in\[$chain\] scan_out\[$chain\]] $middle
 }
+
+# An M5 blockage one wire wide runs one spacing below the pins' ends and
+# a micron past the outer pins, so that no wire enters a pin from below.
+# A wider blockage would need the wide-metal spacing from the pins.
+set keepout_west $die_width
+set keepout_east 0.0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+        set keepout_west [expr {min($keepout_west, [microns [[$pin getBBox] xMin]] - 1.0)}]
+        set keepout_east [expr {max($keepout_east, [microns [[$pin getBBox] xMax]] + 1.0)}]
+    }
+}
+set m5          [[$block getTech] findLayer $pin_layer]
+set keepout_top [expr {$pin_inner - [microns [$m5 getSpacing]]}]
+odb::dbObstruction_create $block $m5 \
+    [expr {round(max(0.0, $keepout_west) * $micron)}] \
+    [expr {round(($keepout_top - [microns [$m5 getWidth]]) * $micron)}] \
+    [expr {round(min($die_width, $keepout_east) * $micron)}] \
+    [expr {round($keepout_top * $micron)}]
 
 # ----------------------------------------------------------------------
 # Taps
@@ -265,6 +296,56 @@ add_pdn_connect -grid memories -layers {M4 M5}
 global_connect
 pdngen
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------
+# Supply vias beside memory pins
+# ----------------------------------------------------------------------
+
+# A memory's M4 supply rails stop 24 nm short of its pin edge, level with
+# some of its signal pins. Where an M5 strap crosses a rail's end, the
+# grid's via comes closer to the wire that the router brings to the pin
+# than the M4 end-to-end spacing allows (M4.S.2), and the router's own
+# check does not see it. Such vias are taken out; the straps further in
+# still feed the rail.
+set memories {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins [lmap term [$inst getITerms] {
+        expr {[$term getSigType] eq "SIGNAL" ? [$term getBBox] : [continue]}
+    }]
+    lappend memories [list [[$inst getBBox] getBox] $pins]
+}
+
+set pin_space [expr {round($memory_via_space * $micron)}]
+set removed   0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set metal {}
+            foreach part [$box getViaBoxes] {
+                if {[[$part getTechLayer] getName] eq "M4"} {
+                    set metal [$part getBox]
+                }
+            }
+            if {$metal eq ""} continue
+            foreach memory $memories {
+                lassign $memory outline pins
+                if {![$outline contains $metal]} continue
+                foreach pin $pins {
+                    set gap [expr {max([$pin xMin] - [$metal xMax], [$metal xMin] - [$pin xMax])}]
+                    if {$gap < $pin_space && [$pin yMin] < [$metal yMax] && [$metal yMin] < [$pin yMax]} {
+                        odb::dbSBox_destroy $box
+                        incr removed
+                        break
+                    }
+                }
+                break
+            }
+        }
+    }
+}
+puts "floorplan: $removed supply vias taken out beside memory pins"
 
 # ----------------------------------------------------------------------
 # Landing points

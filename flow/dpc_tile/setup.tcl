@@ -17,6 +17,10 @@ set macro_top_gap     2.7
 set macro_stack_gap   4.0
 set macro_pin_front   10.2
 
+# M4 end-to-end spacing between a grid via on a memory's rail and the
+# memory's signal pins (M4.S.2)
+set memory_via_space  0.040
+
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
 
