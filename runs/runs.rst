@@ -33,6 +33,8 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  
 11     dpc       3      sign-off       +166.0    0          +14.1     0         16    2,423.3      dpc_signoff
 12     dpc       3      sign-off,      --        --         --        --        20    --           dpc_signoff
                         decks
+13     dpc_tile  3      GDS            +167.7    0          +9.3      0         0     3,583.2      tile-drc
+14     dpc       3      GDS            +150.4    0          +11.9     0         0     2,403.3      --
 =====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -64,3 +66,11 @@ Notes on the rows:
   ``scan_out[1]`` pins, and power and drop, whose workload run failed.
   Run 12 passed LVS and failed DRC rule M4.S.2 with 20 markers inside
   the tiles. Both read a design description made for the runs.
+- Run 13 is the tile after the grid vias at the memory pin edges were
+  taken out and the pins were given clean ends (commit 3b8df09). Its
+  sign-off run on the layout, timing and deck groups passed
+  every check that it ran.
+- Run 14 routes the top on the tile of run 13 (commit c34b445), with
+  hold buffers at 2.2% of cell area. The flat check of the
+  top and its eight routed tiles passes both modes at SS and FF
+  (functional setup +150.4 ps, hold +11.9 ps at FF).
