@@ -36,7 +36,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dpc_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32"],
+  "macros": ["dpc_tile", "fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/dpc.func.sdc"]},
   "goal": null,
