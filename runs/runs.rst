@@ -35,6 +35,9 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  
                         decks
 13     dpc_tile  3      GDS            +167.7    0          +9.3      0         0     3,583.2      tile-drc
 14     dpc       3      GDS            +150.4    0          +11.9     0         0     2,403.3      --
+15     dpc       3      sign-off,      +162.9    0          +9.2      0         0     2,381.9      --
+                        layout and
+                        timing
 =====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -74,3 +77,9 @@ Notes on the rows:
   hold buffers at 2.2% of cell area. The flat check of the
   top and its eight routed tiles passes both modes at SS and FF
   (functional setup +150.4 ps, hold +11.9 ps at FF).
+- Run 15 is the top's sign-off run on the layout and timing groups, on
+  the layout of run 14. Slack, clocks, routing, grid, power and the
+  constraint checks pass. It fails electrical (37 scan-enable pins of
+  the broadcast registers at 190 ps against 120 ps at SS) and the
+  static drop (2.62% on VDD and 3.39% on VSS against the top's 2%,
+  with 361 mW of estimated power).
