@@ -38,6 +38,8 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  
 15     dpc       3      sign-off,      +162.9    0          +9.2      0         0     2,381.9      --
                         layout and
                         timing
+16     dpc_tile  3      sign-off,      +171.8    0          +7.5      0         0     3,538.2      --
+                        every check
 =====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -83,3 +85,8 @@ Notes on the rows:
   the broadcast registers at 190 ps against 120 ps at SS) and the
   static drop (2.62% on VDD and 3.39% on VSS against the top's 2%,
   with 361 mW of estimated power).
+- Run 16 is the tile's full sign-off run on the layout of run 13 and
+  the RTL and bench of commit 40e8bcd. Every check passed but record,
+  which has no row in ``runs/signoff.csv`` yet (27 passed, 6 not
+  applicable). Coverage, mutants, gate simulation, DRC, LVS, power and
+  drop passed in it.
