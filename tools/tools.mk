@@ -64,3 +64,20 @@ views = echo "views of $(1) at $(2)" && \
 # CHECK_* variables
 # $(call layout_check,SCRIPT,LOG)
 layout_check = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+
+# Four-state runs of RTL or netlists on the kit's cell models, with their
+# timing blocks off. $error or a failed assertion ends a run with a
+# non-zero exit.
+
+# Scan shift through every chain of a netlist
+# $(call scan_simulate,SOURCES,TOP,LOG,PLUSARGS)
+scan_simulate = poppy sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1
+
+# Reset of each domain, registers starting unknown
+# $(call four_state_sim,FILE_LIST,SOURCES,TOP,SEED,PLUSARGS,LOG)
+four_state_sim = poppy sim --threads 1 --build-threads $(THREADS) -nospecify --timescale 1ns/1ps \
+  -f $(1) $(2) --top $(3) --seed $(4) $(5) > $(6) 2>&1
