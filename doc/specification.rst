@@ -250,8 +250,9 @@ A block's length in beats is set by the format code of its first beat
 (Table 2). A block that opens with code 3 is one beat long. A later beat
 of a block whose code differs from the first beat's is accepted, its
 term is undefined, and the row gives NaN. A beat with code 3 adds no
-term. Both cases set a bit of the
-ERROR register.
+term. A block that opens with code 3 sets ERROR.CODE3. A later beat
+whose code differs from the first beat's, code 3 included, sets
+ERROR.CHANGE only.
 
 Within a row, beat b of the row reads B memory word b, and block k reads
 scale memory word k.
@@ -301,6 +302,9 @@ DRAIN      0            0            every beat of the pass has left the
 ``a_ready`` and ``b_ready`` are never 1 in the same cycle. A B word that
 is accepted in the cycle that ``a_valid`` rises is written before the
 pass starts. The user must withhold A until its last B word is accepted.
+DRAIN lasts 11 edges: where the pass's last beat is accepted at edge z,
+the sequencer is in IDLE, and ``b_ready`` is 1, from edge z+11, the edge
+of the pass's last save write.
 A beat offered while B words are still to come starts the pass on the
 memories as they are, and those B words wait for the next IDLE.
 
@@ -395,7 +399,9 @@ edge 4. B loads are accepted only in IDLE.
 
 A ring packet is 48 bits, as in Table 7. ``ring_in_valid`` marks a
 packet. The stop registers every packet and forwards it on the next
-ring clock edge, with ``ring_out_valid``.
+ring clock edge, with ``ring_out_valid``: a packet sampled on
+``ring_in`` at ring edge 0 is driven on ``ring_out`` from ring edge 1,
+two register stages in all, whatever its command or stop.
 
 ==========  ==========  ==============================================
 Bits        Field       Content

@@ -243,9 +243,9 @@ module dpc_tile_control
   assign memory_write = |b_write | scale_write;
 
   // The sequencer never issues a beat while a B word is being written
-  beat_load_apart : assert property (@(posedge clk) disable iff (!reset_n) !(memory_write && beat_read));
+  beat_load_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(memory_write && beat_read));
 
   // Admission never lets a restore read meet a save write
-  save_restore_apart : assert property (@(posedge clk) disable iff (!reset_n) !(save_valid && restore_read));
+  save_restore_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(save_valid && restore_read));
 
 endmodule
