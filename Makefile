@@ -50,6 +50,8 @@ CI_TARGETS :=
 include tools/tools.mk
 include $(sort $(wildcard flow/*.mk))
 include tests/tests.mk
+include tests/scan.mk
+include tests/reset.mk
 
 # A prerequisite that never exists, so that keys are always worked out. It
 # must not be phony: make takes every target behind a phony one as new.

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# empty_netlist.netlist.awk    the netlist is written empty
+# ----------------------------------------------------------------------
+
+# expect: dpc_tile.v is missing or empty
+
+{ next }
