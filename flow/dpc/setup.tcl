@@ -26,6 +26,10 @@ set strip_track_share   0.40
 # chains, so that no shift path ends in it.
 set scan_exclude        {*.first_stage*}
 
+# Test ports that the functional constraints hold at 0. Their nets span
+# the cluster and switch in scan test, so every repair of slew frees them.
+set held_ports          {test_mode scan_en}
+
 set tap_cell            TAPCELL_ASAP7_75t_R
 set tap_distance        25
 
@@ -47,9 +51,9 @@ set east_pins {
 
 # Supply mesh: M8 and M9 carry the bumps' current down to the M7 straps
 # over the tiles and the strip. Widths and pitches in um.
-set mesh_m8_width       1.6
+set mesh_m8_width       2.0
 set mesh_m8_pitch       6.0
-set mesh_m9_width       1.6
+set mesh_m9_width       3.0
 set mesh_m9_pitch       8.0
 set bump_pitch          40.0
 set bump_pad            16.0

@@ -119,6 +119,22 @@ proc save_stage {} {
 # Checks
 # ----------------------------------------------------------------------
 
+# Repair of slew, capacitance and fanout. A level's setup may list ports
+# that its mode holds by case analysis but that switch in scan test
+# (held_ports); repair passes over a constant net, so they are freed for
+# it and held again after.
+proc repair_electrical {args} {
+    set held {}
+    if {[info exists ::held_ports] && [llength $::held_ports]} {
+        set held [get_ports $::held_ports]
+        unset_case_analysis $held
+    }
+    repair_design -slew_margin $::repair_slew_margin {*}$args
+    if {[llength $held]} {
+        set_case_analysis 0 $held
+    }
+}
+
 proc fail {message} {
     puts "FLOW FAIL: $message"
     error $message

@@ -30,7 +30,7 @@ report_clock_latency -digits 1 > $flow_reports/cts.latency.rpt
 report_timing_summary cts.tree
 
 # Nets that the tree's cells and placement pushed over the slew margin
-repair_design -slew_margin $repair_slew_margin
+repair_electrical
 
 # Setup first, then hold at SS and FF to 10 ps of slack. The margin
 # covers the 5 ps that B0 adds to the hold uncertainty and the few ps by

@@ -23,7 +23,7 @@ global_placement -timing_driven -density $place_density -skip_io
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout, which also gives scan_en its buffer tree
-repair_design -slew_margin $repair_slew_margin
+repair_electrical
 detailed_placement
 check_placement -verbose
 global_connect

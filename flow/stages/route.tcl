@@ -24,7 +24,7 @@ report_timing_summary route.global
 
 # Repair on the global routes, with the tree stage's hold margin, then
 # the moved cells' nets again
-repair_design -slew_margin $repair_slew_margin
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
