@@ -173,12 +173,17 @@ $(BUILD)/%/early.pass: $(BUILD)/%/place.odb FORCE
 # Continuous integration and housekeeping
 # ----------------------------------------------------------------------
 
-# Each level's file adds its own target to CI_TARGETS. The bench check
-# comes last because the top's sign-off configuration includes the bump
-# sites that its floorplan writes.
-.PHONY: ci
+# Two stages of steps that run side by side. The bench check needs only
+# the sources and starts at once. The top's step builds the routed tile
+# that its placement needs, so the tile's own step and the scan and reset
+# runs on the placed netlists wait for it.
+.PHONY: ci ci-own
 ci:
-	tests/run_ci.sh model-test unit-test $(CI_TARGETS) bench-check
+	tests/run_ci.sh bench-check model-test unit-test ci-top -- $(filter-out ci-top,$(CI_TARGETS)) ci-own
+
+ci-own:
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-cases SCAN_STAGE=place
+	$(MAKE) --no-print-directory reset-four-state reset-four-state-cases
 
 clean-%:
 	rm -rf $(BUILD)/$*

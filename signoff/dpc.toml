@@ -2,9 +2,9 @@
 # dpc.toml    sign-off configuration of the cluster top
 # ----------------------------------------------------------------------
 
-# The bump sites follow the outline, so the floorplan stage writes them
-# beside the layout as power.sources.
-include = ["signoff/dpc.limits.toml", "build/dpc/bumps.toml"]
+# The bump sites follow the outline. The floorplan stage writes them as
+# power.sources, and the floorplan check holds this copy equal to them.
+include = ["signoff/dpc.limits.toml", "signoff/dpc.bumps.toml"]
 design  = "design.json"
 
 [files]

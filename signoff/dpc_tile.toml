@@ -2,9 +2,9 @@
 # dpc_tile.toml    sign-off configuration of the hardened tile
 # ----------------------------------------------------------------------
 
-# The feed points of the drop analysis follow the outline, so the
-# floorplan stage writes them beside the layout.
-include = ["signoff/dpc_tile.limits.toml", "build/dpc_tile/landings.toml"]
+# The feed points of the drop analysis follow the outline. The floorplan
+# stage writes them, and the floorplan check holds this copy equal to them.
+include = ["signoff/dpc_tile.limits.toml", "signoff/dpc_tile.landings.toml"]
 design  = "designs/dpc_tile.json"
 
 [files]

@@ -28,10 +28,10 @@ unit-test:
 	  echo "ok   $$bench"; \
 	done
 
-# Design description, bench and mutants, judged by the sign-off command
+# Design description, bench, coverage and mutants, judged by the sign-off
+# command, whose exit status is the result
 .PHONY: bench-check
 bench-check:
-	signoff run signoff/dpc.toml --only lock,design,bench,mutants > $(BUILD)/bench-check.log 2>&1 \
-	  || { tail -n 40 $(BUILD)/bench-check.log; false; }
-	@tail -n 1 $(BUILD)/bench-check.log | grep -q 'SIGNOFF PARTIAL' || { tail -n 40 $(BUILD)/bench-check.log; false; }
-	@grep -E '^\s*(lock|design|bench|mutants)\b' $(BUILD)/bench-check.log | head -n 8
+	signoff run signoff/dpc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench-check \
+	  > $(BUILD)/bench-check.log 2>&1 || { cat $(BUILD)/bench-check.log; false; }
+	grep -E '^(PASS|FAIL|N/A) +(lock|design|bench|coverage|mutants) |^SIGNOFF' $(BUILD)/bench-check.log

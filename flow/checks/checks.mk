@@ -7,7 +7,7 @@
 check_lef = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $($(1)_LEF)
 
 $(BUILD)/%/floorplan.pass: $(BUILD)/%/place.def flow/checks/floorplan.tcl flow/%/setup.tcl \
-                           signoff/%.limits.toml rtl/dpc_pkg.sv
+                           signoff/%.limits.toml rtl/dpc_pkg.sv $(BUILD)/%/sources.pass
 	CHECK_LEVEL='$*' CHECK_INPUT='$<' CHECK_LEF='$(call check_lef,$*)' \
 	  openroad -exit -no_splash -threads $(THREADS) flow/checks/floorplan.tcl \
 	  > $(BUILD)/$*/floorplan.check.log 2>&1 || { cat $(BUILD)/$*/floorplan.check.log; exit 1; }
@@ -16,6 +16,30 @@ $(BUILD)/%/floorplan.pass: $(BUILD)/%/place.def flow/checks/floorplan.tcl flow/%
 
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/dpc_tile/floorplan.pass $(BUILD)/dpc/floorplan.pass
+
+# ----------------------------------------------------------------------
+# Feed points of the drop analysis
+# ----------------------------------------------------------------------
+
+# The floorplan writes the feed points of each level (the top's bumps,
+# the tile's landings), and the sign-off configuration includes a
+# committed copy, so that the bench can be judged before any layout.
+# The copy must equal what the floorplan wrote.
+supply_sources = $(if $(filter dpc,$(1)),bumps,landings)
+
+$(BUILD)/%/sources.pass: $(BUILD)/%/floorplan.odb
+	diff <(grep -v '^#' signoff/$*.$(call supply_sources,$*).toml) $(BUILD)/$*/$(call supply_sources,$*).toml > /dev/null \
+	  || { echo "signoff/$*.$(call supply_sources,$*).toml differs from the floorplan's feed points: make update-sources"; false; }
+	touch $@
+
+.PHONY: update-sources
+update-sources: $(BUILD)/dpc_tile/floorplan.odb $(BUILD)/dpc/floorplan.odb
+	@for level in dpc_tile dpc; do \
+	  name=$$( [ $$level = dpc ] && echo bumps || echo landings ); \
+	  { echo "# Feed points of the drop analysis, written by flow/$$level/floorplan.tcl as"; \
+	    echo "# build/$$level/$$name.toml and copied here by make update-sources."; \
+	    cat $(BUILD)/$$level/$$name.toml; } > signoff/$$level.$$name.toml; \
+	done
 
 # ----------------------------------------------------------------------
 # Bad inputs
