@@ -242,10 +242,22 @@ module dpc_tile_control
 
   assign memory_write = |b_write | scale_write;
 
+`ifndef SYNTHESIS
+  // A two-state simulation starts in an arbitrary state, so the checks
+  // below hold only once the reset has been seen low at a clock edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset_n === 1'b0)
+      reset_seen <= 1'b1;
+
   // The sequencer never issues a beat while a B word is being written
-  beat_load_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(memory_write && beat_read));
+  beat_load_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(memory_write && beat_read));
 
   // Admission never lets a restore read meet a save write
-  save_restore_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(save_valid && restore_read));
+  save_restore_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(save_valid && restore_read));
+`endif
 
 endmodule
