@@ -31,7 +31,9 @@
       "+test=loads",
       "+test=ring",
       "+test=resets",
-      "+test=collide"
+      "+test=collide",
+      "+test=limits",
+      "+test=pulses"
     ]
   },
   "spec": "doc/specification.rst",

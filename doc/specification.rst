@@ -488,7 +488,10 @@ reset has ended.
 A core reset alone clears the sequencer, the pipelines, the collector
 and the B-load path. Words, beats and results in flight are lost. SHAPE
 returns to its reset value and ERROR is cleared. Memory contents are
-kept. The ring stop keeps forwarding packets, refuses every write while
+kept. A partial-sum save whose write edge comes 8 or more edges after
+the assertion of ``rst_n`` is lost, and its row keeps the word saved
+before. A save within 7 edges of the assertion may or may not be
+written. The ring stop keeps forwarding packets, refuses every write while
 the core is in reset, and refuses reads until the first refresh after
 the core reset. The ring side of both handshakes is cleared too and the
 write buffer is emptied, so a write that was acknowledged on the ring
