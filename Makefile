@@ -185,5 +185,28 @@ ci-own:
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-cases SCAN_STAGE=place
 	$(MAKE) --no-print-directory reset-four-state reset-four-state-cases
 
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Every level from the sources to GDS and views, then the sign-off
+# command on the tile beside the project's own checks, then on the top,
+# which needs the tile's passed run and its power. Only SIGNOFF PASS
+# passes a level.
+.PHONY: signoff layouts own-checks
+signoff:
+	tests/run_ci.sh layouts -- signoff-dpc_tile own-checks -- signoff-dpc
+
+layouts: tile top top-picture tile-picture
+
+own-checks: check-floorplan check-floorplan-cases check-top-flat check-top-flat-case
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-cases SCAN_STAGE=finish
+	$(MAKE) --no-print-directory reset-four-state reset-four-state-cases RESET_STAGE=finish
+
+signoff-%:
+	signoff run signoff/$*.toml > $(BUILD)/signoff-$*.log 2>&1 || true
+	grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(BUILD)/signoff-$*.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff-$*.log
+
 clean-%:
 	rm -rf $(BUILD)/$*

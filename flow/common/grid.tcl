@@ -32,7 +32,7 @@ set grid_m6_offset     0.513
 # tile's drop analysis is fed only where they cross its M6 straps, so the
 # run along M6 between landings is counted inside the tile. VDD lands at
 # offset + k x pitch and VSS half a pitch further on.
-set grid_landing_pitch  10.24
+set grid_landing_pitch  5.12
 set grid_landing_offset 2.56
 set grid_m7_width       0.544
 
