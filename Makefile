@@ -49,6 +49,7 @@ CI_TARGETS :=
 
 include tools/tools.mk
 include $(sort $(wildcard flow/*.mk))
+include flow/checks/routed.mk
 include tests/tests.mk
 include tests/scan.mk
 include tests/reset.mk
@@ -199,7 +200,8 @@ signoff:
 
 layouts: tile top top-picture tile-picture
 
-own-checks: check-floorplan check-floorplan-cases check-top-flat check-top-flat-case
+own-checks: check-floorplan check-floorplan-cases check-top-flat check-top-flat-case \
+            check-routed-tile check-routed-top check-routed-cases
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-cases SCAN_STAGE=finish
 	$(MAKE) --no-print-directory reset-four-state reset-four-state-cases RESET_STAGE=finish
 

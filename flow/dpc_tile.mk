@@ -90,17 +90,3 @@ tile-picture: doc/dpc_tile.png
 doc/dpc_tile.png: $(BUILD)/dpc_tile/finish.png
 	cp $< $@
 
-# ----------------------------------------------------------------------
-# Own checks of the routed tile
-# ----------------------------------------------------------------------
-
-# Clock insertion, skew and slew, the memories' lead and the hold
-# buffers' share, which the sign-off command does not measure
-.PHONY: check-tile-clock
-check-tile-clock: $(BUILD)/dpc_tile/clock_tree.pass
-$(BUILD)/dpc_tile/clock_tree.pass: $(BUILD)/dpc_tile/finish.def flow/checks/clock_tree.tcl $(dpc_tile_SDC)
-	CHECK_LEVEL=dpc_tile CHECK_INPUT=$< CHECK_LEF='$(dpc_tile_LEF)' CHECK_LIB='$(dpc_tile_LIB)' CHECK_SDC=$(dpc_tile_SDC) \
-	  openroad -exit -no_splash -threads $(THREADS) flow/checks/clock_tree.tcl > $(BUILD)/dpc_tile/clock_tree.log 2>&1 \
-	  || { grep -E '^(pass|miss|note) |rror' $(BUILD)/dpc_tile/clock_tree.log; exit 1; }
-	grep -E '^(pass|miss|note) ' $(BUILD)/dpc_tile/clock_tree.log
-	touch $@
