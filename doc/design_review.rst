@@ -53,12 +53,13 @@ No.  Failing case                                  Severity  Fix, with its secti
      entries, so row ends came about 31 cycles               counts entries (5.2, 5.4).              (drained rows of one beat back to back).
      apart and MXINT8 at K = 128 ran at about 66
      MACs a cycle.
-4    B0 could not stay within 4% of the top's      high      A0 builds clock trees to 80 ps at SS,   Tile: the clock check on the routed tile
-     instances. About 1,100 to 1,360 spine                   repairs data nets to 84 ps, repeats     prints the count (1 net over 90 ps, 4
-     repeater segments sized for 120 ps all break            the long spine nets below 90 ps and     hold endpoints under 10 ps, 0.02% of
-     90 ps, against about 625 instances allowed.             counts B0's work from its first routed  instances) but does not judge the 2%
-     Clock nets at about 92 ps at SS break 90 ps,            run (11.5, 12.2).                       trigger. Top: the count is still to be
-     and B0 cannot change the tree.                                                                  written, and waits for the routed top.
+4    B0 could not stay within 4% of the top's      high      A0 builds clock trees to 80 ps at SS,   The routed checks of both levels
+     instances. About 1,100 to 1,360 spine                   repairs data nets to 84 ps, repeats     (``make check-routed-tile``,
+     repeater segments sized for 120 ps all break            the long spine nets below 90 ps and     ``check-routed-top``) print the count
+     90 ps, against about 625 instances allowed.             counts B0's work from its first routed  in both modes: tile 0 nets over 90 ps
+     Clock nets at about 92 ps at SS break 90 ps,            run (11.5, 12.2).                       and 5 hold endpoints under 10 ps
+     and B0 cannot change the tree.                                                                  (0.02%), top 0 and 0, on run 22. They
+                                                                                                     do not judge the 2% trigger.
 5    The 10-cycle latency broke under a stall and  medium    ``a_ready`` is the registered           ``+test=workload``, latency of each
      was counted from the last beat. A beat left             admission decision, and the A port has  format.
      in an A skid buffer waited 9 + N edges, and             no skid buffer. Latency counts from a

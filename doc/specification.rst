@@ -816,19 +816,23 @@ tile   M5      vertical    straps, joined to the rails and to    0.12        5.4
                            the memories' M4 supply pins
 tile   M6      horizontal  straps, which are the tile's supply   0.288       5.4
                            pins
-top    M7      vertical    straps that land on the tiles' M6     0.544       10.24
+top    M7      vertical    straps that land on the tiles' M6     0.544       5.12
                            straps
-top    M8      horizontal  mesh                                  1.6         6.0
-top    M9      vertical    mesh, fed at the bumps, a pair        1.6         8.0
+top    M8      horizontal  mesh                                  2.0         6.0
+top    M9      vertical    mesh, fed at the bumps, a pair        3.0         8.0
                            either side of each bump column
 =====  ======  ==========  ====================================  ==========  ==========
 
-The M8 and M9 straps were set by the drop estimate on the placed top
-(run record "Top floorplan and supply mesh", section 4). In the strip
+The M8 and M9 straps were first set by the drop estimate on the placed
+top (run record "Top floorplan and supply mesh", section 4), then
+widened to the kit's limits and the M7 pitch halved after the sign-off
+drop analysis of the routed top (run record "Top sign-off on every
+check"). M8 stands at its greatest width (2.0 um), and both meshes at
+the least spacing of wide metal (1.0 um). In the strip
 the top draws rails and M5 and M6 straps like the tile's. Over each tile
 the top's M7 straps stand at fixed places, counted from the tile's west
 edge, which the mirror about the x axis leaves alone. VDD lands at
-2.56 + 10.24 k um and VSS half a pitch further on. Both levels' grid
+2.56 + 5.12 k um and VSS half a pitch further on. Both levels' grid
 scripts read these figures from one setting, and the tile's analysis
 therefore assumes the landings that the top draws.
 
@@ -850,8 +854,8 @@ top    2%     14.0 mV  the bump sites                  the landing points and th
 
 The tile's analysis is fed only at the landing points, never along whole
 straps, so the run along M6 between landings counts inside the tile's
-1%. On the tile of 109.782 um these are 11 VDD and 10 VSS landings on
-each of its 17 M6 straps of a net, 187 VDD and 170 VSS points. The top's
+1%. On the tile of 109.782 um these are 21 landings of each net on
+each of its 17 M6 straps of that net, 357 VDD and 357 VSS points. The top's
 analysis is fed only at the bump sites. Bumps are assumed on a 40 um
 grid over the cluster, half a pitch in from its corner, VDD and VSS in a
 checkerboard. The cluster's 446.742 x 206.820 um hold 11 x 5 sites, 28
@@ -905,8 +909,8 @@ M1 and M2 rails between M5 straps, 5.4 um                 0.22        0.34
 Vias from the rails to M5 (V2, V3 and V4, one cut each)   0.54        0.82
 M5 straps between M6 straps, 5.4 um                       0.30        0.46
 Vias from M5 to M6 (V5, two cuts)                         0.69        1.05
-M6 straps between landings, 10.24 um                      0.37        0.56
-Total                                                     2.1 (0.3%)  3.2 (0.5%)
+M6 straps between landings, 5.12 um                       0.09        0.14
+Total                                                     1.8 (0.3%)  2.8 (0.4%)
 ========================================================  ==========  ==========
 
 The tile's fourth sign-off run, fed at the landing points, measured
@@ -1102,29 +1106,33 @@ Each tile builds its own tree from its ``clk`` pin, and the memories'
 clock pins hang on a branch of their own that leads the registers
 (section 11.4). The top's tree is balanced against the tile's insertion
 delay, so that spine registers on tile ports see the same arrival as the
-tile registers behind them. Table 24 gives the tree of the routed tile,
-from the tile's clock check (run record "Tile clock tree and early
-memory clocks", run 4 of the run table) and its fourth sign-off run.
-The FF figures and the leads rest on the memories' typical views and are
+tile registers behind them. Table 24 gives the trees of the routed tile
+and top of commit 8be9ba9, from the routed checks of each level and of
+the top flat with its eight tiles (run 22 of the run table). The FF
+figures and the leads rest on the memories' typical views and are
 estimates.
 
-=========================================  ==============================
-Figure                                     Value
-=========================================  ==============================
-Register insertion delay, SS               201.4 to 210.7 ps, mean 205.3
-Register insertion delay, FF               110.2 to 116.9 ps, mean 113.7
-Skew between registers, clock check        9.3 ps at SS, 6.7 ps at FF
-Skew between registers, sign-off run       10.1 ps
-Largest clock pin transition, SS           44.0 ps (limit 80 ps)
-Memory clock lead at FF                    46.8 to 56.4 ps (50 +- 10 ps)
-Hold buffers, share of the cell area       330, 0.77% (limit 8%)
-=========================================  ==============================
+=========================================  ==============================  ==============================
+Figure                                     Tile                            Top
+=========================================  ==============================  ==============================
+Register insertion delay, SS               190.6 to 195.8 ps, mean 193.2   420.2 to 434.5 ps, mean 424.7
+Register insertion delay, FF               107.2 to 113.9 ps, mean 110.4   247.5 to 265.0 ps, mean 253.1
+Skew between the level's registers         5.3 ps at SS, 6.7 ps at FF      14.4 ps at SS, 17.6 ps at FF
+Skew, top and tile registers flat                                          13.3 ps at SS, 17.9 ps at FF
+Top registers against each tile's                                          +2.7 ps at SS, -8.2 ps at FF
+registers, worst tile                                                      (limit 30 ps)
+Largest clock pin transition, SS           40.3 ps (limit 80 ps)           43.9 ps, flat 47.7 ps
+Memory clock lead at FF                    47.6 to 53.8 ps (50 +- 10 ps)
+Hold buffers, share of the cell area       300, 0.68% (limit 8%)           707, 2.64% (limit 8%)
+=========================================  ==============================  ==============================
 
-Three delay buffers ahead of the tree's root delay the whole register
-tree until the latest memory leads by 50 ps, so the insertion delay is
-higher than the tree alone would give (151 to 159 ps at SS from the tree
-builder). The top's tree must match it. The clock check was not repeated
-on the tile of commit b1780c8.
+Three delay buffers ahead of the tile tree's root delay the whole
+register tree until the latest memory leads by 50 ps, so the tile's
+insertion delay is higher than the tree alone would give (151 to 159 ps
+at SS from the tree builder). The top's trunk reaches the tiles' clock
+pins at 243.5 to 248.1 ps at SS, and its own registers hang on a delayed
+tree taken at the trunk's middle, 179.4 ps after the pins, which is the
+tile's insertion delay less the top's own tree.
 
 12 Revision B0 readiness
 ========================
@@ -1162,8 +1170,8 @@ yet.
 A0 is built so that B0 fits in its budget:
 
 - Clock trees are built to at most 80 ps of transition at SS, because
-  B0 cannot change their topology. The routed tile's largest clock pin
-  transition is 44.0 ps (Table 24).
+  B0 cannot change their topology. The largest clock pin transitions
+  are 40.3 ps in the tile and 47.7 ps flat across the top (Table 24).
 - Data nets are repaired to 84 ps, 30% below A0's limit of 120 ps.
 - The long nets of the strip are repeated as section 11.5 states, which
   keeps them below 90 ps.
@@ -1174,24 +1182,19 @@ A0 is built so that B0 fits in its budget:
 
 From the first routed A0 run on, each level's nets above 90 ps at the
 slow corner and its hold endpoints under 10 ps at either corner are
-counted, as a share of the level's instances. Where repairing them would
-touch more than 2% of a level's instances, A0's flow is changed rather
-than B0's budget spent. The tile's clock check prints the count, and
-does not judge it. Table 26 gives the budget of each level and the
-count so far.
+counted in both modes, as a share of the level's instances. Where
+repairing them would touch more than 2% of a level's instances, A0's
+flow is changed rather than B0's budget spent. The routed checks of each
+level print the count, and do not judge it. Table 26 gives the budget of
+each level and the count on the layouts of commit 8be9ba9.
 
-=====  ======================  ==============  ===============  ============================
-Level  Instances               B0 budget (4%)  A0 trigger (2%)  Count
-=====  ======================  ==============  ===============  ============================
-tile   29,189, routed          1,167           583              1 net over 90 ps at SS and
-                                                                4 hold endpoints under
-                                                                10 ps, 0.02%
-top    16,269 at placement,    650             325              not counted, the top is not
-       with taps                                                routed
-=====  ======================  ==============  ===============  ============================
+=====  ================  ==============  ===============  ============================
+Level  Instances         B0 budget (4%)  A0 trigger (2%)  Count
+=====  ================  ==============  ===============  ============================
+tile   29,466, routed    1,178           589              0 nets over 90 ps at SS and
+                                                          5 hold endpoints under
+                                                          10 ps, 0.02%
+top    17,998, routed    719             359              0 nets and 0 endpoints
+=====  ================  ==============  ===============  ============================
 
-The tile's count comes from its clock check on the routed tile of run 4
-of the run table. The top's instances are those of its placement in the
-run record "Top through the project's flow" (Table 2), and its clock
-tree and routing will add to them. The frozen netlists' counts replace
-both.
+Instances are the level's standard cells and taps, fill aside.

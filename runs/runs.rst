@@ -40,6 +40,21 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  
                         timing
 16     dpc_tile  3      sign-off,      +171.8    0          +7.5      0         0     3,538.2      --
                         every check
+17     dpc       3      GDS            +183.1    0          +10.0     0         0     2,415.9      dpc_signoff_full
+18     dpc       3      sign-off,      --        --         --        --        --    --           dpc_signoff_full
+                        electrical
+                        and ir
+19     dpc_tile  3      sign-off,      +171.8    0          +7.5      0         0     3,538.2      --
+                        every check
+20     dpc_tile  3      sign-off,      +171.8    0          +7.5      0         0     3,538.2      --
+                        every check
+21     dpc       3      sign-off,      +195.1    0          +9.6      0         0     2,394.6      dpc_signoff_full
+                        every check
+22     dpc       3      GDS            +152.7    0          +11.1     0         0     2,410.4      dpc_signoff_full
+23     dpc_tile  3      sign-off,      +171.8    0          +7.5      0         0     3,538.2      --
+                        every check
+24     dpc       3      sign-off,      +148.2    0          +11.4     0         0     2,389.1      dpc_signoff_full
+                        every check
 =====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -90,3 +105,28 @@ Notes on the rows:
   which has no row in ``runs/signoff.csv`` yet (27 passed, 6 not
   applicable). Coverage, mutants, gate simulation, DRC, LVS, power and
   drop passed in it.
+- Run 17 routes the top after every slew repair was made to free the
+  held test ports and the M8 and M9 mesh was widened (commit adc054d).
+- Run 18 is the top's sign-off run on electrical and ir on run 17.
+  Electrical passed. Its drop figure (0.46%) is void: it ran while the
+  tile's own run was emptying its folder, and every tile counted with
+  0 mW.
+- Run 19 is the tile's full sign-off run with ``--record`` (commit
+  adc054d), which wrote the tile's rows of ``runs/signoff.csv``. Every
+  check passed but record, which failed only on its row in
+  ``signoff/pending``.
+- Run 20 is the tile's full sign-off run of commit 52a3ebb, the first
+  ``SIGNOFF PASS`` of the tile.
+- Run 21 is the top's first sign-off run on every check (commit
+  52a3ebb). It failed gatesim (the tile's hazard assertions fired from
+  a random start before the reset reached the tiles) and record (no
+  row yet), and the drop stayed open at 2.14% (VDD) and 2.91% (VSS).
+- Run 22 routes the top with the M7 straps over the tiles at half the
+  pitch (commit 8be9ba9). Setup at SS fell by 30 ps against run 17, and
+  stays 153 ps above the target.
+- Run 23 is the tile's full sign-off run of commit 8be9ba9, with the
+  tile's landings at the new pitch: ``SIGNOFF PASS``, drop 0.77%.
+- Run 24 is the top's sign-off run on every check with ``--record`` on
+  the layout of run 22 and the tile of run 23 (commit 8be9ba9), which
+  wrote the top's rows of ``runs/signoff.csv``. Verdict ``SIGNOFF OPEN``:
+  28 checks passed, and the drop stays open at 2.03% on VSS (VDD 1.93%).

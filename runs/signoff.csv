@@ -1,4 +1,29 @@
 name,figure,value
+dpc,bench_cycles,12461
+dpc,bench_latency_mxint2,6
+dpc,bench_latency_mxint4,7
+dpc,bench_latency_mxint8,9
+dpc,bench_macs_per_cycle_mxint2,768
+dpc,bench_macs_per_cycle_mxint4,384
+dpc,bench_macs_per_cycle_mxint8,192
+dpc,bench_short_row_cycles_mxint2,24
+dpc,bench_short_row_cycles_mxint4,24
+dpc,bench_short_row_cycles_mxint8,24
+dpc,bench_workload_from_ns,4661
+dpc,bench_workload_to_ns,13805
+dpc,cell_area_um2,2389.09
+dpc,core_area_um2,8202.18
+dpc,die_area_um2,92395.2
+dpc,excepted_endpoints,792
+dpc,exceptions,24
+dpc,hold_slack_ns,0.011352
+dpc,max_delays_ns,11.111
+dpc,period_ns,1.111
+dpc,power_mw,361.35
+dpc,setup_slack_ns,0.148157
+dpc,synth_cells,9722
+dpc,timed_endpoints,15537
+dpc,wire_length_um,282124
 dpc_tile,bench_cycles,12461
 dpc_tile,bench_latency_mxint2,6
 dpc_tile,bench_latency_mxint4,7
