@@ -83,14 +83,12 @@ No.  Failing case                                  Severity  Fix, with its secti
      sign-off reports, which left the outline                the core less the memories, and         reports both figures (57.7% and 73.2% on
      open to two readings.                                   sign-off's figure is reported beside    the tile's placement).
                                                              it (9.1).
-9    The M6 run between the top's M7 landings was  medium    The landing pitch is one setting of     Tile: the third and fourth sign-off
-     measured at neither level, and 1% and 2% did            both levels, and the tile's IR run is   runs, fed at the 187 VDD and 170 VSS
-     not then prove 3%.                                      fed only at the landings (10.1, 10.2).  landing points (0.87%, an estimate).
-                                                                                                     Top: the IR run at the bump sites is
-                                                                                                     still to be run on the routed top. Only
-                                                                                                     an estimate with the bump sites as
-                                                                                                     sources exists (run record "Top
-                                                                                                     floorplan and supply mesh").
+9    The M6 run between the top's M7 landings was  medium    The landing pitch is one setting of     Tile: sign-off run 23, fed at the 357
+     measured at neither level, and 1% and 2% did            both levels, and the tile's IR run is   VDD and 357 VSS landing points (0.77%,
+     not then prove 3%.                                      fed only at the landings (10.1, 10.2).  an estimate). Top: sign-off run 24, fed
+                                                                                                     at the bump sites (1.93% VDD, 2.03% VSS,
+                                                                                                     open in ``signoff/pending``; run record
+                                                                                                     "Top sign-off on every check").
 10   At COLUMNS = 3 the side stacks had no room    low       The arrangement is derived for each     Floorplan script at COLUMNS 1, 2 and 3
      for a third B memory.                                   value of COLUMNS and checked against    (run records "Tile memory stacks and the
                                                              its outline. At 3 the third column's    outline" and "Tile timing closed in the

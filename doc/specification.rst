@@ -913,11 +913,11 @@ M6 straps between landings, 5.12 um                       0.09        0.14
 Total                                                     1.8 (0.3%)  2.8 (0.4%)
 ========================================================  ==========  ==========
 
-The tile's fourth sign-off run, fed at the landing points, measured
-6.09 mV (0.87%) against the 7.0 mV of the tile's share, about twice the
+The tile's sign-off run 23, fed at the landing points, measured
+5.38 mV (0.77%) against the 7.0 mV of the tile's share, about twice the
 even estimate. The even estimate spreads the memories' current over the
 whole tile, whereas the memories draw 54.3 of the 62.1 mA over 3,541 um2
-(15.3 uA/um2, against 1.3 uA/um2 in the logic). The tile keeps 0.9 mV
+(15.3 uA/um2, against 1.3 uA/um2 in the logic). The tile keeps 1.6 mV
 of its share, so a workload with more activity, or the memories' real
 power, could take it over.
 
@@ -935,7 +935,12 @@ linearly to the 43.5 mW of the tile's sign-off run, this gives:
 
 VSS is then at the limit of the top's 2% share. These figures are
 estimates on an earlier outline. The sign-off's drop analysis of the
-routed top settles the mesh.
+routed top (run 24) measured 1.93% on VDD and 2.03% on VSS with the
+mesh of Table 15. That analysis puts each tile's whole power on the
+tile's M6 straps at the tile's centre line, so the run along M6 that
+the tile's own analysis counts, with its current spread over the
+straps, is counted again at the top with the whole current at its far
+end (run record "Top sign-off on every check").
 
 11 Timing budgets
 =================
