@@ -940,7 +940,10 @@ mesh of Table 15. That analysis puts each tile's whole power on the
 tile's M6 straps at the tile's centre line, so the run along M6 that
 the tile's own analysis counts, with its current spread over the
 straps, is counted again at the top with the whole current at its far
-end (run record "Top sign-off on every check").
+end (run record "Top sign-off on every check"). M7 straps of 1.0 um
+over the tiles brought VSS to 1.82%, but M7 is limited to 0.64 um of
+width, and a second pair of M7 straps between the landings left the
+router shorts at the tiles' pins. The top's VSS drop stays open.
 
 11 Timing budgets
 =================

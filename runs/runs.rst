@@ -55,6 +55,11 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  
                         every check
 24     dpc       3      sign-off,      +148.2    0          +11.4     0         0     2,389.1      dpc_signoff_full
                         every check
+25     dpc       3      GDS            +160.6    0          +10.8     0         0     --           dpc_signoff_full
+26     dpc       3      sign-off,      +155.2    0          +9.8      0         311   --           dpc_signoff_full
+                        every check
+27     dpc       3      detailed       --        --         --        0         6     --           dpc_signoff_full
+                        route
 =====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -130,3 +135,10 @@ Notes on the rows:
   the layout of run 22 and the tile of run 23 (commit 8be9ba9), which
   wrote the top's rows of ``runs/signoff.csv``. Verdict ``SIGNOFF OPEN``:
   28 checks passed, and the drop stays open at 2.03% on VSS (VDD 1.93%).
+- Runs 25 and 26 route and sign off the top with its M7 straps over the
+  tiles at 1.0 um (commit 02a4394). The drop passed (1.70% and 1.82%),
+  but DRC failed on M7's greatest width of 0.64 um (311 markers).
+- Run 27 tried a second pair of M7 straps over the tiles. Detailed
+  routing ended with 6 shorts on M6 at the tiles' pin edges. The
+  settings of runs 25 to 27 were taken back, and the tree builds the
+  layout of run 22 again.

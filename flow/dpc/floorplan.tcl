@@ -253,8 +253,7 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 foreach name $tiles {
     define_pdn_grid -name $name -voltage_domains CORE -macro -instances $name -starts_with POWER \
         -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-    add_pdn_stripe -grid $name -layer M7 -width $tile_m7_width \
-        -spacing [expr {$grid_landing_pitch / 2 - $tile_m7_width}] \
+    add_pdn_stripe -grid $name -layer M7 -width $grid_m7_width -spacing $m7_spacing \
         -pitch $grid_landing_pitch -offset $grid_landing_offset
     add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
     add_pdn_connect -grid $name -layers {M7 M8}

@@ -50,10 +50,7 @@ set east_pins {
 }
 
 # Supply mesh: M8 and M9 carry the bumps' current down to the M7 straps
-# over the tiles and the strip. Widths and pitches in um. Over the tiles,
-# where each tile's whole current rises, the M7 straps are wider than the
-# strip's.
-set tile_m7_width       1.0
+# over the tiles and the strip. Widths and pitches in um.
 set mesh_m8_width       2.0
 set mesh_m8_pitch       6.0
 set mesh_m9_width       3.0

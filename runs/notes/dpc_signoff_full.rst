@@ -24,7 +24,17 @@ Run  What                         Commit   Result
 22   top to GDS, M7 at 5.12 um    8be9ba9  setup +152.7 ps, hold +11.1 ps at FF
 24   top sign-off, every check,   8be9ba9  SIGNOFF OPEN: 28 passed, ir open (VSS 2.03%)
      with --record
+25   top to GDS, M7 over the      02a4394  setup +160.6 ps, hold +10.8 ps at FF
+     tiles 1.0 um wide
+26   top sign-off, every check,   02a4394  FAIL: drc (M7.W.2, 311 markers); ir passes
+     with --record                         (1.70% VDD, 1.82% VSS); 28 checks passed
+27   top to routing, a second     --       the router ended with 6 shorts on M6 at the
+     pair of M7 straps over the            tiles' pin edges
+     tiles
 ===  ===========================  =======  ==============================================
+
+The layout of runs 22 and 24 (commit 8be9ba9) is the best one, and the
+tree stands on it again: the settings of runs 25 to 27 were taken back.
 
 2 Scan enable slew
 ==================
@@ -61,6 +71,7 @@ Run  Mesh                                            VDD       VSS
      M9 1.6 every 8.0
 21   M8 2.0, M9 3.0                                  2.14%     2.91%
 24   and M7 every 5.12 um                            1.93%     2.03%
+26   and M7 1.0 um wide over the tiles               1.70%     1.82%
 ===  ==============================================  ========  ========
 
 The worst node of each run is a tile instance (``u_tile_6`` or
@@ -76,12 +87,48 @@ whole current at the far end of it. VSS came out worse than VDD
 because the VSS landings stood 4.0 and 6.3 um from the centre of the
 tiles, the VDD landings 1.1 um.
 
-Two changes followed. M8 and M9 were widened to 2.0 and 3.0 um, the
+Three changes followed. M8 and M9 were widened to 2.0 and 3.0 um, the
 greatest width and the least wide-metal spacing (1.0 um) that their
 pitches allow, which took off about a fifth (run 21). The landing pitch
 was then halved to 5.12 um, so that every M6 run to a landing is at
 most 2.56 um long, at the tile's centre and in the tile's own analysis
-alike (run 24).
+alike (run 24). The tile's own drop fell from 0.87% to 0.77% with it
+(run 23). Last, the M7 straps over the tiles, which carry each tile's
+whole current up from M6 and take one V6 array at each landing, were
+widened from 0.544 to 1.0 um (run 26). The V6 arrays then held three
+columns of cuts in place of two, and the drop passed on both rails, but
+the kit's deck limits M7 to 0.64 um of width::
+
+   fail rule/M7.W.2: 311 of 'Max. horizontal width of M7 : 640nm' at (260.48, 44.75) in dpc ...
+
+At 0.64 um the arrays keep two columns, so little of the gain would
+stay. A second pair of 0.544 um straps between the landings over each
+tile (VSS at 3.84 um from the tile's west edge, VDD 2.56 um further)
+kept the width rule but took M7 tracks at the tiles' pin edges, and the
+router ended with 6 shorts on M6 there (run 27), after 11 minutes of
+detailed routing against under 2 before.
+
+Two drop runs on copies of the configuration, not kept, judged these
+last steps before the layout was changed. Table 3 gives them. The
+first fed each bump at five heights across its pad (every 4 um) in
+place of three (every 6 um), on the layout of run 22, to see how much
+the figure rests on the feed points. The second took a layout with
+every M7 strap at 1.0 um, the strip's too, with each tile at 44.39 mW
+set by ``power.macro_mw``, because the tile's own run did not count for
+a layout built in another folder.
+
+=============================================  ========  ========
+Drop run                                       VDD       VSS
+=============================================  ========  ========
+Layout of run 22, feeds at five heights        1.88%     1.97%
+Every M7 strap 1.0 um, feeds at three heights  1.70%     1.82%
+=============================================  ========  ========
+
+The feed points move the figure by 0.06%, the M7 width by 0.2%. The
+feed points stay as the specification gives them (section 10.2), and
+the top's VSS drop stays open at 2.03% in ``signoff/pending``, 0.2 mV
+over the top's 14.0 mV share. The strip's cells dropped under 1% in
+every run.
 
 Run 18 read 0.46% on both rails because it ran while the tile's own
 sign-off run was emptying its folder, so that each tile counted with
@@ -107,4 +154,8 @@ with the change passed the failing run.
 5 Not checked
 =============
 
-NOT_CHECKED_24
+The top's drop with the tiles' current spread over their landings, as
+the tiles draw it, was not computed: the sign-off command's analysis
+offers no such load, and no own analysis was written. The layout of
+run 27 was not judged by the sign-off command. Runs 25 to 27 were not
+recorded in ``runs/signoff.csv``, whose top rows come from run 24.
