@@ -48,11 +48,13 @@ export THREADS
 CI_TARGETS :=
 
 include tools/tools.mk
+include tools/eco.mk
 include $(sort $(wildcard flow/*.mk))
 include flow/checks/routed.mk
 include tests/tests.mk
 include tests/scan.mk
 include tests/reset.mk
+include eco/eco.mk
 
 # A prerequisite that never exists, so that keys are always worked out. It
 # must not be phony: make takes every target behind a phony one as new.

@@ -1,0 +1,169 @@
+# ----------------------------------------------------------------------
+# eco.tcl    B0 hold and slew repair on a routed A0 level
+# ----------------------------------------------------------------------
+
+source flow/lib/flow.tcl
+source flow/$flow_block/setup.tcl
+source eco/$flow_block.tcl
+
+# The routed A0 database, timed with the B0 constraints and with the
+# parasitics that A0's sign-off run extracted from the same layout
+open_corners SS FF
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
+}
+set_dont_use $repair_dont_use
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Before
+# ----------------------------------------------------------------------
+
+# Hold endpoints under the B0 uncertainty and pins over the B0 transition
+# limit, with the worst hold slack at each corner
+proc violations {label} {
+    set hold {}
+    foreach corner {SS FF} {
+        lappend hold [format "%s hold WNS %.1f ps" $corner [sta::worst_slack -min -scene $corner]]
+    }
+    set summary [format "%s: %s; %d hold endpoints and %d pins over the transition limit" \
+        $label [join $hold {, }] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+    puts $summary
+    set file [open $::flow_reports/eco.rpt a]
+    puts $file $summary
+    close $file
+}
+file delete $flow_reports/eco.rpt
+report_timing_summary eco.before
+violations eco.before
+report_check_types -max_slew -violators -digits 1 > $flow_reports/eco.before.slew.rpt
+report_checks -path_delay min -group_path_count 50 -format end -digits 1 > $flow_reports/eco.before.hold.rpt
+
+# Every instance of A0 with its master and placement status, to tell
+# added, resized and moved cells apart afterwards
+set start_master [dict create]
+set start_status [dict create]
+set start_place  [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set start_master [$inst getName] [[$inst getMaster] getName]
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+    dict set start_place  [$inst getName] [$inst getLocation]
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# The fill comes out so that new cells find room beside the endpoints.
+# Slew first, with the level's margin below the B0 limit, then hold with
+# a margin for the estimates of the new wires, keeping the setup slack.
+remove_fillers
+global_route -start_incremental
+repair_electrical
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Only new and resized cells are legalized. Every other cell is locked for
+# the placer, then takes back its status.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+        $inst setPlacementStatus [dict get $start_status $name]
+    }
+}
+check_placement -verbose
+
+# Nets of every changed cell lose their wires and are routed again
+set rerouted [dict create]
+foreach inst $changed {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $flow_reports/eco.congestion.rpt
+
+# Counts of the change against A0
+set added   0
+set resized 0
+set moved   0
+foreach inst $changed {
+    if {[dict exists $start_master [$inst getName]]} {
+        incr resized
+    } else {
+        incr added
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_place $name] || [lsearch -exact $changed $inst] >= 0} continue
+    if {[$inst getLocation] ne [dict get $start_place $name]} {
+        incr moved
+    }
+}
+set summary [format "eco.change: %d cells added, %d resized, %d moved, %d nets rerouted, of %d A0 instances" \
+    $added $resized $moved [dict size $rerouted] [dict size $start_master]]
+puts $summary
+set file [open $flow_reports/eco.rpt a]
+puts $file $summary
+close $file
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+detailed_route \
+    -output_drc      $flow_reports/eco.drc.rpt \
+    -droute_end_iter 64
+set antennas [check_antennas -report_file $flow_reports/eco.antenna.rpt]
+
+# ----------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------
+
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+check_constraints
+check_macros
+check_supply
+check_port_buffers
+check_filled_rows
+check_route_report $flow_reports/eco.drc.rpt
+if {$antennas > 0} {
+    fail "$antennas antenna violations, see $flow_reports/eco.antenna.rpt"
+}
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+save_stage
+extract_wires
+report_stage
+report_hold_buffers
+report_timing_summary eco.after
+violations eco.after
+report_check_types -max_slew -violators -digits 1 > $flow_reports/eco.after.slew.rpt
+report_checks -path_delay min -group_path_count 50 -format end -digits 1 > $flow_reports/eco.after.hold.rpt
