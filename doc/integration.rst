@@ -14,231 +14,300 @@ Biggar-DPC is the MX block dot-product cluster of a training
 accelerator, delivered as one hard block, ``dpc``, in ASAP7 for a 900
 MHz core clock. The chip carries 512 clusters on a daisy-chained
 register ring. Each cluster holds eight hardened tiles (``dpc_tile``) in
-two rows of four and a spine between the rows.
+two rows of four and a spine between the rows. With three columns a tile
+(``COLUMNS`` = 3) the cluster holds 56 memories and performs 192, 384 or
+768 multiply-accumulates a cycle in MXINT8, MXINT4 and MXINT2 (workload
+of sign-off run 24).
 
-Each tile has three columns (``COLUMNS`` = 3), so the cluster holds 24
-output columns and 56 memories, seven a tile. It performs 192, 384 or
-768 multiply-accumulates a cycle in MXINT8, MXINT4 and MXINT2, and a row
-end gives 24 results. The block's outline is 446.742 x 206.820 um,
-derived from the present routed tile of 109.782 x 92.070 um with
-channels of 2.538 um between the tiles (specification, section 9.4).
-The outline is computed again from the frozen netlist at RTL freeze.
+Every data port is valid/ready and registered next to its pin. The
+Biggar-DPC specification gives the function and the derivation of every
+size and budget, and the Biggar-DPC interface document gives the ports
+and their ordering rules. Run numbers below are those of the run table.
 
-Every data port is valid/ready and registered next to its pin. The A,
-B-load and result ports, the clocks, the resets, ``ring_id``, the ring
-input and the scan inputs stand on the west end of the spine. The ring
-output and the scan outputs stand on the east end, so that clusters
-chain from west to east. The block routes signals on M1 to M7 and
-carries its power mesh on M8 and M9. The chip routes nothing across it.
+2 Revisions
+===========
 
-2 Views and status
-==================
+Two revisions are delivered. B0 is an ECO on A0's routed tile and top
+for the stricter hold and slew rules of the next stepping. It adds,
+resizes or moves cells, touching at most 4% of each level's instances,
+and keeps the RTL, pins, outline, memory placement, supply grid and
+clock-tree topology of A0. A floorplan and bump plan made for A0
+therefore hold for B0. Table 1 gives the rules of the two revisions.
 
-The tile is routed to GDS, and its views are written. The top is placed
-on the routed tile's views, and its clock tree and routing are in
-progress. The block is not signed off. Table 1 gives the state of each
-step.
+==========================  ======================  ======================
+Rule                        A0                      B0
+==========================  ======================  ======================
+Levels                      ``dpc_tile``, ``dpc``   ``dpc_tile_b0``,
+                                                    ``dpc_b0``
+Setup uncertainty           33 ps                   33 ps
+Hold uncertainty            5 ps                    10 ps
+Maximum transition          120 ps                  90 ps
+Static drop, tile and top   0.9% and 2.1%           0.9% and 2.1%
+==========================  ======================  ======================
 
-==============================  ==========================  =========================================
-Step                            Tile                        Top
-==============================  ==========================  =========================================
-Synthesis, scan, placement      done                        done
-Clock tree, routing, fill, GDS  done                        in progress
-Views                           written by ``make tile``    not yet written
-Sign-off                        four runs, the last failed  not run
-                                only structure and record
-==============================  ==========================  =========================================
+A0's tile passes sign-off (``SIGNOFF PASS``, run 23). A0's top passed
+every check but the static drop in run 24, which judged its 2.03% on VSS
+against the earlier 2% share of the top. That figure lies within the
+top's present share of 2.1% (section 5), but the run table holds no
+sign-off run of the top against it yet, so the block is not signed off.
+No sign-off run of B0 is recorded yet.
 
-The tile's sign-off runs read a design description made for them, so
-their verdict does not yet stand for the tree. The structure check
-failed on the tile's unread ``test_mode`` port, which has since been
-removed.
+3 Outline and placement
+=======================
 
-Table 2 lists the views of the block. The flow is to write them into
-``build/`` once the top is routed, and only the constraints are
-committed. The memories have a typical timing view only, and all timing
-figures that rest on them are estimates and carry a 10% derate.
+The block is a rectangle with its origin at the lower-left corner. Table
+2 gives its outline and the placement inside it (specification, section
+9.4).
 
-=======  ==============================  ============================================  ===============
-View     File                            Content                                       Status
-=======  ==============================  ============================================  ===============
-GDS      ``dpc.gds``                     merged layout of the top and its tiles. The   not yet written
-                                         memories ship no layout and stay empty
-                                         cells, so chip DRC and LVS take them as
-                                         black boxes.
-LEF      ``dpc.lef``                     outline, pins, supply pins on M9 and          not yet written
-                                         obstructions over M1 to M8
-Liberty  ``dpc_ss.lib``,                 timing at SS (0.63 V, 100 C), TT (0.70 V, 25  not yet written
-         ``dpc_tt.lib``, ``dpc_ff.lib``  C) and FF (0.77 V, 0 C), each written in a
-                                         session of its own, from constraints without
-                                         driving cells
-Netlist  ``dpc.v``                       routed netlist with the tile as a module of   not yet written
-                                         its own, scan chains stitched
-SPEF     ``dpc.spef``,                   one extraction for every corner, since the    not yet written
-         ``dpc_tile.spef``               kit has one set of RC rules. The tile's file
-                                         applies to each of its eight copies.
-SDC      ``constraints/dpc.func.sdc``,   functional mode and scan shift mode           committed
-         ``constraints/dpc.shift.sdc``
-=======  ==============================  ============================================  ===============
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+Outline                     446.742 x 206.820 um (92,395 um2)
+Tiles                       109.782 x 92.070 um, at a pitch of 112.320 um
+                            with channels of 2.538 um
+Lower row                   tiles 0 to 3, unmirrored
+Upper row                   tiles 4 to 7, mirrored about the x axis
+Spine strip                 22.68 um high, from y = 92.070 to 114.750 um
+Signal layers               M1 to M7
+Supply mesh                 M8 and M9 over the whole block
+==========================  ==============================================
 
-The tile's own views are written the same way today: its GDS, its
-routed netlist, an abstract with its supply pins on the M6 straps,
-Liberty at SS, TT and FF, one SPEF, and the constraints of each corner.
-The top reads the abstract and the Liberty.
+The block takes every layer up to M9, so the chip routes nothing across
+it. Clusters chain from west to east, because the ring and the scan
+chains enter on the west edge and leave on the east edge.
 
-3 Clocks and resets
+4 Pins
+======
+
+Every signal pin stands on the west or east edge, inside the spine
+strip. Each interface is a group on one layer, which fills its layer
+upward from the south edge of the strip, bit 0 of each bus first, on
+every second track (0.096 um on M4, 0.128 um on M6). A pin is 0.48 um
+long and as wide as its layer's wire (0.024 um on M4, 0.032 um on M6),
+and it touches the edge. Table 3 gives the groups from south to north,
+with their pin centres on the routed top of run 22.
+
+=====  =====  ==================================================  ====  ===================
+Edge   Layer  Ports                                               Pins  Centres, y (um)
+=====  =====  ==================================================  ====  ===================
+west   M4     ``res_ready``, ``res_valid``, ``res_tag``,          46    92.124 to 96.444
+              ``res_data``
+west   M4     ``b_ready``, ``b_valid``, ``b_addr``, ``b_data``    79    96.780 to 104.268
+west   M4     ``a_ready``, ``a_valid``, ``a_format``,             76    104.604 to 111.804
+              ``a_scale``, ``a_data``
+west   M6     ``scan_en``, ``test_mode``, ``scan_in``             40    92.112 to 97.104
+west   M6     ``rst_n``, ``clk``                                  2     97.488 and 97.616
+west   M6     ``ring_clk``, ``ring_rst_n``, ``ring_id``,          60    98.000 to 105.552
+              ``ring_in_valid``, ``ring_in_data``
+east   M4     ``scan_out``                                        38    92.124 to 95.676
+east   M6     ``ring_out_valid``, ``ring_out_data``               49    92.112 to 98.256
+=====  =====  ==================================================  ====  ===================
+
+The west edge holds 303 pins and the east edge 87. The port budgets are
+those of the specification, section 11.2, and the constraints of each
+mode carry them.
+
+5 Power and bumps
+=================
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V typical. Its
+top layers form a mesh that the chip's bumps feed. Table 4 gives the
+straps of the routed top of run 22, with the widths and pitches of the
+specification, section 10.1. Every strap runs across the whole block.
+
+=====  ==========  ==========  ============================  ============================
+Layer  Direction   Width (um)  ``VDD`` centres (um)          ``VSS`` centres (um)
+=====  ==========  ==========  ============================  ============================
+M9     vertical    3.0         x = 2 + 8k, 56 straps         x = 6 + 8k, 55 straps
+M8     horizontal  2.0         y = 1.5 + 6k, 35 straps       y = 4.5 + 6k, 34 straps
+=====  ==========  ==========  ============================  ============================
+
+The block assumes bumps on a 40 um grid, half a pitch in from its
+lower-left corner, ``VDD`` and ``VSS`` in a checkerboard. Its outline
+holds 11 x 5 sites, 28 for ``VDD`` and 27 for ``VSS``. Table 5 gives the
+sites by row. Each site covers the two M9 straps of its net that lie
+within 8 um of its centre (a pad of 16 um), and the block's drop
+analysis is fed only there.
+
+===============  ===================================  ===================================
+Row, y (um)      ``VDD`` sites, x (um)                ``VSS`` sites, x (um)
+===============  ===================================  ===================================
+20, 100 and 180  20, 100, 180, 260, 340, 420          60, 140, 220, 300, 380
+60 and 140       60, 140, 220, 300, 380               20, 100, 180, 260, 340, 420
+===============  ===================================  ===================================
+
+The static drop is limited to 3% of the supply on each rail, and the
+block's own levels take the whole of it (specification, section 10.2).
+Table 6 gives the shares.
+
+================================================  =====  =========
+Part                                              Share  At 0.70 V
+================================================  =====  =========
+Chip supply up to the bumps                       none
+Top, from the bumps to the tiles and strip cells  2.1%   14.7 mV
+Tile, from the M7 landings to its cells           0.9%   6.3 mV
+Total                                             3%     21.0 mV
+================================================  =====  =========
+
+The block's analysis holds every bump site at 0.70 V. The chip's own
+supply up to the bumps may therefore use none of the 3%, and any static
+drop there comes on top of the block's figures.
+
+The top's sign-off run 24 measured 361 mW for the cluster in its
+workload at 1.111 ns, which is 516 mA, or 18.4 mA a ``VDD`` bump on
+average. It read 1.93% on ``VDD`` and 2.03% (14.2 mV) on ``VSS``. The
+tile's sign-off run 23 read 0.77% (5.38 mV) at 44.4 mW a tile. These
+figures are estimates (section 10).
+
+6 Clocks and resets
 ===================
 
-Table 3 gives the clock and reset ports. Both clocks come from the chip,
-and the block divides neither of them.
+Both clocks come from the chip, and the block divides neither of them.
+Table 7 gives the clock and reset ports, all on M6 at the west edge.
 
 ==============  ==============================  ====================================================
 Port            Function                        Inside the block
 ==============  ==============================  ====================================================
-``clk``         core clock, 1.111 ns (900 MHz)  enters at the west end and runs along the spine on a
-                                                balanced trunk with a tap at each tile pair. The
-                                                Liberty gives its insertion delay.
-``ring_clk``    ring clock, 10 ns,              clocks the ring stop only
+``clk``         core clock, 1.111 ns (900 MHz)  a balanced trunk along the spine with a tap at each
+                                                tile pair, and a tree of its own in each tile
+``ring_clk``    ring clock, 10 ns,              the ring stop only
                 asynchronous to ``clk``
-``rst_n``       core reset, active low          asynchronous at the pin, released through a
-                                                synchronizer, then distributed to the tiles through
-                                                register stages
-``ring_rst_n``  ring reset, active low          asynchronous at the pin, released through a
+``rst_n``       core reset, active low          asynchronous assertion, release through a
+                                                synchronizer, then register stages to the tiles
+``ring_rst_n``  ring reset, active low          asynchronous assertion, release through a
                                                 synchronizer
 ==============  ==============================  ====================================================
 
-Each tile builds its own clock tree behind its ``clk`` pin, with an
-insertion delay of 205 ps at SS and 114 ps at FF on the routed tile
-(specification, section 11.6). The top's tree is balanced against it,
-and the block's insertion delay is known only once that tree is built.
+On the routed top of run 22 the trunk reaches the tiles' clock pins
+243.5 to 248.1 ps after ``clk`` at SS. The top's registers follow
+``clk`` by 420.2 to 434.5 ps at SS (mean 424.7 ps) and 247.5 to 265.0 ps
+at FF (mean 253.1 ps), and the skew across the top and all tile
+registers is 13.3 ps at SS and 17.9 ps at FF (specification, section
+11.6). Every port budget counts from the mean clock arrival at the
+block's registers, so the chip must balance its own registers against
+that insertion delay. The arcs of the Liberty views include it at each
+corner.
 
-The chip may reset either domain alone. Table 4 gives what each reset
-does, as section 7.2 of the specification states it. Section 3 of the
-interface gives the first cycle after each reset.
+The chip may reset either domain alone, and the specification, section
+7.2, states what each reset does. The core reset ends inside at the
+second rising edge of ``clk`` after ``rst_n`` rises and reaches the
+tiles three edges later. Until then ``a_ready``, ``b_ready`` and
+``res_valid`` are 0, and they fall at the assertion of ``rst_n``. The
+ring stop ignores ``ring_in_valid`` while it is in reset. The
+constraints bound each reset pin to one period of the clock that it
+resets.
 
-====================  ======================================================================
-Reset                 Effect
-====================  ======================================================================
-``rst_n`` alone       Clears the sequencer, the pipelines, the result collector and the
-                      B-load path, and beats, words and results in flight are lost. SHAPE
-                      returns to its reset value, ERROR is cleared and memory contents are
-                      kept. ``a_ready`` and ``b_ready`` stay 0 until the reset has left the
-                      tiles. The ring stop keeps forwarding packets, refuses writes during
-                      the reset and refuses reads until the first refresh after it.
-``ring_rst_n`` alone  Clears the ring stop. Packets in its registers are lost, its write
-                      buffer is emptied and its mirror becomes invalid. SHAPE and ERROR are
-                      kept, a pass in progress goes on, and ``ring_in_valid`` is ignored
-                      during the reset.
-====================  ======================================================================
-
-No port accepts a transfer while the logic behind it is in reset. With
-``test_mode`` at 1 the spine's three reset synchronizers (core, port and
-ring) are bypassed, and the pins drive the internal resets directly.
-``test_mode`` goes no further than those synchronizers, and the tiles
-have no such port.
-
-4 Register ring
+7 Register ring
 ===============
 
 The block is one stop of the chip's register ring, on ``ring_clk``.
-Every packet that enters on ``ring_in_valid`` and ``ring_in_data`` is
-registered and leaves on ``ring_out_valid`` and ``ring_out_data`` at the
-next ring edge, which adds one ring cycle for each stop. A read or write
+Every 48-bit packet sampled on ``ring_in_valid`` and ``ring_in_data`` at
+a ring edge is driven on ``ring_out_valid`` and ``ring_out_data`` from
+the next ring edge, so each stop adds one ring cycle. A read or write
 whose STOP field equals ``ring_id`` is answered in place with an
 acknowledge or a refusal, and every other packet passes unchanged. A
-refused write must be sent again. Section 6 of the specification gives
-the packet and the registers (SHAPE, ERROR and STATUS).
+refused write must be sent again. The specification, section 6, gives
+the packet and the registers.
 
 ``ring_id`` is a strap of 9 bits that the chip ties to the cluster's
-stop number (0 to 511). It must not change while the ring runs. It is
-timed as a static input, bounded to one ring period with no hold check.
+stop number (0 to 511). It must not change while the ring runs, and it
+is timed as a static input, bounded to one ring period with no hold
+check. The ring ports have 5 ns budgets in and out.
 
-5 Scan
-======
+8 Modes and scan
+================
 
-All flip-flops are on chains except the reset synchronizers' flops and
-the first stage of each data synchronizer. Table 5 gives the chain
-ports, 38 inputs and 38 outputs, with the lengths of the present
-layouts.
+The block is constrained in two modes. Each mode's constraints hold
+``scan_en`` and ``test_mode`` by case analysis, as Table 8 gives.
 
-========================================  ============================  ============  ====================
-Ports                                     Chain                         Shift clock   Length (flops)
-========================================  ============================  ============  ====================
-``scan_in[4t+k]``, ``scan_out[4t+k]``     chain k of tile t (t 0 to 7,  ``clk``       633, 634, 633 and
-                                          k 0 to 3)                                   634 for k 0 to 3
-``scan_in[36:32]``, ``scan_out[36:32]``   spine, core domain            ``clk``       588, 588, 589, 588
+=========  ==========  ============  ===========  =============
+Mode       ``clk``     ``ring_clk``  ``scan_en``  ``test_mode``
+=========  ==========  ============  ===========  =============
+``func``   1.111 ns    10 ns         0            0
+``shift``  10 ns       10 ns         1            1
+=========  ==========  ============  ===========  =============
+
+``scan_en`` selects the scan inputs of every flop and opens every clock
+gate. ``test_mode`` bypasses the spine's three reset synchronizers (core,
+port and ring), so that the pins drive the internal resets directly,
+and it reaches nothing else. Capture with ``test_mode`` at 1 and
+``scan_en`` at 0 is not a constrained mode.
+
+Every flop is on a chain except the reset synchronizers' flops and the
+first stage of each data synchronizer. Each tile has four chains and the
+spine six, 38 in all, each on ports of its own. Table 9 gives the chains
+with their lengths on the layouts of commit 8be9ba9 (tile of run 23,
+top of run 22).
+
+=======================================  =============================  ============  ===================
+Ports                                    Chain                          Shift clock   Length (flops)
+=======================================  =============================  ============  ===================
+``scan_in[4t+k]``, ``scan_out[4t+k]``    chain k of tile t (t 0 to 7,   ``clk``       633, 634, 633 and
+                                         k 0 to 3)                                    634 for k 0 to 3
+``scan_in[36:32]``, ``scan_out[36:32]``  spine, core domain             ``clk``       588, 588, 589, 588
                                                                                       and 589
-``scan_in[37]``, ``scan_out[37]``         spine, ring domain            ``ring_clk``  150
-========================================  ============================  ============  ====================
+``scan_in[37]``, ``scan_out[37]``        spine, ring domain             ``ring_clk``  150
+=======================================  =============================  ============  ===================
 
-The tile's lengths are those of the flow run of commit b1780c8, and the
-spine's those of the top's placement (run record "Top through the
-project's flow"). The frozen netlist sets the final lengths.
+The kit's scan flop has only an inverted output, so every link inverts,
+and a chain of odd length inverts from its input to its output.
 
-In ``shift`` mode ``scan_en`` is 1, ``test_mode`` is 1 and both clocks
-run at 10 ns. ``scan_en`` also opens every clock gate. The kit's scan
-flop has only an inverted output, so each stage inverts, and a chain of
-odd length inverts from its input to its output.
+9 Hand-off views
+================
 
-6 Power
-=======
+``make handoff`` writes the views into one folder for each revision and
+level, so that A0 and B0 each deliver a tile folder and a top folder.
+Table 10 gives the views of one level. Every view of B0 is delivered
+again, though its pins, outline and grid are those of A0.
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
-straps of its M9 mesh, which M8 and M7 join to the tiles' M6 grids. The
-block assumes bumps on a 40 um grid over it, half a pitch in from its
-corner, ``VDD`` and ``VSS`` in a checkerboard. Its outline holds 11 x 5
-sites, 28 for ``VDD`` and 27 for ``VSS``, and its drop analysis is fed
-only at those sites. The static drop is held to 2% of the supply from
-the bumps to the tile pins and the spine's cells and to 1% inside the
-tiles. The chip's own drop above the bumps is not part of these 3%.
+=======  ================================  ====================================================
+View     File                              Content
+=======  ================================  ====================================================
+GDS      ``dpc.gds``                       layout of the level, with the tiles' layout merged
+                                           in at the top. The memories ship no layout and
+                                           stay empty cells, so chip DRC and LVS take them as
+                                           black boxes.
+LEF      ``dpc.lef``                       abstract with the outline, the pins and the
+                                           obstructions
+Liberty  ``dpc_SS.lib``, ``dpc_TT.lib``,   timing model at SS (0.63 V, 100 C), TT (0.70 V,
+         ``dpc_FF.lib``                    25 C) and FF (0.77 V, 0 C), each written alone
+                                           from the functional constraints without driving
+                                           cells
+Netlist  ``dpc.v``                         routed gate netlist with the scan chains. The top's
+                                           netlist instantiates ``dpc_tile``, whose netlist is
+                                           in the tile's folder.
+SPEF     ``dpc.spef``                      one extraction for every corner, since the kit has
+                                           one set of RC rules. The tile's file applies to
+                                           each of its eight copies.
+SDC      ``dpc.func.sdc``,                 constraints of each mode. B0's carry 10 ps of hold
+         ``dpc.shift.sdc``                 uncertainty and 90 ps of maximum transition.
+=======  ================================  ====================================================
 
-The present estimate of the block's power is 363 mW, or 519 mA at
-0.70 V and about 18.5 mA a ``VDD`` bump (specification, section 10.3).
-It takes each tile at the 43.5 mW of the tile's sign-off run, 38.0 mW
-of it in the memories, and the spine at 15 mW. The memories' figures
-rest on their typical views, so these are estimates, as is the routed
-tile's drop of 0.87% against its 1%. An estimate of the top's drop at this power is 1.8% on ``VDD``
-and 2.0% on ``VSS`` against the 2% share, so the block's own drop
-analysis, on the routed top, may still change the mesh.
+The tile's folder holds the same views under the name ``dpc_tile``. The
+constraints source the sign-off command's own helper
+(``/opt/signoff/sdc.tcl``), which refers each port delay to a register
+clock pin at the mean clock arrival, so a chip timer that reads them
+needs that file.
 
-7 Port budgets
-==============
+10 Estimates
+============
 
-Table 6 gives the port budgets of section 11.2 of the specification,
-counted from the mean clock arrival at the block's registers. An input
-budget is the latest arrival at the pin after the clock edge, and an
-output budget is the time that the chip takes after the pin. All minimum
-delays are 0, and each port is driven and loaded as a BUFx4 with 10 fF.
+The memories have a typical view only (0.70 V, 25 C) and no layout.
+Table 11 gives the figures that rest on them, all of which are
+estimates.
 
-==================================================  =========  ============  =======
-Ports                                               Direction  Clock         Budget
-==================================================  =========  ============  =======
-``a_valid``, ``a_data``, ``a_scale``, ``a_format``  in         ``clk``       500 ps
-``a_ready``                                         out        ``clk``       445 ps
-``b_valid``, ``b_data``, ``b_addr``                 in         ``clk``       555 ps
-``b_ready``                                         out        ``clk``       445 ps
-``res_valid``, ``res_data``, ``res_tag``            out        ``clk``       445 ps
-``res_ready``                                       in         ``clk``       555 ps
-``ring_in_*``, ``ring_out_*``                       in, out    ``ring_clk``  5 ns
-every clocked port, ``shift`` mode                  in, out    its clock     5 ns
-==================================================  =========  ============  =======
-
-``ring_id`` is bounded to one ring period, and ``rst_n`` and
-``ring_rst_n`` to one period of the clock that each resets.
-``test_mode`` is held by the mode, at 0 in the functional mode and at 1
-in the ``shift`` mode.
-
-8 Revision B0
-=============
-
-A0 is the first release. B0 is an ECO on A0's routed tile and top for 10
-ps of hold uncertainty and 90 ps of maximum transition. It keeps the
-RTL, floorplan, pins, memory placement, power grid and clock-tree
-topology of A0 and touches at most 4% of each level's instances, so the
-GDS changes but the LEF and the bump plan of A0 stay valid for B0. The
-Liberty, netlist and SPEF views are delivered again with B0.
-
-The routed tile leaves B0 little to do: 1 net above 90 ps and 4 hold
-endpoints under 10 ps, 0.02% of its 29,189 instances (specification,
-section 12.2). The top is not routed, so its count is still open. The
-ECO scripts of B0 and its sign-off configuration are to be written.
+==================================================  ==================================================
+Figure                                              Rests on
+==================================================  ==================================================
+Timing at SS and FF of every memory path, in the    the typical view at every corner, derated by 10%
+tile's setup and hold slack and in the tile's       in place of 5%
+Liberty arcs from its input pins to the memories
+Memory setup and hold of 50 ps at every corner      the typical view
+Memory clock lead at FF (47.6 to 53.8 ps) and the   the typical view (specification, section 11.6)
+FF clock arrivals of section 6
+Power, 38.0 of the tile's 44.4 mW (run 23) and      the memories' power in the typical view
+the cluster's 361 mW (run 24), and the bump
+current
+Static drop, tile 0.77% and top 2.03% and 1.93%     the power above
+DRC and LVS of the tile and the top                 the memories as black boxes
+==================================================  ==================================================
