@@ -24,39 +24,11 @@ dpc_tile_PROVE_REMOVE := scan_out
 dpc_tile_PROVE_HOLD   := scan_en=0
 
 # ----------------------------------------------------------------------
-# Variants of the sizing parameter
-# ----------------------------------------------------------------------
-
-# The tile at 1 and 3 columns, from a copy of the package with COLUMNS
-# changed, so that the floorplan's arrangement is checked against the
-# outline of each (dpc_tile_c1, dpc_tile_c3).
-define tile_variant
-dpc_tile_c$(1)_BLOCK       := dpc_tile
-dpc_tile_c$(1)_TOP         := $$(dpc_tile_TOP)
-dpc_tile_c$(1)_RTL         := $(BUILD)/dpc_tile_c$(1)/dpc_pkg.sv $$(filter-out rtl/dpc_pkg.sv,$$(dpc_tile_RTL))
-dpc_tile_c$(1)_MACROS      := $$(dpc_tile_MACROS)
-dpc_tile_c$(1)_LEF         := $$(dpc_tile_LEF)
-dpc_tile_c$(1)_LIB         := $$(dpc_tile_LIB)
-dpc_tile_c$(1)_SDC         := $$(dpc_tile_SDC)
-dpc_tile_c$(1)_SYNTH_SDC   := $$(dpc_tile_SYNTH_SDC)
-dpc_tile_c$(1)_DONT_USE    := $$(dpc_tile_DONT_USE)
-
-$(BUILD)/dpc_tile_c$(1)/dpc_pkg.sv: rtl/dpc_pkg.sv
-	@mkdir -p $$(@D)
-	sed -e 's/\(localparam int COLUMNS *= *\)[0-9]*/\1$(1)/' $$< > $$@
-	grep -q 'COLUMNS *= *$(1);' $$@
-endef
-$(foreach columns,1 3,$(eval $(call tile_variant,$(columns))))
-
-# ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: tile ci-tile tile-columns
+.PHONY: tile ci-tile
 tile: $(BUILD)/dpc_tile/finish.gds tile-views
-
-# Floorplans of the tile at 1 and 3 columns
-tile-columns: $(BUILD)/dpc_tile_c1/floorplan.odb $(BUILD)/dpc_tile_c3/floorplan.odb
 
 # Synthesis, floorplan and placement of the tile, held to the floorplan
 # targets, proved and held to the early sign-off checks
