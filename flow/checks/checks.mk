@@ -86,3 +86,40 @@ check-floorplan-cases: $(BUILD)/dpc_tile/place.def $(BUILD)/dpc/place.def
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Tile power guard
+# ----------------------------------------------------------------------
+
+# Each case is a tile report, read against the cases' own top
+# configuration, and expected.txt gives its outcome and the text that
+# the guard must print. Every report but the good one must be refused,
+# and a report without a row in the table fails the target.
+TILE_POWER_CASES := tests/cases/tile_power
+
+.PHONY: check-tile-power-cases
+CI_TARGETS += check-tile-power-cases
+check-tile-power-cases: flow/checks/tile_power.py
+	@passed=0; failed=0; table=$(TILE_POWER_CASES)/expected.txt; \
+	for report in $(TILE_POWER_CASES)/*.json; do \
+	  name=$$(basename $$report .json); \
+	  grep -q "^$$name " $$table || { echo "case $$name: no row in $$table"; failed=$$((failed+1)); }; \
+	done; \
+	while read -r name outcome expected; do \
+	  case $$name in ''|'#'*) continue ;; esac; \
+	  output=$$(flow/checks/tile_power.py $(TILE_POWER_CASES)/top.toml $(TILE_POWER_CASES)/$$name.json 2>&1) \
+	    && status=0 || status=$$?; \
+	  echo "  $$output"; \
+	  case $$outcome:$$status in \
+	    pass:0) judged=1 ;; \
+	    fail:0|pass:*) judged=0 ;; \
+	    fail:*) judged=1 ;; \
+	    *) echo "case $$name: unknown outcome $$outcome"; failed=$$((failed+1)); continue ;; \
+	  esac; \
+	  if [ $$judged -eq 1 ] && grep -qF -- "$$expected" <<< "$$output"; then \
+	    echo "case $$name: $$( [ $$outcome = pass ] && echo taken || echo refused ) as it must"; passed=$$((passed+1)); \
+	  else \
+	    echo "case $$name: not as expected (exit $$status, expected to $$outcome with \"$$expected\")"; failed=$$((failed+1)); \
+	  fi; \
+	done < $$table; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
