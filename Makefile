@@ -205,9 +205,14 @@ own-checks: check-floorplan check-floorplan-cases check-top-flat check-top-flat-
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-cases SCAN_STAGE=finish
 	$(MAKE) --no-print-directory reset-four-state reset-four-state-cases RESET_STAGE=finish
 
+# Check lines, their items and the verdict, whatever their status
+SIGNOFF_FLAGS :=
+
 signoff-%:
-	signoff run signoff/$*.toml > $(BUILD)/signoff-$*.log 2>&1 || true
-	grep -E '^(PASS|FAIL|N/A) |^SIGNOFF' $(BUILD)/signoff-$*.log
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$*.log 2>&1 || true
+	grep -E '^[A-Z/]+ +[a-z]|^ +[a-z]+ |^SIGNOFF ' $(BUILD)/signoff-$*.log || true
+	grep -q '^SIGNOFF ' $(BUILD)/signoff-$*.log \
+	  || { echo "no verdict in $(BUILD)/signoff-$*.log:"; tail -n 20 $(BUILD)/signoff-$*.log; false; }
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff-$*.log
 
 clean-%:
