@@ -201,19 +201,34 @@ signoff:
 layouts: tile top top-picture tile-picture
 
 own-checks: check-floorplan check-floorplan-cases check-top-flat check-top-flat-case \
-            check-routed-tile check-routed-top check-routed-cases
+            check-routed-tile check-routed-top check-routed-cases check-tile-power-cases
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-cases SCAN_STAGE=finish
 	$(MAKE) --no-print-directory reset-four-state reset-four-state-cases RESET_STAGE=finish
 
-# Check lines, their items and the verdict, whatever their status
+# Tile run that each top reads
+dpc_TILE_RUN    := dpc_tile
+dpc_b0_TILE_RUN := dpc_tile_b0
+
 SIGNOFF_FLAGS :=
 
-signoff-%:
+# A run prints its check lines, their items and the verdict, and leaves
+# the stamp signoff-NAME.pass only on SIGNOFF PASS. A top's run needs its
+# tile's stamp and the guard on the tile's report, because the top reads
+# the tile's power from that run's folder, and a tile run that has just
+# emptied it gives 0 mW with no failure.
+signoff-%: $$(if $$($$*_TILE_RUN),$(BUILD)/signoff-$$($$*_TILE_RUN).pass)
+	rm -f $(BUILD)/signoff-$*.pass
+	$(if $($*_TILE_RUN),flow/checks/tile_power.py signoff/$*.toml $(BUILD)/signoff/$($*_TILE_RUN)/report.json)
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$*.log 2>&1 || true
 	grep -E '^[A-Z/]+ +[a-z]|^ +[a-z]+ |^SIGNOFF ' $(BUILD)/signoff-$*.log || true
 	grep -q '^SIGNOFF ' $(BUILD)/signoff-$*.log \
 	  || { echo "no verdict in $(BUILD)/signoff-$*.log:"; tail -n 20 $(BUILD)/signoff-$*.log; false; }
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff-$*.log
+	touch $(BUILD)/signoff-$*.pass
+
+$(BUILD)/signoff-%.pass:
+	@echo "$@ is missing: make signoff-$* has not ended in SIGNOFF PASS since it last started"
+	@false
 
 clean-%:
 	rm -rf $(BUILD)/$*
