@@ -192,13 +192,19 @@ ci-own:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every level from the sources to GDS and views, then the sign-off
-# command on the tile beside the project's own checks, then on the top,
-# which needs the tile's passed run and its power. Only SIGNOFF PASS
-# passes a level.
-.PHONY: signoff layouts own-checks
+# Every A0 level from the sources to GDS and views, then the sign-off
+# command on the A0 tile beside the project's own checks. The A0 top and
+# the B0 tile follow side by side, since the tile's ECO reads the A0
+# tile's sign-off parasitics, and last the B0 top with the own checks of
+# B0. A top's run needs its tile's passed run and power. Only SIGNOFF
+# PASS passes a level. SIGNOFF_FLAGS reaches every run of the command.
+.PHONY: signoff layouts own-checks own-checks-b0
 signoff:
-	tests/run_ci.sh layouts -- signoff-dpc_tile own-checks -- signoff-dpc
+	tests/run_ci.sh layouts -- signoff-dpc_tile own-checks -- signoff-dpc signoff-dpc_tile_b0 -- \
+	  signoff-dpc_b0 own-checks-b0
+
+signoff-dpc_tile_b0: b0-tile
+signoff-dpc_b0: b0-top
 
 layouts: tile top top-picture tile-picture
 
@@ -206,6 +212,13 @@ own-checks: check-floorplan check-floorplan-cases check-top-flat check-top-flat-
             check-routed-tile check-routed-top check-routed-cases check-tile-power-cases
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-cases SCAN_STAGE=finish
 	$(MAKE) --no-print-directory reset-four-state reset-four-state-cases RESET_STAGE=finish
+
+# The same runs on the B0 netlists, into folders of their own
+own-checks-b0: b0
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=finish \
+	  SCAN_TILE_DIR=$(BUILD)/dpc_tile_b0 SCAN_TOP_DIR=$(BUILD)/dpc_b0 SCAN_BUILD=$(BUILD)/scan_b0
+	$(MAKE) --no-print-directory reset-four-state RESET_STAGE=finish \
+	  RESET_TILE_DIR=$(BUILD)/dpc_tile_b0 RESET_TOP_DIR=$(BUILD)/dpc_b0 RESET_BUILD=$(BUILD)/reset_b0
 
 # Tile run that each top reads
 dpc_TILE_RUN    := dpc_tile

@@ -31,8 +31,10 @@ proc violations {label} {
     foreach corner {SS FF} {
         lappend hold [format "%s hold WNS %.1f ps" $corner [sta::worst_slack -min -scene $corner]]
     }
-    set summary [format "%s: %s; %d hold endpoints and %d pins over the transition limit" \
-        $label [join $hold {, }] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+    set slew_limit [expr {[sta::max_slew_check_limit]}]
+    set worst_slew [expr {$slew_limit - [sta::max_slew_check_slack]}]
+    set summary [format "%s: %s; %d hold endpoints under 0; worst transition %.1f ps, %d pins over %.0f ps" \
+        $label [join $hold {, }] [sta::endpoint_violation_count min] $worst_slew [sta::max_slew_violation_count] $slew_limit]
     puts $summary
     set file [open $::flow_reports/eco.rpt a]
     puts $file $summary
@@ -65,8 +67,41 @@ foreach inst [$block getInsts] {
 # a margin for the estimates of the new wires, keeping the setup slack.
 remove_fillers
 global_route -start_incremental
+
+# Cells added or resized since the masters of a snapshot, into a list
+# that names each fix's class
+proc masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+proc record_fixes {class before} {
+    set file [open $::flow_reports/eco.$class.txt w]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            puts $file "added   $name $master"
+        } elseif {[dict get $before $name] ne $master} {
+            puts $file "resized $name [dict get $before $name] $master"
+        } else {
+            continue
+        }
+        incr count
+    }
+    close $file
+    puts "eco.$class: $count cells added or resized"
+}
+
+set before_slew [masters]
 repair_electrical
+record_fixes slew $before_slew
+set before_hold [masters]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+record_fixes hold $before_hold
 
 # Only new and resized cells are legalized. Every other cell is locked for
 # the placer, then takes back its status.
