@@ -21,7 +21,7 @@ gds   = "build/dpc_b0/finish.gds"
 # it is. The grid below M8 shares its layers with signal wires, so the
 # project's own comparison of the two databases holds it.
 [frozen]
-start  = "build/dpc/finish.odb"
+start  = "build/dpc/finish.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["M8", "V8", "M9"]
 reason = "B0 is an ECO on the routed A0 top: RTL, pins, outline, clock tree and mesh stay"

@@ -20,7 +20,7 @@ gds   = "build/dpc_tile_b0/finish.gds"
 # shares M1 to M6 with the signal wires, so the project's own comparison
 # of the two databases holds it.
 [frozen]
-start  = "build/dpc_tile/finish.odb"
+start  = "build/dpc_tile/finish.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "B0 is an ECO on the routed A0 tile: RTL, pins, outline and clock tree stay"
 
