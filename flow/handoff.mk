@@ -29,3 +29,45 @@ level_views = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(2)_$(corner
 .PHONY: top-views b0-top-views
 top-views: $(call level_views,dpc,dpc)
 b0-top-views: $(call level_views,dpc_b0,dpc)
+
+# ----------------------------------------------------------------------
+# Hand-off folders
+# ----------------------------------------------------------------------
+
+# One folder for each revision and level, build/handoff/REVISION/LEVEL,
+# with GDS, netlist, abstract, Liberty at each corner, parasitics and the
+# constraints of each mode, and a manifest of them. A level that is not
+# defined yet, such as a B0 level before its ECO exists, fails the
+# hand-off rather than leaving its folder out.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_MODES  := func shift
+HANDOFF_LEVELS := dpc_tile dpc dpc_tile_b0 dpc_b0
+
+# The final stage writes the netlist beside its database
+$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/finish.v): %/finish.v: %/finish.odb ;
+
+handoff_sources = $(if $(and $($(1)_TOP),$($(1)_SDC_MODES)),\
+                    $(BUILD)/$(1)/finish.gds $(BUILD)/$(1)/finish.v \
+                    $(call level_views,$(1),$($(1)_TOP)) $($(1)_SDC_MODES),\
+                    handoff-undefined-$(1))
+
+# Prerequisites are expanded a second time, after every include, since
+# the B0 levels are defined after this file.
+# $(call handoff_rule,REVISION,LEVEL,BUILD_LEVEL)
+define handoff_rule
+$(HANDOFF)/$(1)/$(2)/manifest.txt: $$$$(call handoff_sources,$(3)) flow/handoff.sh FORCE
+	@flow/handoff.sh $$(@D) $$($(3)_TOP) '$(HANDOFF_MODES)' $$(filter-out flow/handoff.sh FORCE,$$^)
+
+HANDOFF_MANIFESTS += $(HANDOFF)/$(1)/$(2)/manifest.txt
+endef
+$(eval $(call handoff_rule,a0,dpc_tile,dpc_tile))
+$(eval $(call handoff_rule,a0,dpc,dpc))
+$(eval $(call handoff_rule,b0,dpc_tile,dpc_tile_b0))
+$(eval $(call handoff_rule,b0,dpc,dpc_b0))
+
+handoff-undefined-%:
+	@echo "handoff: level $* has no top or no constraints by mode"
+	@false
+
+.PHONY: handoff
+handoff: $(HANDOFF_MANIFESTS)
