@@ -47,9 +47,10 @@ write_timing_model -scene $corner -library_name ${name}_$corner -cell_name $name
 
 # The abstract shows every shape outside the pins as obstruction, those
 # of a pin's own net too. A short stub of that net at a pin's end, such
-# as a via's landing, then stands in the pin's end-of-line keep-out, and
-# the top cannot route to the pin. Longer wires merge into the block's
-# other obstruction.
+# as a via's landing, would then stand in the pin's end-of-line keep-out,
+# and the level above could not route to the pin. Each such stub becomes
+# a further shape of the pin, since it is metal of the pin's own net.
+# Longer wires merge into the block's other obstruction.
 set block  [ord::get_db_block]
 set shape  [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -86,15 +87,57 @@ foreach term [$block getBTerms] {
                 if {$x_max <= [$box xMin] || $x_min >= [$box xMax] || $y_max <= [$box yMin] || $y_min >= [$box yMax]} continue
                 set outside [expr {max([$box xMin] - $x_min, $x_max - [$box xMax], [$box yMin] - $y_min, $y_max - [$box yMax])}]
                 if {$outside > 0 && $outside < [$layer getPitch]} {
-                    lappend stubs [$term getName]
+                    lappend stubs [list $pin $layer $part]
                 }
             }
         }
     }
 }
-if {[llength $stubs]} {
-    set stubs [lsort -unique $stubs]
-    fail "views: [llength $stubs] pins have a stub of their own net past their end, first [lindex $stubs 0]"
+foreach stub $stubs {
+    lassign $stub pin layer part
+    odb::dbBox_create $pin $layer {*}$part
+}
+puts "views: [llength $stubs] stubs taken into their pins"
+
+# Supply pins on the level's top supply layer: its straps of each supply
+# net, where the grid makes no pin there. They are where the level above
+# lands its supply (the tile's M6, the top's M9 under the bumps).
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set straps {}
+    set top_level 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > $top_level} {
+                set top_level [$layer getRoutingLevel]
+                set straps {}
+            }
+            if {[$layer getRoutingLevel] == $top_level} {
+                lappend straps [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set term [$block findBTerm [$net getName]]
+    if {$term eq "NULL" || ![llength $straps]} {
+        fail "views: supply net [$net getName] has no port or no straps"
+    }
+    set pinned 0
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] == $top_level} {
+                set pinned 1
+            }
+        }
+    }
+    if {$pinned} continue
+    foreach strap $straps {
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin {*}$strap
+        $pin setPlacementStatus FIRM
+    }
+    puts "views: [llength $straps] straps of [$net getName] on [[lindex $straps 0 0] getName] made pins"
 }
 
 if {$corner eq "SS"} {
