@@ -195,16 +195,21 @@ ci-own:
 # Every A0 level from the sources to GDS and views, then the sign-off
 # command on the A0 tile beside the project's own checks. The A0 top and
 # the B0 tile follow side by side, since the tile's ECO reads the A0
-# tile's sign-off parasitics, and last the B0 top with the own checks of
-# B0. A top's run needs its tile's passed run and power. Only SIGNOFF
-# PASS passes a level. SIGNOFF_FLAGS reaches every run of the command.
-.PHONY: signoff layouts own-checks own-checks-b0
+# tile's sign-off parasitics, then the top's ECO, which reads the A0
+# top's, and last the B0 top with the own checks of B0, and the
+# hand-off. A top's run needs its tile's passed run and power. Only
+# SIGNOFF PASS passes a level, and SIGNOFF_FLAGS reaches every run of the
+# command. The steps of one stage never build the same files, so the
+# runs of the command build nothing: make b0 comes before a B0 run alone.
+.PHONY: signoff layouts own-checks own-checks-b0 b0-tile-signoff b0-top-and-views
 signoff:
-	tests/run_ci.sh layouts -- signoff-dpc_tile own-checks -- signoff-dpc signoff-dpc_tile_b0 -- \
-	  signoff-dpc_b0 own-checks-b0
+	tests/run_ci.sh layouts -- signoff-dpc_tile own-checks -- signoff-dpc b0-tile-signoff -- \
+	  b0-top-and-views -- signoff-dpc_b0 own-checks-b0 -- handoff
 
-signoff-dpc_tile_b0: b0-tile
-signoff-dpc_b0: b0-top
+b0-tile-signoff: b0-tile
+	$(MAKE) --no-print-directory signoff-dpc_tile_b0
+
+b0-top-and-views: b0-top top-views b0-top-views
 
 layouts: tile top top-picture tile-picture
 
@@ -214,7 +219,7 @@ own-checks: check-floorplan check-floorplan-cases check-top-flat check-top-flat-
 	$(MAKE) --no-print-directory reset-four-state reset-four-state-cases RESET_STAGE=finish
 
 # The same runs on the B0 netlists, into folders of their own
-own-checks-b0: b0
+own-checks-b0:
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=finish \
 	  SCAN_TILE_DIR=$(BUILD)/dpc_tile_b0 SCAN_TOP_DIR=$(BUILD)/dpc_b0 SCAN_BUILD=$(BUILD)/scan_b0
 	$(MAKE) --no-print-directory reset-four-state RESET_STAGE=finish \

@@ -12,3 +12,4 @@ set repair_slew_margin 5
 # margin keeps the repair off paths within 20 ps of their limit.
 set eco_hold_margin    3
 set eco_setup_margin   20
+

@@ -96,6 +96,19 @@ proc record_fixes {class before} {
     puts "eco.$class: $count cells added or resized"
 }
 
+# The ports' nets keep A0's cells and wires. The level above routes into
+# the pins inside this level's outline, by A0's abstract, so a buffer on
+# a port's net would bring new wires where the level above has its own.
+# Hold repair then buffers behind the port's buffer, near the endpoints.
+set port_nets {}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    lappend port_nets [get_nets [$net getName]]
+}
+set_dont_touch $port_nets
+puts "eco.ports: [llength $port_nets] port nets held"
+
 set before_slew [masters]
 repair_electrical
 record_fixes slew $before_slew
