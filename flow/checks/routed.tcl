@@ -312,6 +312,42 @@ if {$mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------
+# Accumulator loop
+# ----------------------------------------------------------------------
+
+# Worst setup path at SS from a register of one of each column's two
+# loops back into the same loop: the carry-save pair through alignment
+# and compression, and the running exponent through the compare. The
+# patterns follow the routed netlist's names, so a pattern that matches
+# no register is a miss.
+if {$mode eq "func" && ($level eq "dpc_tile" || $view eq "flat")} {
+    foreach {loop pattern} {
+        carry-save {u_accumulator\.(sum|carry_high)\[\d+\]\$}
+        exponent   {u_exponent\.(exponent\[\d+\]|empty)\$}
+    } {
+        set members {}
+        foreach pin $registers {
+            if {[regexp $pattern [get_full_name $pin]]} {
+                lappend members [$pin instance]
+            }
+        }
+        if {![llength $members]} {
+            miss loop "$loop: no register of clk matches $pattern"
+            continue
+        }
+        set path [lindex [find_timing_paths -from $members -to $members -path_delay max -scenes SS \
+                              -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            miss loop "$loop: no path among its [llength $members] registers"
+            continue
+        }
+        note loop [format "%s: %.1f ps setup slack at SS over %d registers, %s to %s" \
+                       $loop [get_property $path slack] [llength $members] \
+                       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
+# ----------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------
 
