@@ -6,6 +6,7 @@ set level   $env(CHECK_LEVEL)
 set mode    $env(CHECK_MODE)
 set output  $env(CHECK_OUTPUT)
 set view    [expr {[info exists env(CHECK_TILE_NETLIST)] ? "flat" : "level"}]
+set b0      [expr {[info exists env(CHECK_BASELINE)] && $env(CHECK_BASELINE) ne ""}]
 set misses  0
 file mkdir $output
 
@@ -58,9 +59,11 @@ set memory_lead         50.0
 set memory_lead_margin  10.0
 set balance_limit       30.0
 
-# B0's rules, for the counts against its budget
+# B0's rules, for the counts against its budget. On B0 itself the
+# constraints carry B0's hold uncertainty, so any negative hold slack is
+# left over.
 set b0_slew_limit       90.0
-set b0_hold_margin      10.0
+set b0_hold_margin      [expr {$b0 ? 0.0 : 10.0}]
 set b0_budget           4.0
 set a0_trigger          2.0
 
@@ -348,19 +351,97 @@ if {$mode eq "func" && ($level eq "dpc_tile" || $view eq "flat")} {
 }
 
 # ----------------------------------------------------------------------
+# Changes against A0
+# ----------------------------------------------------------------------
+
+# B0 is compared by instance name with the A0 layout that it was made
+# from. Fill, decap and taps are left out on both sides, because the ECO
+# refills the rows. Each instance counts once, as added, resized (other
+# master), moved (other location or orientation) or removed, and the
+# touched share is taken of A0's count.
+if {$view eq "level" && $b0 && $mode eq "func"} {
+    set database [odb::dbDatabase_create]
+    odb::read_lef $database $env(KIT_TECH_LEF)
+    foreach file [concat $env(KIT_CELL_LEF) $env(CHECK_BASELINE_LEF)] {
+        odb::read_lef $database $file
+    }
+    if {![file exists $env(CHECK_BASELINE)] || [odb::read_def [$database getTech] $env(CHECK_BASELINE)] eq "NULL"} {
+        error "routed: no A0 layout $env(CHECK_BASELINE)"
+    }
+    note changes "against $env(CHECK_BASELINE)"
+
+    proc placed_instances {block} {
+        set found [dict create]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+            dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        return $found
+    }
+    set a0_instances [placed_instances [[$database getChip] getBlock]]
+    set b0_instances [placed_instances $block]
+    if {![dict size $a0_instances]} {
+        error "routed: no instance in $env(CHECK_BASELINE)"
+    }
+
+    foreach kind {added resized moved removed} {
+        set changed($kind) {}
+    }
+    dict for {name place} $b0_instances {
+        if {![dict exists $a0_instances $name]} {
+            lappend changed(added) $name
+        } elseif {[lindex $place 0] ne [lindex [dict get $a0_instances $name] 0]} {
+            lappend changed(resized) $name
+        } elseif {$place ne [dict get $a0_instances $name]} {
+            lappend changed(moved) $name
+        }
+    }
+    dict for {name place} $a0_instances {
+        if {![dict exists $b0_instances $name]} {
+            lappend changed(removed) $name
+        }
+    }
+
+    set touched 0
+    foreach kind {added resized moved removed} {
+        incr touched [llength $changed($kind)]
+        note changes [format "%-8s %6d%s" $kind [llength $changed($kind)] \
+                          [expr {[llength $changed($kind)] ? ", first [lindex $changed($kind) 0]" : ""}]]
+    }
+    set share [expr {100.0 * $touched / [dict size $a0_instances]}]
+    judge touched [expr {$share > $b0_budget}] \
+        [format "%d of %d instances of A0, %.2f%%, limit %.1f%%" $touched [dict size $a0_instances] $share $b0_budget]
+}
+
+# ----------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------
 
 # Standard cells are every instance but macros, fill and decap (spacers)
 # and taps. The cell area of the hold share counts taps in, as the
-# utilization does. The hold repair names its buffers holdN.
+# utilization does. The hold repair names its buffers holdN. On B0 every
+# buffer or delay cell that A0 lacks and that touches no clock net is
+# counted as well, whatever its name, because the ECO's repair may name
+# its cells otherwise.
+proc on_clock_net {inst} {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 if {$view eq "level"} {
     set cells      0
     set slvt_cells 0
     set instances  0
     set cell_area  0.0
-    set hold_area  0.0
-    set hold_count 0
+    foreach kind {named added clock} {
+        set hold_area($kind)  0.0
+        set hold_count($kind) 0
+    }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set type   [$master getType]
@@ -368,9 +449,16 @@ if {$view eq "level"} {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
         set cell_area [expr {$cell_area + $area}]
         incr instances
-        if {[regexp {^hold\d+$} [$inst getName]]} {
-            set hold_area [expr {$hold_area + $area}]
-            incr hold_count
+        set kind {}
+        if {[info exists a0_instances] && ![dict exists $a0_instances [$inst getName]]
+            && [regexp {^(BUF|HB)} [$master getName]]} {
+            set kind [expr {[on_clock_net $inst] ? "clock" : "added"}]
+        } elseif {[regexp {^hold\d+$} [$inst getName]]} {
+            set kind named
+        }
+        if {$kind ne ""} {
+            set hold_area($kind) [expr {$hold_area($kind) + $area}]
+            incr hold_count($kind)
         }
         if {$type eq "CORE_WELLTAP"} continue
         if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
@@ -387,10 +475,18 @@ if {$view eq "level"} {
         judge slvt_share [expr {$share > $slvt_share_limit}] \
             [format "%d of %d standard cells, %.2f%%, limit %.1f%%" $slvt_cells $cells $share $slvt_share_limit]
 
-        set share [expr {100 * $hold_area / $cell_area}]
+        if {$b0} {
+            note hold_buffers [format "%d named holdN from A0, %.1f um2; %d buffers and delay cells new in B0, %.1f um2" \
+                                   $hold_count(named) $hold_area(named) $hold_count(added) $hold_area(added)]
+            note hold_buffers [format "%d buffers new in B0 on clock nets, %.1f um2, not counted" \
+                                   $hold_count(clock) $hold_area(clock)]
+        }
+        set count [expr {$hold_count(named) + $hold_count(added)}]
+        set area  [expr {$hold_area(named) + $hold_area(added)}]
+        set share [expr {100 * $area / $cell_area}]
         judge hold_buffers [expr {$share > $hold_share_limit}] \
             [format "%d buffers, %.1f of %.1f um2, %.2f%%, limit %.1f%%" \
-                 $hold_count $hold_area $cell_area $share $hold_share_limit]
+                 $count $area $cell_area $share $hold_share_limit]
     }
 }
 
@@ -435,11 +531,16 @@ if {$view eq "level"} {
         }
         set found [lsort -unique $found]
         lassign [b0_counts $found] nets ends
-        note b0 [format "%s: %d nets and %d endpoints, %.2f%% of %d instances, B0 budget %.0f%%, A0 trigger %.0f%%" \
-                     [join $modes " and "] $nets $ends [expr {100.0 * ($nets + $ends) / $instances}] $instances \
-                     $b0_budget $a0_trigger]
+        set text [format "%s: %d nets and %d endpoints, %.2f%% of %d instances" \
+                      [join $modes " and "] $nets $ends [expr {100.0 * ($nets + $ends) / $instances}] $instances]
+        if {$b0} {
+            note b0 "$text, left over in B0"
+        } else {
+            note b0 [format "%s, B0 budget %.0f%%, A0 trigger %.0f%%" $text $b0_budget $a0_trigger]
+        }
     }
 }
 
-puts [format "%s %s %s: %s" $level $view $mode [expr {$misses ? "$misses misses" : "every target met"}]]
+puts [format "%s%s %s %s: %s" $level [expr {$b0 ? "_b0" : ""}] $view $mode \
+          [expr {$misses ? "$misses misses" : "every target met"}]]
 exit [expr {$misses ? 1 : 0}]
