@@ -322,3 +322,65 @@ check-routed-b0-cases: $(ROUTED)/dpc_tile/status $(ROUTED)/dpc/status $$(dpc_til
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
+# ----------------------------------------------------------------------
+# Frozen power grid
+# ----------------------------------------------------------------------
+
+# Every special wire, via and pin shape of the supply nets of B0 must be
+# those of A0. The sign-off command's frozen check cannot hold the tile's
+# grid, because the grid shares its layers with signal routing.
+# $(call grid_session,LEVEL,A0_DEF,A0_LEF,DEF,LEF,LOG,STATUS)
+grid_session = CHECK_LEVEL=$(1) CHECK_BASELINE=$(2) CHECK_BASELINE_LEF='$(3)' CHECK_INPUT=$(4) CHECK_LEF='$(5)' \
+  timeout $(ROUTED_TIMEOUT) openroad -exit -no_splash -threads 1 flow/checks/grid_compare.tcl > $(6) 2>&1 \
+  && echo "$(6) 0" >> $(7) || echo "$(6) $$?" >> $(7)
+
+.PHONY: check-grid-frozen-tile check-grid-frozen-top check-grid-frozen-cases
+check-grid-frozen-tile: $(routed_tile_b0_built) $(routed_tile_built)
+	@mkdir -p $(ROUTED)/grid && rm -f $(ROUTED)/grid/dpc_tile_b0.status
+	@$(call grid_session,dpc_tile_b0,$(ROUTED_TILE)/finish.def,$(dpc_tile_LEF),$(ROUTED_TILE_B0)/finish.def,$(dpc_tile_b0_LEF),$(ROUTED)/grid/dpc_tile_b0.log,$(ROUTED)/grid/dpc_tile_b0.status)
+	@$(call routed_report,$(ROUTED)/grid/dpc_tile_b0.status)
+
+check-grid-frozen-top: $(routed_top_b0_built) $(routed_tile_b0_built) $(routed_top_built) $(routed_tile_built)
+	@mkdir -p $(ROUTED)/grid && rm -f $(ROUTED)/grid/dpc_b0.status
+	@$(call grid_session,dpc_b0,$(ROUTED_TOP)/finish.def,$(ROUTED_TILE)/views/dpc_tile.lef,$(ROUTED_TOP_B0)/finish.def,$(ROUTED_TILE_B0)/views/dpc_tile.lef,$(ROUTED)/grid/dpc_b0.log,$(ROUTED)/grid/dpc_b0.status)
+	@$(call routed_report,$(ROUTED)/grid/dpc_b0.status)
+
+# Each case moves or removes a supply shape of a copy of the level's A0
+# layout, which must then miss against A0. A0 against itself must pass.
+GRID_CASES := $(sort $(wildcard tests/cases/grid/*.tcl))
+
+check-grid-frozen-cases: $(routed_tile_built) $(routed_top_built)
+	@passed=0; failed=0; output=$(ROUTED)/grid_cases; mkdir -p $$output; \
+	for level in dpc_tile dpc; do \
+	  input=$$( [ $$level = dpc ] && echo $(ROUTED_TOP) || echo $(ROUTED_TILE) )/finish.def; \
+	  lef="$$( [ $$level = dpc ] && echo $(ROUTED_TILE)/views/dpc_tile.lef || echo '$(dpc_tile_LEF)' )"; \
+	  rm -f $$output/$$level.status; \
+	  $(call grid_session,$$level,$$input,$$lef,$$input,$$lef,$$output/$$level.log,$$output/$$level.status); \
+	  if grep -q ' 0$$' $$output/$$level.status; then \
+	    echo "$$level: A0 against itself passes"; \
+	  else \
+	    echo "$$level: A0 against itself fails"; grep -E '^miss ' $$output/$$level.log || tail -n 5 $$output/$$level.log; \
+	    failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	for case in $(GRID_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  case $$name in tile_*) level=dpc_tile ;; top_*) level=dpc ;; *) echo "case $$name: no level"; failed=$$((failed+1)); continue ;; esac; \
+	  expected=$$(sed -n 's/^set expected_miss *//p' $$case); \
+	  if [ -z "$$expected" ]; then echo "case $$name: names no expected_miss"; failed=$$((failed+1)); continue; fi; \
+	  input=$$( [ $$level = dpc ] && echo $(ROUTED_TOP) || echo $(ROUTED_TILE) )/finish.def; \
+	  lef="$$( [ $$level = dpc ] && echo $(ROUTED_TILE)/views/dpc_tile.lef || echo '$(dpc_tile_LEF)' )"; \
+	  log=$$output/$$name.log; status=$$output/$$name.status; rm -f $$status; \
+	  CHECK_INPUT=$$input CHECK_LEF="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $$lef" CHECK_CASE=$$case CHECK_OUTPUT=$$output/$$name.def \
+	    openroad -exit -no_splash -threads 1 flow/checks/damage.tcl > $$output/$$name.damage.log 2>&1 \
+	    || { echo "case $$name: damage failed"; tail -n 5 $$output/$$name.damage.log; failed=$$((failed+1)); continue; }; \
+	  $(call grid_session,$$level,$$input,$$lef,$$output/$$name.def,$$lef,$$log,$$status); \
+	  grep -E '^(miss|note) ' $$log | sed 's/^/  /' || true; \
+	  if ! grep -q ' 0$$' $$status && grep -q "^miss  $$expected " $$log; then \
+	    echo "case $$name: fails on $$expected as it must"; passed=$$((passed+1)); \
+	  else \
+	    echo "case $$name: not caught ($$(cut -d' ' -f2 $$status | sed 's/^/exit /'), expected a miss on $$expected)"; \
+	    failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
