@@ -65,7 +65,7 @@ routed_report = while read log status; do \
     grep -E '^(pass|miss|note) ' $$log || true; \
     grep -qE '^dpc\S* \S+ \S+: ' $$log || { echo "stopped without a verdict:"; tail -n 5 $$log; }; \
   done < $(1); \
-  ! grep -qv ' 0$$' $(1)
+  test -s $(1) && ! grep -qv ' 0$$' $(1)
 
 # ----------------------------------------------------------------------
 # Levels
@@ -129,9 +129,6 @@ ifeq ($(ROUTED_TOP_B0),$(BUILD)/dpc_b0)
 routed_top_b0_built := $(ROUTED_TOP_B0)/finish.def
 endif
 
-routed_b0_defined = test -n '$(dpc_tile_b0_SDC_MODES)' -a -n '$(dpc_b0_SDC_MODES)' \
-  || { echo "no B0 levels: dpc_tile_b0 and dpc_b0 are not defined"; false; }
-
 routed_tile_b0_files  = $(ROUTED_TILE_B0)/finish.def $(ROUTED_TILE)/finish.def flow/checks/routed.tcl \
                         flow/checks/routed.mk tools/tools.mk $(dpc_tile_b0_SDC_MODES) $(dpc_tile_b0_LIB)
 routed_top_b0_files   = $(ROUTED_TOP_B0)/finish.def $(ROUTED_TOP_B0)/finish.v $(ROUTED_TOP_B0)/finish.spef \
@@ -142,7 +139,6 @@ routed_top_b0_files   = $(ROUTED_TOP_B0)/finish.def $(ROUTED_TOP_B0)/finish.v $(
                         tools/tools.mk $(dpc_b0_SDC_MODES) $(dpc_tile_b0_LIB)
 
 $(ROUTED)/dpc_tile_b0/status: $(routed_tile_b0_built) $(routed_tile_built) $$(dpc_tile_b0_SDC_MODES) FORCE
-	@$(routed_b0_defined)
 	$(call keyed,$@.key,$(routed_tile_b0_files),,\
 	  echo "routed checks of dpc_tile_b0" && { rm -f $@.new; \
 	    $(routed_dpc_tile_b0) $(call routed_session,dpc_tile,func,$(call routed_sdc,dpc_tile_b0,func),$(@D),$(@D)/func.log,$@.new); \
@@ -152,7 +148,6 @@ $(ROUTED)/dpc_tile_b0/status: $(routed_tile_b0_built) $(routed_tile_built) $$(dp
 
 $(ROUTED)/dpc_b0/status: $(routed_top_b0_built) $(routed_tile_b0_built) $(routed_top_built) $(routed_tile_built) \
                          $$(dpc_b0_SDC_MODES) FORCE
-	@$(routed_b0_defined)
 	$(call keyed,$@.key,$(routed_top_b0_files),,\
 	  echo "routed checks of dpc_b0" && { rm -f $@.new; \
 	    $(routed_dpc_b0) $(call routed_session,dpc,func,$(call routed_sdc,dpc_b0,func),$(@D),$(@D)/func.log,$@.new); \
@@ -174,10 +169,9 @@ routed_flat_b0_files = $(ROUTED_TOP_B0)/finish.v $(ROUTED_TOP_B0)/finish.spef $(
                        $(dpc_b0_SDC_MODES) $(dpc_tile_b0_LIB)
 
 $(ROUTED)/dpc_b0/flat_timing.status: $(routed_top_b0_built) $(routed_tile_b0_built) $$(dpc_b0_SDC_MODES) FORCE
-	@$(routed_b0_defined)
 	$(call keyed,$@.key,$(routed_flat_b0_files),,\
 	  echo "flat timing of dpc_b0" && { rm -f $@.new; \
-	    for sdc in $(dpc_b0_SDC_MODES); do \
+	    for sdc in $(or $(dpc_b0_SDC_MODES),$(error no constraints of dpc_b0)); do \
 	      mode=$$(basename $$sdc .sdc); mode=$${mode#dpc.}; log=$(@D)/flat_timing.$$mode.log; \
 	      $(routed_flat_b0) CHECK_MODE=$$mode CHECK_SDC=$$sdc CHECK_REPORTS=$(@D)/flat_timing \
 	        timeout $(ROUTED_TIMEOUT) $(call layout_check,flow/checks/flat_timing.tcl,$$log) \
@@ -190,7 +184,7 @@ check-top-flat-b0: $(ROUTED)/dpc_b0/flat_timing.status
 	  echo "$$log"; grep -E '^(pass|miss) ' $$log || true; \
 	  grep -q '^flat timing ' $$log || { echo "stopped without a verdict:"; tail -n 5 $$log; }; \
 	done < $<; \
-	! grep -qv ' 0$$' $<
+	test -s $< && ! grep -qv ' 0$$' $<
 
 # ----------------------------------------------------------------------
 # Bad inputs
@@ -276,7 +270,6 @@ routed_b0_case_dpc      = CHECK_LEF=$(ROUTED_TILE)/views/dpc_tile.lef CHECK_LIB=
 
 .PHONY: check-routed-b0-cases
 check-routed-b0-cases: $(ROUTED)/dpc_tile/status $(ROUTED)/dpc/status $$(dpc_tile_b0_SDC_MODES) $$(dpc_b0_SDC_MODES)
-	@$(routed_b0_defined)
 	@mkdir -p $(B0_CASES) && rm -f $(B0_CASES)/*.status
 	@$(routed_b0_case_dpc_tile) CHECK_INPUT=$(ROUTED_TILE)/finish.def CHECK_SPEF=$(ROUTED)/dpc_tile/dpc_tile.spef \
 	  $(call routed_session,dpc_tile,func,$(call routed_sdc,dpc_tile_b0,func),$(B0_CASES)/dpc_tile,$(B0_CASES)/dpc_tile.log,$(B0_CASES)/dpc_tile.status)
@@ -330,7 +323,7 @@ check-routed-b0-cases: $(ROUTED)/dpc_tile/status $(ROUTED)/dpc/status $$(dpc_til
 # those of A0. The sign-off command's frozen check cannot hold the tile's
 # grid, because the grid shares its layers with signal routing.
 # $(call grid_session,LEVEL,A0_DEF,A0_LEF,DEF,LEF,LOG,STATUS)
-grid_session = CHECK_LEVEL=$(1) CHECK_BASELINE=$(2) CHECK_BASELINE_LEF='$(3)' CHECK_INPUT=$(4) CHECK_LEF='$(5)' \
+grid_session = CHECK_LEVEL=$(1) CHECK_BASELINE=$(2) CHECK_BASELINE_LEF="$(3)" CHECK_INPUT=$(4) CHECK_LEF="$(5)" \
   timeout $(ROUTED_TIMEOUT) openroad -exit -no_splash -threads 1 flow/checks/grid_compare.tcl > $(6) 2>&1 \
   && echo "$(6) 0" >> $(7) || echo "$(6) $$?" >> $(7)
 
