@@ -14,53 +14,69 @@ tree the clocks are ideal. Figures that rest on the memories'
 typical-only timing are estimates. The record of each run is named in
 the last column.
 
-=====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
-Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Overflow  DRC   Cell area    Record
-                                                            (ps)                       (um2)
-=====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
-1      dpc_tile  2      placement      -193.2    -5,811     --        --        --    1,450.5      tile-placement
-2      dpc_tile  3      placement      -192.0    -13,822    --        --        --    2,582.1      tile-timing
-3      dpc_tile  3      placement      +54.1     0          --        --        --    3,545.4      tile-timing
-4      dpc_tile  3      GDS            +169.1    0          +10.7     0         0     3,517        tile-route,
-                                                                                                   tile-clock-tree
-5      dpc_tile  3      sign-off       +179.4    0          +6.7      0         0     3,517        tile-signoff
-6      dpc_tile  3      GDS            +163.8    0          +10.5     0         0     3,586.6      --
-7      dpc       3      placement      +70.2     0          -6.2      --        --    2,291.5      dpc_flow
-8      dpc       3      placement      +45.7     0          --        --        --    2,312.6      --
-9      dpc_tile  3      GDS            +138.5    0          +11.1     0         0     3,569.5      --
-10     dpc       3      GDS            +153.1    0          +13.7     0         0     2,423.3      dpc_clock_tree,
-                                                                                                   dpc_route
-11     dpc       3      sign-off       +166.0    0          +14.1     0         16    2,423.3      dpc_signoff
-12     dpc       3      sign-off,      --        --         --        --        20    --           dpc_signoff
+=====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
+Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      Overflow  DRC   Cell area    Record
+                                                            (ps)      (ps)                       (um2)
+=====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
+1      dpc_tile  2      placement      -193.2    -5,811     --        --        --        --    1,450.5      tile-placement
+2      dpc_tile  3      placement      -192.0    -13,822    --        --        --        --    2,582.1      tile-timing
+3      dpc_tile  3      placement      +54.1     0          --        --        --        --    3,545.4      tile-timing
+4      dpc_tile  3      GDS            +169.1    0          +10.7     --        0         0     3,517        tile-route,
+                                                                                                             tile-clock-tree
+5      dpc_tile  3      sign-off       +179.4    0          +6.7      --        0         0     3,517        tile-signoff
+6      dpc_tile  3      GDS            +163.8    0          +10.5     --        0         0     3,586.6      --
+7      dpc       3      placement      +70.2     0          -6.2      --        --        --    2,291.5      dpc_flow
+8      dpc       3      placement      +45.7     0          --        --        --        --    2,312.6      --
+9      dpc_tile  3      GDS            +138.5    0          +11.1     --        0         0     3,569.5      --
+10     dpc       3      GDS            +153.1    0          +13.7     --        0         0     2,423.3      dpc_clock_tree,
+                                                                                                             dpc_route
+11     dpc       3      sign-off       +166.0    0          +14.1     --        0         16    2,423.3      dpc_signoff
+12     dpc       3      sign-off,      --        --         --        --        --        20    --           dpc_signoff
                         decks
-13     dpc_tile  3      GDS            +167.7    0          +9.3      0         0     3,583.2      tile-drc
-14     dpc       3      GDS            +150.4    0          +11.9     0         0     2,403.3      --
-15     dpc       3      sign-off,      +162.9    0          +9.2      0         0     2,381.9      --
+13     dpc_tile  3      GDS            +167.7    0          +9.3      --        0         0     3,583.2      tile-drc
+14     dpc       3      GDS            +150.4    0          +11.9     --        0         0     2,403.3      --
+15     dpc       3      sign-off,      +162.9    0          +9.2      --        0         0     2,381.9      --
                         layout and
                         timing
-16     dpc_tile  3      sign-off,      +171.8    0          +7.5      0         0     3,538.2      --
+16     dpc_tile  3      sign-off,      +171.8    0          +7.5      --        0         0     3,538.2      --
                         every check
-17     dpc       3      GDS            +183.1    0          +10.0     0         0     2,415.9      dpc_signoff_full
-18     dpc       3      sign-off,      --        --         --        --        --    --           dpc_signoff_full
+17     dpc       3      GDS            +183.1    0          +10.0     --        0         0     2,415.9      dpc_signoff_full
+18     dpc       3      sign-off,      --        --         --        --        --        --    --           dpc_signoff_full
                         electrical
                         and ir
-19     dpc_tile  3      sign-off,      +171.8    0          +7.5      0         0     3,538.2      --
+19     dpc_tile  3      sign-off,      +171.8    0          +7.5      --        0         0     3,538.2      --
                         every check
-20     dpc_tile  3      sign-off,      +171.8    0          +7.5      0         0     3,538.2      --
+20     dpc_tile  3      sign-off,      +171.8    0          +7.5      --        0         0     3,538.2      --
                         every check
-21     dpc       3      sign-off,      +195.1    0          +9.6      0         0     2,394.6      dpc_signoff_full
+21     dpc       3      sign-off,      +195.1    0          +9.6      --        0         0     2,394.6      dpc_signoff_full
                         every check
-22     dpc       3      GDS            +152.7    0          +11.1     0         0     2,410.4      dpc_signoff_full
-23     dpc_tile  3      sign-off,      +171.8    0          +7.5      0         0     3,538.2      --
+22     dpc       3      GDS            +152.7    0          +11.1     --        0         0     2,410.4      dpc_signoff_full
+23     dpc_tile  3      sign-off,      +171.8    0          +7.5      --        0         0     3,538.2      --
                         every check
-24     dpc       3      sign-off,      +148.2    0          +11.4     0         0     2,389.1      dpc_signoff_full
+24     dpc       3      sign-off,      +148.2    0          +11.4     --        0         0     2,389.1      dpc_signoff_full
                         every check
-25     dpc       3      GDS            +160.6    0          +10.8     0         0     --           dpc_signoff_full
-26     dpc       3      sign-off,      +155.2    0          +9.8      0         311   --           dpc_signoff_full
+25     dpc       3      GDS            +160.6    0          +10.8     --        0         0     --           dpc_signoff_full
+26     dpc       3      sign-off,      +155.2    0          +9.8      --        0         311   --           dpc_signoff_full
                         every check
-27     dpc       3      detailed       --        --         --        0         6     --           dpc_signoff_full
+27     dpc       3      detailed       --        --         --        --        0         6     --           dpc_signoff_full
                         route
-=====  ========  =====  =============  ========  =========  ========  ========  ====  ===========  ====================
+28     dpc       3      sign-off,      +148.2    0          +11.4     --        0         0     2,389.1      closure
+                        every check
+29     dpc_tile  3      B0 ECO,        +171.8    0          +10.3     --        0         0     3,550.9      closure
+       _b0              sign-off
+30     dpc_b0    3      B0 ECO,        --        --         --        --        0         51    --           closure
+                        sign-off,
+                        routing
+31     dpc_tile  3      B0 ECO,        --        --         --        --        0         1406  --           closure
+       _b0              detailed
+                        route
+32     dpc_tile  3      B0 ECO,        +171.8    0          +10.0     +255.4    0         0     3,550.9      closure
+       _b0              sign-off
+33     dpc_b0    3      B0 ECO,        +148.2    0          +10.4     --        0         0     --           closure
+                        sign-off,
+                        timing and
+                        routing
+=====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
 
