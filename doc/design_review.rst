@@ -85,10 +85,10 @@ No.  Failing case                                  Severity  Fix, with its secti
                                                              it (9.1).
 9    The M6 run between the top's M7 landings was  medium    The landing pitch is one setting of     Tile: sign-off run 23, fed at the 357
      measured at neither level, and 1% and 2% did            both levels, and the tile's IR run is   VDD and 357 VSS landing points (0.77%,
-     not then prove 3%.                                      fed only at the landings (10.1, 10.2).  an estimate). Top: sign-off run 24, fed
-                                                                                                     at the bump sites (1.93% VDD, 2.03% VSS,
-                                                                                                     open in ``signoff/pending``; run record
-                                                                                                     "Top sign-off on every check").
+     not then prove 3%.                                      fed only at the landings (10.1, 10.2).  an estimate). Top: sign-off run 28, fed
+                                                             The shares moved to 0.9% and 2.1% at    at the bump sites (1.93% VDD, 2.03% VSS
+                                                             RTL freeze, because the top's analysis  against 2.1%; run record "A0 closure and
+                                                             counts the tile's M6 run again (10.2).  B0 ECO rounds").
 10   At COLUMNS = 3 the side stacks had no room    low       The arrangement is derived for each     Floorplan script at COLUMNS 1, 2 and 3
      for a third B memory.                                   value of COLUMNS and checked against    (run records "Tile memory stacks and the
                                                              its outline. At 3 the third column's    outline" and "Tile timing closed in the

@@ -1189,8 +1189,12 @@ Frozen                                        RTL, floorplan, pins, memory place
                                               grid and clock-tree topology
 ==================  ========================  ========================================
 
-The ECO scripts of B0 and its sign-off configuration are not written
-yet.
+The ECO is described in section 12.3. Its sign-off configurations
+(``signoff/dpc_tile_b0.toml``, ``signoff/dpc_b0.toml``) read limits
+files that copy each level's locked A0 limits with the hold uncertainty
+and the maximum transition changed, and freeze the ports, pins, pin
+order, outline, clock tree and logic of A0's routed layout, and the
+top's M8 and M9.
 
 12.2 A0 built for B0
 --------------------
@@ -1226,3 +1230,38 @@ top    17,998, routed    719             359              0 nets and 0 endpoints
 =====  ================  ==============  ===============  ============================
 
 Instances are the level's standard cells and taps, fill aside.
+
+12.3 The ECO
+------------
+
+The ECO reads each level's routed A0 database with the parasitics that
+A0's sign-off run extracted from it, and times it with A0's constraints
+at 10 ps of hold uncertainty and 90 ps of maximum transition. It then
+takes these steps:
+
+1. Fill comes out, and the nets of the level's ports are held, so that
+   no new wire enters the band where the level above routes into the
+   pins inside the outline.
+2. Slew is repaired to 85 ps, 5% under the limit.
+3. Hold is repaired to 3 ps over the new uncertainty, keeping 20 ps of
+   setup slack on every path it changes. The buffers stand in free
+   space beside the endpoints.
+4. Only the new and resized cells are legalized. Every other cell keeps
+   its place.
+5. The nets of every changed cell are routed again, the rows are
+   filled, and the database, netlist and GDS are written.
+
+The top's ECO reads the B0 tile's timing views and layout. Table 27
+gives the change of each level, from the ECO's report on the layouts of
+commit 92f9fbb.
+
+=====  ==============  =========  =============  ======================
+Level  Cells added     Resized    Nets routed    Touched, of A0's
+                                  again          instances
+=====  ==============  =========  =============  ======================
+tile   158             44         385            202 of 27,927, 0.72%
+top    5               5          18             10 of 17,275, 0.06%
+=====  ==============  =========  =============  ======================
+
+The instance counts of Table 27 leave out fill and taps, as the
+project's routed checks count them. No cell is moved or removed.

@@ -158,3 +158,15 @@ Notes on the rows:
   routing ended with 6 shorts on M6 at the tiles' pin edges. The
   settings of runs 25 to 27 were taken back, and the tree builds the
   layout of run 22 again.
+- Run 28 is the top's sign-off run on every check at the final drop
+  split of 0.9% and 2.1% (commit 5aa1c75, the layout of run 24). Only
+  the open item of the old split failed, since nothing failed under it.
+- Runs 29 to 33 are the two rounds of the B0 ECO (commits e881bd7 and
+  92f9fbb). Hold is the worst at FF with B0's 10 ps uncertainty. Run 30
+  failed routing against the B0 tile's abstract, and run 31 is a band
+  kept clear along the tile's pin edge, which the router could not meet.
+  Runs 32 and 33 hold the ports' nets. Run 33 ran the timing, frozen and
+  routing checks only.
+- From run 32 on, the loop column is the worst setup slack at SS in the
+  functional mode of the accumulator's carry-save loop in the tile, from
+  the project's routed check.
