@@ -127,7 +127,8 @@ lower-left corner, ``VDD`` and ``VSS`` in a checkerboard. Its outline
 holds 11 x 5 sites, 28 for ``VDD`` and 27 for ``VSS``. Table 5 gives the
 sites by row. Each site covers the two M9 straps of its net that lie
 within 8 um of its centre (a pad of 16 um), and the block's drop
-analysis is fed only there.
+analysis is fed only there. The top's abstract gives every M9 strap as
+a pin of its net, so the bumps land on pins.
 
 ===============  ===================================  ===================================
 Row, y (um)      ``VDD`` sites, x (um)                ``VSS`` sites, x (um)
