@@ -45,12 +45,9 @@ Maximum transition          120 ps                  90 ps
 Static drop, tile and top   0.9% and 2.1%           0.9% and 2.1%
 ==========================  ======================  ======================
 
-A0's tile passes sign-off (``SIGNOFF PASS``, run 23). A0's top passed
-every check but the static drop in run 24, which judged its 2.03% on VSS
-against the earlier 2% share of the top. That figure lies within the
-top's present share of 2.1% (section 5), but the run table holds no
-sign-off run of the top against it yet, so the block is not signed off.
-No sign-off run of B0 is recorded yet.
+Both revisions are signed off at both levels (``SIGNOFF PASS`` in runs
+34 to 37, and with ``--release`` in runs 38 to 41, release 1.0). The
+closure note gives their figures.
 
 3 Outline and placement
 =======================
