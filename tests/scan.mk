@@ -11,6 +11,11 @@ SCAN_TILE_DIR ?= $(BUILD)/dpc_tile
 SCAN_TOP_DIR  ?= $(BUILD)/dpc
 SCAN_STAGE    ?= finish
 
+# Chain files of each level, written where the chains are stitched. An
+# ECO keeps the chains, so its levels read A0's files.
+SCAN_TILE_CHAINS ?= $(SCAN_TILE_DIR)/scan_chains.txt
+SCAN_TOP_CHAINS  ?= $(SCAN_TOP_DIR)/scan_chains.txt
+
 # ----------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------
@@ -76,16 +81,16 @@ scan_shift = \
 scan-shift-tile: $(SCAN_CELLS)/cells.f
 	@rm -rf $(SCAN_BUILD)/dpc_tile && mkdir -p $(SCAN_BUILD)/dpc_tile
 	@$(call scan_input,$(SCAN_TILE_DIR)/$(SCAN_STAGE).v,$(SCAN_BUILD)/dpc_tile/dpc_tile.v)
-	@$(call scan_input,$(SCAN_TILE_DIR)/scan_chains.txt,$(SCAN_BUILD)/dpc_tile/dpc_tile.chains.txt)
+	@$(call scan_input,$(SCAN_TILE_CHAINS),$(SCAN_BUILD)/dpc_tile/dpc_tile.chains.txt)
 	@$(call scan_shift,$(SCAN_BUILD)/dpc_tile,dpc_tile,)
 
 # The tiles' chains come from the tile's own netlist and chain file
 scan-shift-top: $(SCAN_CELLS)/cells.f
 	@rm -rf $(SCAN_BUILD)/dpc && mkdir -p $(SCAN_BUILD)/dpc
 	@$(call scan_input,$(SCAN_TILE_DIR)/$(SCAN_STAGE).v,$(SCAN_BUILD)/dpc/dpc_tile.v)
-	@$(call scan_input,$(SCAN_TILE_DIR)/scan_chains.txt,$(SCAN_BUILD)/dpc/dpc_tile.chains.txt)
+	@$(call scan_input,$(SCAN_TILE_CHAINS),$(SCAN_BUILD)/dpc/dpc_tile.chains.txt)
 	@$(call scan_input,$(SCAN_TOP_DIR)/$(SCAN_STAGE).v,$(SCAN_BUILD)/dpc/dpc.v)
-	@$(call scan_input,$(SCAN_TOP_DIR)/scan_chains.txt,$(SCAN_BUILD)/dpc/dpc.chains.txt)
+	@$(call scan_input,$(SCAN_TOP_CHAINS),$(SCAN_BUILD)/dpc/dpc.chains.txt)
 	@$(call scan_shift,$(SCAN_BUILD)/dpc,dpc,SCAN_TOP)
 
 # ----------------------------------------------------------------------
@@ -107,7 +112,7 @@ scan-shift-cases: $(SCAN_CELLS)/cells.f
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  rm -rf $$run && mkdir -p $$run; \
 	  $(call scan_input,$(SCAN_TILE_DIR)/$(SCAN_STAGE).v,$$run/dpc_tile.v); \
-	  $(call scan_input,$(SCAN_TILE_DIR)/scan_chains.txt,$$run/dpc_tile.chains.txt); \
+	  $(call scan_input,$(SCAN_TILE_CHAINS),$$run/dpc_tile.chains.txt); \
 	  case $$name in \
 	    *.netlist) edited=$$run/dpc_tile.v;        inputs="$$run/dpc_tile.chains.txt $$run/dpc_tile.v $$run/dpc_tile.v" ;; \
 	    *.chains)  edited=$$run/dpc_tile.chains.txt; inputs="$$run/dpc_tile.chains.txt" ;; \
