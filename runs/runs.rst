@@ -70,12 +70,25 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 31     dpc_tile  3      B0 ECO,        --        --         --        --        0         1406  --           closure
        _b0              detailed
                         route
-32     dpc_tile  3      B0 ECO,        +171.8    0          +10.0     +255.4    0         0     3,550.9      closure
+32     dpc_tile  3      B0 ECO,        +171.8    0          +9.95     +255.4    0         0     3,550.9      closure
        _b0              sign-off
 33     dpc_b0    3      B0 ECO,        +148.2    0          +10.4     --        0         0     --           closure
                         sign-off,
                         timing and
                         routing
+34     dpc_tile  3      sign-off,      +171.8    0          +7.5      +255.4    0         0     3,538.2      closure
+                        release
+35     dpc       3      sign-off,      +148.2    0          +11.4     --        0         0     2,389.1      closure
+                        release
+36     dpc_tile  3      sign-off,      +171.8    0          +9.95     +255.4    0         0     3,550.9      closure
+       _b0              release
+37     dpc_b0    3      sign-off,      +148.2    0          +10.4     --        0         0     2,389.4      closure
+                        release
+38     dpc_tile  3      --release      +171.8    0          +7.5      --        0         0     3,538.2      closure
+39     dpc       3      --release      +148.2    0          +11.4     --        0         0     2,389.1      closure
+40     dpc_tile  3      --release      +171.8    0          +9.95     --        0         0     3,550.9      closure
+       _b0
+41     dpc_b0    3      --release      +148.2    0          +10.4     --        0         0     2,389.4      closure
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -170,3 +183,7 @@ Notes on the rows:
 - From run 32 on, the loop column is the worst setup slack at SS in the
   functional mode of the accumulator's carry-save loop in the tile, from
   the project's routed check.
+- Runs 34 to 37 are the sign-off runs of ``make signoff`` with
+  ``--record``, run once, whole, in a fresh clone of commit dccdfef with
+  an empty build folder. Runs 38 to 41 are ``signoff run --release`` on
+  each configuration in the same clone, each into a folder of its own.

@@ -24,6 +24,31 @@ dpc,setup_slack_ns,0.148157
 dpc,synth_cells,9722
 dpc,timed_endpoints,15537
 dpc,wire_length_um,282124
+dpc_b0,bench_cycles,12461
+dpc_b0,bench_latency_mxint2,6
+dpc_b0,bench_latency_mxint4,7
+dpc_b0,bench_latency_mxint8,9
+dpc_b0,bench_macs_per_cycle_mxint2,768
+dpc_b0,bench_macs_per_cycle_mxint4,384
+dpc_b0,bench_macs_per_cycle_mxint8,192
+dpc_b0,bench_short_row_cycles_mxint2,24
+dpc_b0,bench_short_row_cycles_mxint4,24
+dpc_b0,bench_short_row_cycles_mxint8,24
+dpc_b0,bench_workload_from_ns,4661
+dpc_b0,bench_workload_to_ns,13805
+dpc_b0,cell_area_um2,2389.41
+dpc_b0,core_area_um2,8202.18
+dpc_b0,die_area_um2,92395.2
+dpc_b0,excepted_endpoints,792
+dpc_b0,exceptions,24
+dpc_b0,hold_slack_ns,0.010399
+dpc_b0,max_delays_ns,11.111
+dpc_b0,period_ns,1.111
+dpc_b0,power_mw,361.529
+dpc_b0,setup_slack_ns,0.148157
+dpc_b0,synth_cells,9722
+dpc_b0,timed_endpoints,15537
+dpc_b0,wire_length_um,282132
 dpc_tile,bench_cycles,12461
 dpc_tile,bench_latency_mxint2,6
 dpc_tile,bench_latency_mxint4,7

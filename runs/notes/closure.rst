@@ -97,7 +97,7 @@ that tile again resized 5 cells and added 5 (18 nets).
 
 The tile's B0 sign-off run on every check (run 32) passed all but
 ``record``, which had no row for the new configuration: setup +171.8 ps,
-hold +10.0 ps at FF with the 10 ps uncertainty, 158 cells added and 44
+hold +9.95 ps at FF with the 10 ps uncertainty, 158 cells added and 44
 resized by the frozen check. The top's partial run (run 33: frozen,
 parasitics, electrical, slack, corners, routing) passed with setup
 +148.2 ps and hold +10.4 ps. The router's own extraction read five pins
@@ -110,7 +110,7 @@ Table 2 gives the figures before and after.
 ==========  ===============  ===============  ==============
 Level       Figure           A0 at B0 rules   B0, sign-off
 ==========  ===============  ===============  ==============
-dpc_tile    hold at FF       +3.6 ps          +10.0 ps
+dpc_tile    hold at FF       +3.6 ps          +9.95 ps
 dpc_tile    touched          --               202 (0.72%)
 dpc_b0      hold at FF       +6.3 ps          +10.4 ps
 dpc_b0      touched          --               10 (0.06%)
@@ -119,3 +119,43 @@ dpc_b0      touched          --               10 (0.06%)
 The A0 figures are the router's timer on A0's sign-off parasitics with
 the B0 constraints. The touched counts are the project's routed check
 against A0's instances, fill and taps aside.
+
+5 Release run (runs 34 to 41)
+=============================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran once, whole, in a
+fresh clone of commit dccdfef with an empty build folder. It built A0 of
+both levels, signed off the A0 tile beside the own checks, then the A0
+top beside the tile's ECO and its sign-off, then the top's ECO, the B0
+top beside the own checks of B0, and last the hand-off views. It took
+185 minutes. A first attempt with ``--release --record`` stopped at
+once, since the command writes the record only in a run of its own::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The run ended with 8 steps passed and 1 failed. The own checks of B0
+passed the routed, flat and grid checks with their bad cases, and then
+stopped at the scan shift::
+
+   SCAN FAIL build/dpc_tile_b0/scan_chains.txt is missing or empty
+
+The ECO keeps the chains and writes no chain file. The scan shift of a
+B0 level now reads A0's chain files (commit 7fdcd7d), and the B0 scan
+shift and four-state reset ran again in the same clone: 4 tile and 38
+top chains shift, and 32 of 32 reset runs pass.
+
+The four ``--release`` runs followed in the same clone, each into a
+folder of its own, as soon as the level's record run had passed.
+
+==================  ============  ============  ==============
+Configuration       Record run    Release run   Verdict
+==================  ============  ============  ==============
+``dpc_tile``        34            38            SIGNOFF PASS
+``dpc``             35            39            SIGNOFF PASS
+``dpc_tile_b0``     36            40            SIGNOFF PASS
+``dpc_b0``          37            41            SIGNOFF PASS
+==================  ============  ============  ==============
+
+A0's layouts, netlists and timing views came out byte for byte as those
+of runs 23 and 28, and the command wrote the same A0 figures to
+``runs/signoff.csv``. The ECO's counts equal those of round 2.
