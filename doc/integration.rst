@@ -283,7 +283,7 @@ SDC      ``dpc.func.sdc``,                 constraints of each mode. B0's carry 
 
 The tile's folder holds the same views under the name ``dpc_tile``. The
 constraints source the sign-off command's own SDC procedures
-(``/opt/signoff/sdc.tcl``), which refers each port delay to a register
+(``/opt/signoff/sdc.tcl``), which refer each port delay to a register
 clock pin at the mean clock arrival, so a chip timer that reads them
 needs that file.
 
