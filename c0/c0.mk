@@ -40,6 +40,7 @@ dpc_tile_c0_SDC          := $(C0_SDC_DIR)/dpc_tile.func.sdc
 dpc_tile_c0_SYNTH_SDC    := $(C0_SDC_DIR)/dpc_tile.func.sdc
 dpc_tile_c0_SDC_MODES    := $(C0_SDC_DIR)/dpc_tile.func.sdc $(C0_SDC_DIR)/dpc_tile.shift.sdc
 dpc_tile_c0_DEPENDS      := $(wildcard flow/dpc_tile/*.tcl) flow/common/grid_c0.tcl
+dpc_tile_c0_EXTRA_finish := flow/dpc_tile_c0/finish.tcl
 dpc_tile_c0_PROVE_REMOVE := $(dpc_tile_PROVE_REMOVE)
 dpc_tile_c0_PROVE_HOLD   := $(dpc_tile_PROVE_HOLD)
 

@@ -17,6 +17,10 @@ source flow/dpc_tile/setup.tcl
 set core_utilization  0.5614
 set kept_die          {109.782 92.070}
 
+# Depth of the band along the pin edge where the tile routes no M6. The
+# pins reach 0.498 um in from the edge.
+set pin_band          0.6
+
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
