@@ -94,3 +94,15 @@ c0-tile-views: $(foreach corner,$(VIEW_CORNERS),$(dpc_tile_c0_VIEWS)/dpc_tile_$(
 c0-tile: $(BUILD)/dpc_tile_c0/finish.gds c0-tile-views
 c0-top: $(BUILD)/dpc_c0/finish.gds
 $(BUILD)/dpc_tile_c0/synth.v $(BUILD)/dpc_c0/synth.v: $(C0_SDC_FILES)
+
+# The C0 configurations against the lock, and the design description and
+# bench at C0's 1.000 ns clock. Coverage and mutants are the RTL's and
+# the bench's, which the A0 check already judges.
+.PHONY: bench-check-c0
+CI_TARGETS += bench-check-c0
+bench-check-c0: $(C0_SDC_FILES)
+	signoff run signoff/dpc_tile_c0.toml --only lock --out $(BUILD)/bench-check-c0-tile \
+	  > $(BUILD)/bench-check-c0-tile.log 2>&1 || { cat $(BUILD)/bench-check-c0-tile.log; false; }
+	signoff run signoff/dpc_c0.toml --only lock,design,bench --out $(BUILD)/bench-check-c0 \
+	  > $(BUILD)/bench-check-c0.log 2>&1 || { cat $(BUILD)/bench-check-c0.log; false; }
+	grep -E '^(PASS|FAIL|N/A) +(lock|design|bench) |^SIGNOFF' $(BUILD)/bench-check-c0-tile.log $(BUILD)/bench-check-c0.log
