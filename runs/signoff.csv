@@ -97,3 +97,27 @@ dpc_tile_b0,setup_slack_ns,0.171826
 dpc_tile_b0,synth_cells,26647
 dpc_tile_b0,timed_endpoints,13819
 dpc_tile_b0,wire_length_um,115775
+dpc_tile_c0,bench_cycles,12471
+dpc_tile_c0,bench_latency_mxint2,6
+dpc_tile_c0,bench_latency_mxint4,7
+dpc_tile_c0,bench_latency_mxint8,9
+dpc_tile_c0,bench_macs_per_cycle_mxint2,768
+dpc_tile_c0,bench_macs_per_cycle_mxint4,384
+dpc_tile_c0,bench_macs_per_cycle_mxint8,192
+dpc_tile_c0,bench_short_row_cycles_mxint2,24
+dpc_tile_c0,bench_short_row_cycles_mxint4,24
+dpc_tile_c0,bench_short_row_cycles_mxint8,24
+dpc_tile_c0,bench_workload_from_ns,4206
+dpc_tile_c0,bench_workload_to_ns,12436
+dpc_tile_c0,cell_area_um2,3624.27
+dpc_tile_c0,core_area_um2,9676.29
+dpc_tile_c0,die_area_um2,10107.6
+dpc_tile_c0,excepted_endpoints,0
+dpc_tile_c0,exceptions,1
+dpc_tile_c0,hold_slack_ns,0.006123
+dpc_tile_c0,period_ns,1
+dpc_tile_c0,power_mw,49.4694
+dpc_tile_c0,setup_slack_ns,0.050441
+dpc_tile_c0,synth_cells,26737
+dpc_tile_c0,timed_endpoints,13819
+dpc_tile_c0,wire_length_um,115460
