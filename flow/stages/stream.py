@@ -47,5 +47,11 @@ abstract = sorted(
 )
 print(f"stream: {top.name}, {design_layout.cells()} cells, abstract: {', '.join(abstract) or 'none'}")
 
-design_layout.write(output)
+# Time fields written as zero, so that a level streamed again from the
+# same DEF gives the same bytes. The key of the level above and the GDS
+# hash in a passed sign-off report then stay valid.
+fixed_time = pya.SaveLayoutOptions()
+fixed_time.format = "GDS2"
+fixed_time.gds2_write_timestamps = False
+design_layout.write(output, fixed_time)
 sys.exit(0)
