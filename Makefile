@@ -221,8 +221,8 @@ own-checks: check-floorplan check-floorplan-cases check-top-flat check-top-flat-
 
 # The B0 levels against A0, and the scan and reset runs on the B0
 # netlists, into folders of their own
-own-checks-b0: check-routed-tile-b0 check-routed-top-b0 check-top-flat-b0 check-routed-b0-cases \
-               check-grid-frozen-tile check-grid-frozen-top check-grid-frozen-cases
+own-checks-b0: check-routed-tile-b0 check-routed-top-b0 check-top-flat-b0 check-top-flat-b0-case \
+               check-routed-b0-cases check-grid-frozen-tile check-grid-frozen-top check-grid-frozen-cases
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top SCAN_STAGE=finish \
 	  SCAN_TILE_DIR=$(BUILD)/dpc_tile_b0 SCAN_TOP_DIR=$(BUILD)/dpc_b0 SCAN_BUILD=$(BUILD)/scan_b0 \
 	  SCAN_TILE_CHAINS=$(BUILD)/dpc_tile/scan_chains.txt SCAN_TOP_CHAINS=$(BUILD)/dpc/scan_chains.txt

@@ -186,6 +186,30 @@ check-top-flat-b0: $(ROUTED)/dpc_b0/flat_timing.status
 	done < $<; \
 	test -s $< && ! grep -qv ' 0$$' $<
 
+# Bad input: the B0 functional constraints with 100 ps of hold
+# uncertainty, on which the check must fail hold at FF. It is judged
+# only where the B0 top with its tiles passes hold at FF in that mode.
+B0_FLAT_CASE := $(ROUTED)/dpc_b0/flat_case
+
+.PHONY: check-top-flat-b0-case
+check-top-flat-b0-case: $(ROUTED)/dpc_b0/flat_timing.status
+	@if ! grep -q '^pass  func FF hold ' $(ROUTED)/dpc_b0/flat_timing.func.log; then \
+	  echo "case hold_uncertainty: not judged, the B0 top does not pass func FF hold"; exit 1; \
+	fi
+	@rm -rf $(B0_FLAT_CASE) && mkdir -p $(B0_FLAT_CASE)
+	sed 's/^set_clock_uncertainty -hold  10 /set_clock_uncertainty -hold  100 /' \
+	  $(call routed_sdc,dpc_b0,func) > $(B0_FLAT_CASE)/dpc.func.sdc
+	grep -q '^set_clock_uncertainty -hold  100 ' $(B0_FLAT_CASE)/dpc.func.sdc
+	@log=$(B0_FLAT_CASE)/flat_timing.log; \
+	$(routed_flat_b0) CHECK_MODE=func CHECK_SDC=$(B0_FLAT_CASE)/dpc.func.sdc CHECK_REPORTS=$(B0_FLAT_CASE) \
+	  timeout $(ROUTED_TIMEOUT) $(call layout_check,flow/checks/flat_timing.tcl,$$log) && status=0 || status=$$?; \
+	grep -E '^miss ' $$log || true; \
+	if [ $$status -ne 0 ] && grep -q '^miss  func FF hold ' $$log; then \
+	  echo "case hold_uncertainty: fails on func FF hold as it must"; \
+	else \
+	  echo "case hold_uncertainty: not caught (exit $$status)"; tail -n 5 $$log; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------

@@ -420,9 +420,10 @@ if {$view eq "level" && $b0 && $mode eq "func"} {
 # Standard cells are every instance but macros, fill and decap (spacers)
 # and taps. The cell area of the hold share counts taps in, as the
 # utilization does. The hold repair names its buffers holdN. On B0 every
-# buffer or delay cell that A0 lacks and that touches no clock net is
-# counted as well, whatever its name, because the ECO's repair may name
-# its cells otherwise.
+# buffer or delay cell that A0 lacks is counted as well, whatever its
+# name, because the ECO's repair may name its cells otherwise. One on a
+# clock net counts too, because B0 keeps A0's clock tree and adds no
+# clock buffer.
 proc on_clock_net {inst} {
     foreach term [$inst getITerms] {
         set net [$term getNet]
@@ -477,12 +478,13 @@ if {$view eq "level"} {
 
         if {$b0} {
             note hold_buffers [format "%d named holdN from A0, %.1f um2; %d buffers and delay cells new in B0, %.1f um2" \
-                                   $hold_count(named) $hold_area(named) $hold_count(added) $hold_area(added)]
-            note hold_buffers [format "%d buffers new in B0 on clock nets, %.1f um2, not counted" \
-                                   $hold_count(clock) $hold_area(clock)]
+                                   $hold_count(named) $hold_area(named) \
+                                   [expr {$hold_count(added) + $hold_count(clock)}] \
+                                   [expr {$hold_area(added) + $hold_area(clock)}]]
+            note hold_buffers [format "%d of the new ones on clock nets, %.1f um2" $hold_count(clock) $hold_area(clock)]
         }
-        set count [expr {$hold_count(named) + $hold_count(added)}]
-        set area  [expr {$hold_area(named) + $hold_area(added)}]
+        set count [expr {$hold_count(named) + $hold_count(added) + $hold_count(clock)}]
+        set area  [expr {$hold_area(named) + $hold_area(added) + $hold_area(clock)}]
         set share [expr {100 * $area / $cell_area}]
         judge hold_buffers [expr {$share > $hold_share_limit}] \
             [format "%d buffers, %.1f of %.1f um2, %.2f%%, limit %.1f%%" \
