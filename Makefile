@@ -193,22 +193,29 @@ ci-own:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every A0 level from the sources to GDS and views, then the sign-off
-# command on the A0 tile beside the project's own checks. The A0 top and
-# the B0 tile follow side by side, since the tile's ECO reads the A0
-# tile's sign-off parasitics, then the top's ECO, which reads the A0
-# top's, and last the B0 top with the own checks of B0, and the
-# hand-off. A top's run needs its tile's passed run and power. Only
-# SIGNOFF PASS passes a level, and SIGNOFF_FLAGS reaches every run of the
-# command. The steps of one stage never build the same files, so the
-# runs of the command build nothing: make b0 comes before a B0 run alone.
-.PHONY: signoff layouts own-checks own-checks-b0 b0-tile-signoff b0-top-and-views
+# Every A0 and C0 level from the sources to GDS, then the sign-off
+# command on the A0 tile beside A0's own checks. Each later stage holds
+# at most one tile run and one top run, because a top run was seen at
+# about 21 GB and a tile run at 10 GB, and two top runs with a tile run
+# would not fit the machine's 47 GB. The A0 top runs beside the C0 tile,
+# the C0 top beside the B0 tile, and then the B0 top. The tile's ECO reads
+# the A0 tile's sign-off parasitics and the top's ECO the A0 top's, so
+# each is built a stage after the run it reads and a stage ahead of its
+# own run. Last comes the hand-off. A top's run needs its tile's passed
+# run and power. Only SIGNOFF PASS passes a level, and SIGNOFF_FLAGS
+# reaches every run of the command. The steps of one stage never build
+# the same files, so the runs of the command build nothing. The own
+# checks of C0 are defined in c0/checks.mk, and a run without them stops
+# before the first stage.
+.PHONY: signoff layouts own-checks own-checks-b0 b0-top-and-views
 signoff:
-	tests/run_ci.sh layouts -- signoff-dpc_tile own-checks -- signoff-dpc b0-tile-signoff -- \
-	  b0-top-and-views -- signoff-dpc_b0 own-checks-b0 -- handoff
-
-b0-tile-signoff: b0-tile
-	$(MAKE) --no-print-directory signoff-dpc_tile_b0
+	@undefined=$$($(MAKE) --no-print-directory -q own-checks-c0 2>&1 || true); \
+	if grep -q "No rule to make target 'own-checks-c0'" <<< "$$undefined"; then \
+	  echo "signoff: no target own-checks-c0, which c0/checks.mk defines"; false; \
+	fi
+	tests/run_ci.sh layouts c0 -- signoff-dpc_tile own-checks c0-top-views -- \
+	  signoff-dpc signoff-dpc_tile_c0 b0-tile own-checks-c0 -- signoff-dpc_c0 signoff-dpc_tile_b0 b0-top-and-views -- \
+	  signoff-dpc_b0 own-checks-b0 -- handoff
 
 b0-top-and-views: b0-top top-views b0-top-views
 
@@ -232,6 +239,7 @@ own-checks-b0: check-routed-tile-b0 check-routed-top-b0 check-top-flat-b0 check-
 # Tile run that each top reads
 dpc_TILE_RUN    := dpc_tile
 dpc_b0_TILE_RUN := dpc_tile_b0
+dpc_c0_TILE_RUN := dpc_tile_c0
 
 SIGNOFF_FLAGS :=
 

@@ -37,22 +37,23 @@ b0-top-views: $(call level_views,dpc_b0,dpc)
 # One folder for each revision and level, build/handoff/REVISION/LEVEL,
 # with GDS, netlist, abstract, Liberty at each corner, parasitics and the
 # constraints of each mode, and a manifest of them. A level that is not
-# defined yet, such as a B0 level before its ECO exists, fails the
-# hand-off rather than leaving its folder out.
+# defined yet, such as a B0 level before its ECO exists or a level
+# without a rule for its views, fails the hand-off rather than leaving
+# its folder out.
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_MODES  := func shift
-HANDOFF_LEVELS := dpc_tile dpc dpc_tile_b0 dpc_b0
+HANDOFF_LEVELS := dpc_tile dpc dpc_tile_b0 dpc_b0 dpc_tile_c0 dpc_c0
 
 # The final stage writes the netlist beside its database
 $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/finish.v): %/finish.v: %/finish.odb ;
 
-handoff_sources = $(if $(and $($(1)_TOP),$($(1)_SDC_MODES)),\
+handoff_sources = $(if $(and $($(1)_TOP),$($(1)_SDC_MODES),$($(1)_VIEWS)),\
                     $(BUILD)/$(1)/finish.gds $(BUILD)/$(1)/finish.v \
                     $(call level_views,$(1),$($(1)_TOP)) $($(1)_SDC_MODES),\
                     handoff-undefined-$(1))
 
 # Prerequisites are expanded a second time, after every include, since
-# the B0 levels are defined after this file.
+# the B0 and C0 levels are defined after this file.
 # $(call handoff_rule,REVISION,LEVEL,BUILD_LEVEL)
 define handoff_rule
 $(HANDOFF)/$(1)/$(2)/manifest.txt: $$$$(call handoff_sources,$(3)) flow/handoff.sh FORCE
@@ -64,9 +65,11 @@ $(eval $(call handoff_rule,a0,dpc_tile,dpc_tile))
 $(eval $(call handoff_rule,a0,dpc,dpc))
 $(eval $(call handoff_rule,b0,dpc_tile,dpc_tile_b0))
 $(eval $(call handoff_rule,b0,dpc,dpc_b0))
+$(eval $(call handoff_rule,c0,dpc_tile,dpc_tile_c0))
+$(eval $(call handoff_rule,c0,dpc,dpc_c0))
 
 handoff-undefined-%:
-	@echo "handoff: level $* has no top or no constraints by mode"
+	@echo "handoff: level $* has no top, no constraints by mode or no views"
 	@false
 
 .PHONY: handoff
