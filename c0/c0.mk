@@ -82,6 +82,9 @@ dpc_c0_DEPENDS    := $(dpc_c0_LEF) $(dpc_c0_LIB) $(wildcard flow/dpc/*.tcl) flow
 $(BUILD)/dpc_c0/synth.v: | c0-tile-views
 $(BUILD)/dpc_c0/finish.gds: | $(BUILD)/dpc_tile_c0/finish.gds
 
+# The C0 top's abstract, timing views and parasitics, for the hand-off
+include c0/views.mk
+
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
