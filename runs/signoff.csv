@@ -49,6 +49,31 @@ dpc_b0,setup_slack_ns,0.148157
 dpc_b0,synth_cells,9722
 dpc_b0,timed_endpoints,15537
 dpc_b0,wire_length_um,282132
+dpc_c0,bench_cycles,12471
+dpc_c0,bench_latency_mxint2,6
+dpc_c0,bench_latency_mxint4,7
+dpc_c0,bench_latency_mxint8,9
+dpc_c0,bench_macs_per_cycle_mxint2,768
+dpc_c0,bench_macs_per_cycle_mxint4,384
+dpc_c0,bench_macs_per_cycle_mxint8,192
+dpc_c0,bench_short_row_cycles_mxint2,24
+dpc_c0,bench_short_row_cycles_mxint4,24
+dpc_c0,bench_short_row_cycles_mxint8,24
+dpc_c0,bench_workload_from_ns,4206
+dpc_c0,bench_workload_to_ns,12436
+dpc_c0,cell_area_um2,2611.03
+dpc_c0,core_area_um2,8202.18
+dpc_c0,die_area_um2,92395.2
+dpc_c0,excepted_endpoints,792
+dpc_c0,exceptions,24
+dpc_c0,hold_slack_ns,0.00941
+dpc_c0,max_delays_ns,11
+dpc_c0,period_ns,1
+dpc_c0,power_mw,402.774
+dpc_c0,setup_slack_ns,0.088705
+dpc_c0,synth_cells,9738
+dpc_c0,timed_endpoints,15537
+dpc_c0,wire_length_um,281941
 dpc_tile,bench_cycles,12461
 dpc_tile,bench_latency_mxint2,6
 dpc_tile,bench_latency_mxint4,7
