@@ -3,12 +3,17 @@
 # ----------------------------------------------------------------------
 
 # The check reads the placed DEF, the level's settings, the package and
-# the locked limits, and fails on any miss.
+# the locked limits, and fails on any miss. A top also reads its tile's
+# committed landings (floorplan_inputs_LEVEL). A level may pass more to
+# the check in floorplan_check_LEVEL, such as the layout that it must
+# keep, which is read as it stands.
 check_lef = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $($(1)_LEF)
 
+floorplan_inputs_dpc := signoff/dpc_tile.landings.toml
+
 $(BUILD)/%/floorplan.pass: $(BUILD)/%/place.def flow/checks/floorplan.tcl flow/%/setup.tcl \
-                           signoff/%.limits.toml rtl/dpc_pkg.sv $(BUILD)/%/sources.pass
-	CHECK_LEVEL='$*' CHECK_INPUT='$<' CHECK_LEF='$(call check_lef,$*)' \
+                           signoff/%.limits.toml rtl/dpc_pkg.sv $(BUILD)/%/sources.pass $$(floorplan_inputs_$$*)
+	$(floorplan_check_$*) CHECK_LEVEL='$*' CHECK_INPUT='$<' CHECK_LEF='$(call check_lef,$*)' \
 	  openroad -exit -no_splash -threads $(THREADS) flow/checks/floorplan.tcl \
 	  > $(BUILD)/$*/floorplan.check.log 2>&1 || { cat $(BUILD)/$*/floorplan.check.log; exit 1; }
 	grep -E '^(pass|miss) ' $(BUILD)/$*/floorplan.check.log
@@ -25,17 +30,20 @@ check-floorplan: $(BUILD)/dpc_tile/floorplan.pass $(BUILD)/dpc/floorplan.pass
 # the tile's landings), and the sign-off configuration includes a
 # committed copy, so that the bench can be judged before any layout.
 # The copy must equal what the floorplan wrote.
-supply_sources = $(if $(filter dpc,$(1)),bumps,landings)
+supply_sources = $(if $(filter dpc_tile%,$(1)),landings,bumps)
 
 $(BUILD)/%/sources.pass: $(BUILD)/%/floorplan.odb
 	diff <(grep -v '^#' signoff/$*.$(call supply_sources,$*).toml) $(BUILD)/$*/$(call supply_sources,$*).toml > /dev/null \
 	  || { echo "signoff/$*.$(call supply_sources,$*).toml differs from the floorplan's feed points: make update-sources"; false; }
 	touch $@
 
+# Levels whose copies make update-sources writes
+SOURCE_LEVELS := dpc_tile dpc
+
 .PHONY: update-sources
-update-sources: $(BUILD)/dpc_tile/floorplan.odb $(BUILD)/dpc/floorplan.odb
-	@for level in dpc_tile dpc; do \
-	  name=$$( [ $$level = dpc ] && echo bumps || echo landings ); \
+update-sources: $$(foreach level,$$(SOURCE_LEVELS),$(BUILD)/$$(level)/floorplan.odb)
+	@for level in $(SOURCE_LEVELS); do \
+	  name=$$( case $$level in dpc_tile*) echo landings ;; *) echo bumps ;; esac ); \
 	  { echo "# Feed points of the drop analysis, written by flow/$$level/floorplan.tcl as"; \
 	    echo "# build/$$level/$$name.toml and copied here by make update-sources."; \
 	    cat $(BUILD)/$$level/$$name.toml; } > signoff/$$level.$$name.toml; \
@@ -49,7 +57,7 @@ update-sources: $(BUILD)/dpc_tile/floorplan.odb $(BUILD)/dpc/floorplan.odb
 # must fail. A database case damages a copy of the placed DEF; a
 # settings case is read after the level's own settings. A case whose
 # item the level already misses proves nothing and counts as failed.
-FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*/*.tcl))
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/database/*.tcl tests/cases/floorplan/settings/*.tcl))
 
 .PHONY: check-floorplan-cases
 check-floorplan-cases: $(BUILD)/dpc_tile/place.def $(BUILD)/dpc/place.def

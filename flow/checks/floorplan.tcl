@@ -6,6 +6,12 @@ set level    $env(CHECK_LEVEL)
 set database $env(CHECK_INPUT)
 set misses   0
 
+# A grade of a level (dpc_tile_c0, dpc_c0) is checked as its A0 level.
+# Where CHECK_BASELINE names A0's placed DEF, the grade is also held to
+# A0's outline, tile places and bump sites.
+set a0_level [regsub {_c0$} $level {}]
+set baseline [expr {[info exists env(CHECK_BASELINE)] ? $env(CHECK_BASELINE) : ""}]
+
 proc miss {item text} {
     global misses
     incr misses
@@ -70,7 +76,15 @@ foreach name {macro_halo signal_layers} {
     }
 }
 
-if {$level eq "dpc_tile"} {
+# A grade keeps A0's outline, which the kept-outline item holds, so its
+# utilization setting only sizes the core to that outline.
+if {$a0_level eq "dpc_tile" && $baseline ne ""} {
+    if {abs($core_aspect - $tile_aspect) > 1e-6} {
+        miss settings "aspect $core_aspect, planned $tile_aspect"
+    } else {
+        pass settings "utilization $core_utilization for A0's outline, aspect $core_aspect, keep-out $macro_halo um"
+    }
+} elseif {$a0_level eq "dpc_tile"} {
     if {abs($core_utilization * 100 - $tile_utilization) > 1e-6 || abs($core_aspect - $tile_aspect) > 1e-6} {
         miss settings "utilization $core_utilization and aspect $core_aspect, planned [expr {$tile_utilization / 100}] and $tile_aspect"
     } else {
@@ -111,13 +125,18 @@ foreach inst [$block getInsts] {
 # A DEF keeps no core, and its rows stop short of macros that stand
 # against the core's edge, so the core is taken as the extent of the
 # rows and the macros together.
-set core [$block getCoreArea]
-set core [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-foreach inst $macros {
-    set box  [$inst getBBox]
-    set core [odb::new_Rect [expr {min([$core xMin], [$box xMin])}] [expr {min([$core yMin], [$box yMin])}] \
-                                                    [expr {max([$core xMax], [$box xMax])}] [expr {max([$core yMax], [$box yMax])}]]
+proc core_of {block} {
+    set core [$block getCoreArea]
+    set core [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box  [$inst getBBox]
+        set core [odb::new_Rect [expr {min([$core xMin], [$box xMin])}] [expr {min([$core yMin], [$box yMin])}] \
+                                [expr {max([$core xMax], [$box xMax])}] [expr {max([$core yMax], [$box yMax])}]]
+    }
+    return $core
 }
+set core [core_of $block]
 
 # ----------------------------------------------------------------------
 # Outline and utilization
@@ -128,7 +147,7 @@ set height [um [expr {[$die yMax] - [$die yMin]}]]
 set aspect [expr {$width / $height}]
 set outline [format "%.3f x %.3f um, aspect %.3f" $width $height $aspect]
 
-if {$level eq "dpc_tile"} {
+if {$a0_level eq "dpc_tile"} {
     if {abs($aspect - $tile_aspect) > $tile_aspect * $aspect_margin} {
         miss outline "$outline, planned $tile_aspect with the spine edge long"
     } else {
@@ -164,7 +183,7 @@ set signoff_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set figures [format "%.1f%% of %.0f um2 free (sign-off figure %.1f%%), %d cells, %.0f um2" \
                               $utilization $free_area $signoff_utilization [llength $cells] $cell_area]
 
-if {$level eq "dpc_tile" && abs($utilization - $tile_utilization) > $utilization_margin} {
+if {$a0_level eq "dpc_tile" && abs($utilization - $tile_utilization) > $utilization_margin} {
     miss utilization "$figures, planned $tile_utilization%"
 } else {
     pass utilization $figures
@@ -283,7 +302,7 @@ if {[llength $macros] && $facing == [llength $macros]} {
 # Pin sides
 # ----------------------------------------------------------------------
 
-if {$level eq "dpc_tile"} {
+if {$a0_level eq "dpc_tile"} {
     # Every signal pin of the tile lies on its north edge, the spine edge.
     set off {}
     set count 0
@@ -306,7 +325,7 @@ if {$level eq "dpc_tile"} {
 # Tile rows and channels
 # ----------------------------------------------------------------------
 
-if {$level eq "dpc"} {
+if {$a0_level eq "dpc"} {
     set tiles {}
     for {set tile 0} {$tile < $constant(TILES)} {incr tile} {
         set inst [$block findInst u_tile_$tile]
@@ -396,6 +415,175 @@ if {$level eq "dpc"} {
 }
 
 # ----------------------------------------------------------------------
+# Feed points and landings
+# ----------------------------------------------------------------------
+
+# Points of one net from a sign-off feed-point file, as {layer x y}
+proc feed_points {file net} {
+    if {![file exists $file]} {
+        error "floorplan: no feed points $file"
+    }
+    set handle [open $file]
+    set text   [read $handle]
+    close $handle
+    if {![regexp -line "^sources\\.$net = \\\[(.*)\\\]\$" $text -> list]} {
+        error "floorplan: $file holds no sources.$net"
+    }
+    set points {}
+    foreach {match layer x y} [regexp -all -inline {\["(\w+)", ([-\d.]+), ([-\d.]+)\]} $list] {
+        lappend points [list $layer $x $y]
+    }
+    regsub -all {\["\w+", [-\d.]+, [-\d.]+\]} $list {} rest
+    if {[string trim $rest ", "] ne "" || ![llength $points]} {
+        error "floorplan: sources.$net of $file not understood"
+    }
+    return [lsort $points]
+}
+
+# Over each tile the top's M7 straps of a net stand exactly where the
+# tile's drop analysis is fed, at its committed landings, so that both
+# levels keep one landing pitch. Straps outside the first and last
+# landing, at the tile's edges, are left out.
+if {$a0_level eq "dpc"} {
+    set tile_level [regsub {^dpc} $level dpc_tile]
+    set landing_file signoff/$tile_level.landings.toml
+    if {[info exists env(CHECK_LANDINGS)]} {
+        set landing_file $env(CHECK_LANDINGS)
+    }
+
+    set unfed  {}
+    set extra  {}
+    foreach net {VDD VSS} {
+        set landings($net) [lsort -unique -real [lmap point [feed_points $landing_file $net] {
+            format %.3f [lindex $point 1]
+        }]]
+        set straps($net) {}
+        set supply [$block findNet $net]
+        if {$supply eq "NULL"} {
+            error "floorplan: no net $net"
+        }
+        foreach swire [$supply getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box getDX] >= [$box getDY]} continue
+                lappend straps($net) [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    foreach tile $tiles {
+        set box [$tile getBBox]
+        foreach net {VDD VSS} {
+            set over {}
+            foreach strap $straps($net) {
+                lassign $strap x low high
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $high > [$box yMin] && $low < [$box yMax]} {
+                    lappend over [format %.3f [um [expr {$x - [$box xMin]}]]]
+                }
+            }
+            foreach x $landings($net) {
+                if {$x ni $over} {
+                    lappend unfed "[$tile getName] $net at $x um"
+                }
+            }
+            foreach x [lsort -unique -real $over] {
+                if {$x >= [lindex $landings($net) 0] && $x <= [lindex $landings($net) end] && $x ni $landings($net)} {
+                    lappend extra "[$tile getName] $net at $x um"
+                }
+            }
+        }
+    }
+    if {[llength $unfed]} {
+        miss landings "[llength $unfed] landings of $landing_file under no M7 strap, first [lindex $unfed 0]"
+    }
+    if {[llength $extra]} {
+        miss landings "[llength $extra] M7 straps between the landings of $landing_file, first [lindex $extra 0]"
+    }
+    if {![llength $unfed] && ![llength $extra]} {
+        set pitch [expr {[lindex $landings(VDD) 1] - [lindex $landings(VDD) 0]}]
+        pass landings [format "M7 straps over %d tiles at the landings of %s, pitch %.3f um" \
+                           [llength $tiles] $landing_file $pitch]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Kept from A0
+# ----------------------------------------------------------------------
+
+# A grade stands in A0's slot: the same die and core, and at the top the
+# tiles at A0's places and the feed points of A0's bump sites.
+proc box_text {box} {
+    format "(%.3f %.3f) (%.3f %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+if {$baseline ne ""} {
+    set a0_database [odb::dbDatabase_create]
+    foreach lef $env(CHECK_LEF) {
+        odb::read_lef $a0_database $lef
+    }
+    if {![file exists $baseline] || [odb::read_def [$a0_database getTech] $baseline] eq "NULL"} {
+        error "floorplan: no A0 layout $baseline"
+    }
+    set a0_block [[$a0_database getChip] getBlock]
+    if {[$a0_block getDefUnits] != $dbu} {
+        error "floorplan: $baseline counts [$a0_block getDefUnits] units a micron, not $dbu"
+    }
+
+    set kept    [format "die %s, core %s" [box_text $die] [box_text $core]]
+    set a0_kept [format "die %s, core %s" [box_text [$a0_block getDieArea]] [box_text [core_of $a0_block]]]
+    if {$kept ne $a0_kept} {
+        miss kept-outline "$kept, A0's $a0_kept"
+    } else {
+        pass kept-outline "$kept, as A0's"
+    }
+
+    if {$a0_level eq "dpc"} {
+        set moved {}
+        for {set tile 0} {$tile < $constant(TILES)} {incr tile} {
+            set inst    [$block findInst u_tile_$tile]
+            set a0_inst [$a0_block findInst u_tile_$tile]
+            if {$inst eq "NULL" || $a0_inst eq "NULL"} {
+                lappend moved "u_tile_$tile is missing"
+                continue
+            }
+            lassign [$inst getLocation] x y
+            lassign [$a0_inst getLocation] a0_x a0_y
+            if {$x != $a0_x || $y != $a0_y || [$inst getOrient] ne [$a0_inst getOrient]} {
+                lappend moved [format "u_tile_%d at (%.3f %.3f) %s, A0's at (%.3f %.3f) %s" $tile \
+                                   [um $x] [um $y] [$inst getOrient] [um $a0_x] [um $a0_y] [$a0_inst getOrient]]
+            }
+        }
+        if {[llength $moved]} {
+            miss kept-tiles "[llength $moved] of $constant(TILES) tiles off A0's places, first [lindex $moved 0]"
+        } else {
+            pass kept-tiles "$constant(TILES) tiles at A0's places and orientations"
+        }
+
+        # The committed feed points of each bump site, against A0's
+        set bump_file signoff/$level.bumps.toml
+        if {[info exists env(CHECK_BUMPS)]} {
+            set bump_file $env(CHECK_BUMPS)
+        }
+        set a0_bump_file signoff/$a0_level.bumps.toml
+        set counts {}
+        set differ 0
+        foreach net {VDD VSS} {
+            set points    [feed_points $bump_file $net]
+            set a0_points [feed_points $a0_bump_file $net]
+            set added     [lmap point $points {expr {$point in $a0_points ? [continue] : $point}}]
+            set lost      [lmap point $a0_points {expr {$point in $points ? [continue] : $point}}]
+            if {[llength $added] || [llength $lost]} {
+                miss kept-bumps "$net: [llength $added] feed points of $bump_file not in $a0_bump_file,\
+                                 [llength $lost] of A0's absent, first [lindex [concat $added $lost] 0]"
+                incr differ
+            }
+            lappend counts "[llength $points] $net"
+        }
+        if {!$differ} {
+            pass kept-bumps "[join $counts { and }] feed points of $bump_file, as $a0_bump_file"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
 
@@ -480,7 +668,7 @@ foreach inst $cells {
     }
 }
 
-if {$level eq "dpc_tile"} {
+if {$a0_level eq "dpc_tile"} {
     set expected $constant(TILE_CHAINS)
 } else {
     set expected [expr {$constant(TILES) * $constant(TILE_CHAINS) + $constant(SPINE_CHAINS) + $constant(RING_CHAINS)}]
