@@ -94,3 +94,5 @@ c0-tile-views: $(foreach corner,$(VIEW_CORNERS),$(dpc_tile_c0_VIEWS)/dpc_tile_$(
 c0-tile: $(BUILD)/dpc_tile_c0/finish.gds c0-tile-views
 c0-top: $(BUILD)/dpc_c0/finish.gds
 $(BUILD)/dpc_tile_c0/synth.v $(BUILD)/dpc_c0/synth.v: $(C0_SDC_FILES)
+
+include c0/checks.mk
