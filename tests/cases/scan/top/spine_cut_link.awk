@@ -6,8 +6,9 @@
 
 FNR == 1 { file++ }
 
+# The top's chain file escapes brackets, as its netlist does
 file == 1 && /^chain / { chain = $2; position = 0; next }
-file == 1 && chain == 34 && ++position == 100 { cut = $0 }
+file == 1 && chain == 34 && ++position == 100 { cut = $0; gsub(/\\/, "", cut) }
 file <= 2 { next }
 
 /^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ { name = $2; gsub(/\\/, "", name) }
