@@ -109,3 +109,6 @@ bench-check-c0: $(C0_SDC_FILES)
 	signoff run signoff/dpc_c0.toml --only lock,design,bench --out $(BUILD)/bench-check-c0 \
 	  > $(BUILD)/bench-check-c0.log 2>&1 || { cat $(BUILD)/bench-check-c0.log; false; }
 	grep -E '^(PASS|FAIL|N/A) +(lock|design|bench) |^SIGNOFF' $(BUILD)/bench-check-c0-tile.log $(BUILD)/bench-check-c0.log
+
+# Own checks of C0
+include c0/checks.mk
