@@ -89,6 +89,35 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 40     dpc_tile  3      --release      +171.8    0          +9.95     --        0         0     3,550.9      closure
        _b0
 41     dpc_b0    3      --release      +148.2    0          +10.4     --        0         0     2,389.4      closure
+42     dpc_tile  3      GDS            +79.0     0          +9.0      --        0         0     3,730.9      c0-grade
+       _c0
+43     dpc_tile  3      GDS            +67.6     0          +10.0     --        0         0     3,685.7      c0-grade
+       _c0
+44     dpc_tile  3      GDS            +44.8     0          +8.4      --        0         0     3,669.3      c0-grade
+       _c0
+45     dpc_c0    3      detailed       +36.0     0          +10.8     --        0         8     --           c0-grade
+                        route
+46     dpc_tile  3      sign-off,      +50.6     0          +6.5      --        0         0     3,624.3      c0-grade
+       _c0              every check
+47     dpc_c0    3      detailed       +26.5     0          +11.9     --        0         8     --           c0-grade
+                        route
+48     dpc_c0    3      detailed       --        --         --        --        0         40    --           c0-grade
+                        route
+49     dpc_c0    3      detailed       --        --         --        --        0         16    --           c0-grade
+                        route
+50     dpc_c0    3      GDS            +79.8     0          +9.7      --        0         0     2,632.3      c0-grade
+51     dpc_c0    3      sign-off,      --        --         --        --        0         --    --           c0-grade
+                        power and ir
+52     dpc_tile  3      sign-off,      +171.8    0          +7.5      --        0         0     3,538.2      c0-grade
+                        every check
+53     dpc       3      sign-off,      +148.2    0          +11.4     --        0         0     2,389.1      c0-grade
+                        every check
+54     dpc_tile  3      sign-off,      +50.4     0          +6.1      +139.1    0         0     3,624.3      c0-grade
+       _c0              every check
+55     dpc_tile  3      sign-off,      +171.8    0          +9.95     --        0         0     3,550.9      c0-grade
+       _b0              every check
+56     dpc_c0    3      sign-off,      +88.7     0          +9.4      --        0         0     2,611.0      c0-grade
+                        every check
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -187,3 +216,15 @@ Notes on the rows:
   ``--record``, run once, whole, in a fresh clone of commit dccdfef with
   an empty build folder. Runs 38 to 41 are ``signoff run --release`` on
   each configuration in the same clone, each into a folder of its own.
+- Runs 42 to 56 are the first runs of the C0 grade at the 1.000 ns
+  clock (run record "C0, the 1.0 GHz grade, first runs"). Runs 42 to 44
+  set the slew margin of the C0 tile (30%, 10% and 7%, the last at
+  commit f58e8e8), with the router's extraction. Runs 45 and 47 to 49
+  stopped in detailed routing at the tiles' pin edge, and run 50 routed
+  the C0 top with the tile's pin band (commit 7e4c542). Run 46 is the
+  C0 tile's first sign-off run, which failed only ``record``. Run 51's
+  drop is void, since the tile's report stood for another layout. Runs
+  52, 53 and 55 sign off A0 and the B0 tile again with the same command
+  version, and runs 54 and 56 are the first whole C0 runs, with
+  ``--record``, both ``SIGNOFF PASS``. The loop column of C0 is the
+  tile's carry-save loop by the routed check.
