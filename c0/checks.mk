@@ -225,22 +225,32 @@ $(BUILD)/dpc_c0/flat_timing.pass: $(BUILD)/dpc_c0/finish.odb $(BUILD)/dpc_tile_c
 	[ $$failed -eq 0 ]
 	touch $@
 
-# Bad input: the C0 functional constraints with clk cut from 1000 to
-# 700 ps, on which the check must fail setup at SS
-check-top-flat-c0-case: $(BUILD)/dpc_c0/finish.odb $(BUILD)/dpc_tile_c0/finish.odb flow/checks/flat_timing.tcl \
-                        $(C0_SDC_DIR)/dpc.func.sdc
-	@mkdir -p $(BUILD)/dpc_c0/flat_case
-	sed 's/-period 1000 /-period 700 /' $(C0_SDC_DIR)/dpc.func.sdc > $(BUILD)/dpc_c0/flat_case/dpc.func.sdc
-	grep -q -- '-period 700 ' $(BUILD)/dpc_c0/flat_case/dpc.func.sdc
-	@log=$(BUILD)/dpc_c0/flat_case/flat_timing.log; \
-	$(dpc_c0_FLAT_ENV) CHECK_MODE=func CHECK_SDC=$(BUILD)/dpc_c0/flat_case/dpc.func.sdc CHECK_REPORTS=$(BUILD)/dpc_c0/flat_case \
-	  $(call layout_check,flow/checks/flat_timing.tcl,$$log) && status=0 || status=$$?; \
-	grep -E '^miss ' $$log; \
-	if [ $$status -ne 0 ] && grep -q '^miss  func SS setup' $$log; then \
-	  echo "case clock_cut: fails on func SS setup as it must"; \
-	else \
-	  echo "case clock_cut: not caught (exit $$status)"; exit 1; \
-	fi
+# Bad inputs: the C0 functional constraints with clk cut from 1000 to
+# 700 ps, on which the check must fail setup at SS, and with 100 ps of
+# hold uncertainty, on which it must fail hold at FF. They are judged
+# only once the C0 top with its tiles has passed.
+C0_FLAT_CASE := $(BUILD)/dpc_c0/flat_case
+
+check-top-flat-c0-case: $(BUILD)/dpc_c0/flat_timing.pass
+	@rm -rf $(C0_FLAT_CASE) && mkdir -p $(C0_FLAT_CASE)
+	sed 's/-period 1000 /-period 700 /' $(C0_SDC_DIR)/dpc.func.sdc > $(C0_FLAT_CASE)/clock_cut.sdc
+	grep -q -- '-period 700 ' $(C0_FLAT_CASE)/clock_cut.sdc
+	sed 's/^set_clock_uncertainty -hold  10 /set_clock_uncertainty -hold  100 /' \
+	  $(C0_SDC_DIR)/dpc.func.sdc > $(C0_FLAT_CASE)/hold_uncertainty.sdc
+	grep -q '^set_clock_uncertainty -hold  100 ' $(C0_FLAT_CASE)/hold_uncertainty.sdc
+	@failed=0; \
+	for case in 'clock_cut:func SS setup' 'hold_uncertainty:func FF hold'; do \
+	  name=$${case%%:*}; item=$${case#*:}; log=$(C0_FLAT_CASE)/$$name.log; \
+	  $(dpc_c0_FLAT_ENV) CHECK_MODE=func CHECK_SDC=$(C0_FLAT_CASE)/$$name.sdc CHECK_REPORTS=$(C0_FLAT_CASE)/$$name \
+	    $(call layout_check,flow/checks/flat_timing.tcl,$$log) && status=0 || status=$$?; \
+	  grep -E '^miss ' $$log || true; \
+	  if [ $$status -ne 0 ] && grep -q "^miss  $$item " $$log; then \
+	    echo "case $$name: fails on $$item as it must"; \
+	  else \
+	    echo "case $$name: not caught (exit $$status)"; tail -n 5 $$log; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------
 # All own checks of C0
