@@ -177,18 +177,19 @@ $(BUILD)/%/early.pass: $(BUILD)/%/place.odb FORCE
 # Continuous integration and housekeeping
 # ----------------------------------------------------------------------
 
-# Three stages of steps that run side by side. The bench check needs
-# only the sources and starts at once. The top's step builds the routed
+# Three stages of steps that run side by side. The bench checks need
+# only the sources and start at once. The top's step builds the routed
 # tile that its placement needs, and the routed C0 tile is built beside
 # it, so the tile's own step, the C0 top's step and the scan and reset
 # runs on the placed netlists wait for them. The C0 steps read A0's
 # placed layouts. The C0 tile's step comes last, because the C0 top's
 # step also walks the C0 tile's stages, and two steps that walk the same
-# stage keys at once can both redo a stage.
+# stage keys at once can both redo a stage. The patched C0 constraints
+# are made before the first stage, which two of its steps read.
 .PHONY: ci ci-own
-ci:
-	tests/run_ci.sh bench-check model-test unit-test ci-top c0-tile-views -- \
-	  $(filter-out ci-top ci-tile-c0,$(CI_TARGETS)) ci-own -- ci-tile-c0
+ci: $(C0_SDC_FILES)
+	tests/run_ci.sh bench-check bench-check-c0 model-test unit-test ci-top c0-tile-views -- \
+	  $(filter-out ci-top ci-tile-c0 bench-check-c0,$(CI_TARGETS)) ci-own -- ci-tile-c0
 
 ci-own:
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-cases SCAN_STAGE=place
