@@ -13,5 +13,6 @@
 # against A0's. Halving the landing pitch to 2.56 um, a divisor of A0's
 # 5.12 um, brings a landing of each net within 1.28 um of any point of
 # an M6 strap, so the M6 run that both levels count is half as long.
-# The offset stays, so every A0 landing is also a C0 landing.
+# The offset stays, so VDD lands on every A0 landing of VDD and halfway
+# between them, and VSS half a pitch further on, where A0 had no landing.
 set grid_landing_pitch  2.56
