@@ -1,29 +1,40 @@
 ..
    ======================================================================
-   closure.rst    closure note of revisions A0 and B0
+   closure.rst    closure note of revisions A0, B0 and C0
    ======================================================================
 
-##############################
-Closure note, A0 and B0
-##############################
+##################################
+Closure note, A0, B0 and C0
+##################################
 
 1 Verdicts
 ==========
 
-Both revisions of the cluster are signed off at both levels. Table 1
-gives the verdict of each sign-off configuration in the release run,
-``make signoff`` from a fresh clone of commit dccdfef with an empty
-build folder, followed by ``signoff run --release`` on each
-configuration.
+Both revisions of the cluster and its 1.0 GHz grade are signed off at
+both levels. Table 1 gives the verdict of each sign-off configuration in
+the two release runs, each ``make signoff`` from a fresh clone with an
+empty build folder followed by ``signoff run --release``: release 1.0
+from commit dccdfef, and release 1.1 from commit 244e159, which added C0
+and ran A0 and B0 again.
 
-==============  ==============  ==============  ==============
-Revision        Level           Verdict         Runs
-==============  ==============  ==============  ==============
-A0              ``dpc_tile``    SIGNOFF PASS    34, 38
-A0              ``dpc``         SIGNOFF PASS    35, 39
-B0              ``dpc_tile``    SIGNOFF PASS    36, 40
-B0              ``dpc``         SIGNOFF PASS    37, 41
-==============  ==============  ==============  ==============
+==============  ==================  ==============  ==============  ==============
+Revision        Level               Verdict         Runs, 1.0       Runs, 1.1
+==============  ==================  ==============  ==============  ==============
+A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57
+A0              ``dpc``             SIGNOFF PASS    35, 39          58
+B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61
+B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62
+C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63
+C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64
+==============  ==================  ==============  ==============  ==============
+
+In release 1.1, A0 and B0 gave the figures of release 1.0 at every
+level. Their stage inputs are those of release 1.0 but for the GDS
+stream, whose time fields are now fixed. A build of the release 1.0
+commit beside the release run gave the same stage keys, DEF and netlist
+for the A0 tile, and the same top DEF up to the clock tree. The top's
+keys name the tile abstract by its full path, so they differ between
+two checkouts.
 
 B0 is an ECO on A0's routed tile and top for 10 ps of hold uncertainty
 and 90 ps of maximum transition (specification, section 12). Its RTL,
@@ -110,10 +121,48 @@ The sign-off command proved each B0 netlist equal to its synthesized
 netlist (``equiv``) and matched it with the frozen RTL (``rtl``), at
 both levels, with the scan enable held at 0.
 
-6 What failed or went unchecked
+6 Grade C0
+==========
+
+C0 is the 1.0 GHz grade: the frozen RTL built again at both levels by
+A0's stage scripts for a 1.000 ns clock, under B0's hold and slew rules,
+with A0's outlines, pins, bump sites and tile places (specification,
+section 13). Table 5 gives its figures from the release run, ``make
+signoff`` from a fresh clone of commit 244e159, and ``signoff run
+--release`` on both C0 configurations in the same clone.
+
+==================================  ==============  ==================  ==================
+Figure                              Limit           ``dpc_tile_c0``     ``dpc_c0``
+==================================  ==============  ==================  ==================
+Verdict, runs                       SIGNOFF PASS    PASS, 59 and 63     PASS, 60 and 64
+Setup at SS, 1.000 ns               not negative    +50.4 ps            +88.7 ps
+Flat setup, top with tiles          not negative    --                  +44.5 ps
+Carry-save loop at SS               not negative    +139.1 ps           +131.4 ps (flat)
+Exponent loop at SS                 not negative    +116.2 ps           +104.1 ps (flat)
+Hold at FF, 10 ps uncertainty       not negative    +6.1 ps             +9.4 ps
+Flat hold, top with tiles           not negative    --                  +9.3 ps (FF)
+Worst transition at SS              90 ps           82.0 ps             80.5 ps
+Clock pin slew at TT                60 ps           29.4 ps             33.9 ps
+Power at 1.0 GHz                    --              49.5 mW             402.8 mW
+Static drop, worse rail             0.9%, 2.1%      0.75% (VDD)         1.78% (VDD)
+Hold buffers, share of cell area    at most 8%      0.93%               2.50%
+SLVT cells, share of cells          at most 35%     0.29%               3.83%
+==================================  ==============  ==================  ==================
+
+The flat and loop figures are the project's routed and flat checks, the
+rest the sign-off command's. Power and drop come from the bench's
+workload at 1.000 ns. The cluster drew 11.5% more than A0's 361.4 mW, a
+tile 49.5 mW against 44.4 mW. The top's drop came down from A0's 2.03%
+on VSS and 1.93% on VDD to 1.58% and 1.78%, because the top's M7 straps
+land on the tiles' M6 straps every 2.56 um in place of 5.12 um, in both
+levels' grid settings. The tile's drop fell from 0.77% to 0.75% with
+it. Hold and slew were met by the flow under B0's rules, so C0 has no
+ECO.
+
+7 What failed or went unchecked
 ===============================
 
-- In the release run, the own checks of B0 stopped at the scan shift,
+- In the release 1.0 run, the own checks of B0 stopped at the scan shift,
   which found no chain file in B0's folders. It now reads A0's chain
   files, which the ECO keeps (commit 7fdcd7d), and the B0 scan shift and
   four-state reset were run again in the same clone.
@@ -124,8 +173,21 @@ both levels, with the scan enable held at 0.
 - The router's own extraction reads five pins of the B0 top over 90 ps
   (worst 97.0 ps), where the sign-off command's reads none. Only the
   command's extraction is judged.
-- The project's checks have no bad case for the count of removed
-  instances, for leaving buffers on clock nets out of the hold share,
-  or for the flat timing of B0 apart from A0's.
+- The project's checks had no bad case for the count of removed
+  instances, for buffers on clock nets in the hold share, or for the
+  flat timing of B0 apart from A0's. Each has one now. The hold share
+  left B0's new buffers on clock nets out, which the case showed (5.63%
+  counted where 9.63% stood); no B0 buffer stands on a clock net, so
+  B0's figures stay.
+- The C0 tile places at 57.96% of its free core, against the floorplan
+  check's 56% within 2 points, since C0 keeps A0's outline with a 0.3%
+  larger netlist and repairs more at placement.
+- The scan shift checks each chain's length and inversions, not the
+  order of flops within a chain. The floorplan check's chain item follows
+  the real connections.
+- The C0 top's bump check asks for exactly A0's feed points, so M9 added
+  under the same bumps would fail it.
+- The own checks take 45 to 57 minutes for each revision, which is most
+  of the 194 minutes of the release 1.1 run.
 - Every timing, power and drop figure rests on the memories' typical
   views and is an estimate.

@@ -144,7 +144,45 @@ No.  Failing case                                  Severity  Fix, with its secti
 ===  ============================================  ========  ======================================  ========================================
 
 
-2 Coverage
+2 Revision C0
+=============
+
+The plan's section on revision C0, the 1.0 GHz grade, was checked the
+same way before C0's first script, against the requirements, the plan
+and C0's limits. The setup estimates, the memory powers and the port
+budgets were worked again and held. Table 2 gives the faults, with the
+sections of the specification that fix them and the runs that cover
+them.
+
+===  ============================================  ========  ======================================  ========================================
+No.  Failing case                                  Severity  Fix, with its section                   Test or run
+===  ============================================  ========  ======================================  ========================================
+C1   C0's power and drop would have come from 900  high      C0's design descriptions give clk at    The C0 sign-off runs' bench and workload
+     MHz activity. With the bench at 1.111 ns the            1.000 ns, and the bench takes its       at 1.000 ns: tile 49.5 mW and 0.75% in
+     top would read about 2.03% and pass 2.1%,               period from +period_ns, so the          run 59, cluster 402.8 mW and 1.78% in
+     where its drop at 1.0 GHz is about 2.26% and            workload and its activity run at 1.0    run 60.
+     fails.                                                  GHz (13.2).
+C2   The plan allowed M7 straps up to 0.64 um.     high      M7 widths come from the kit's width     The C0 top's DRC in sign-off run 60.
+     That width breaks M7's even-multiple rule,              table only, at most 0.544 um. C0 keeps  The strap widths stand in the run record
+     V6 has no cut class above 0.544 um, and a               0.544 um and halves the landing pitch   "C0, the 1.0 GHz grade, first runs",
+     0.64 um strap cannot land on the tiles' M6.             instead (13.3).                         section 3.
+C3   The drop budget took C0 to draw no more       high      The budget starts from B0's routed      Drop of each level at its first routed
+     power a cycle than A0. The tile had 5%                  power times 1.111 plus the growth that  C0 run against its share (0.75% and
+     headroom, and 3% growth raises the top's                C0's runs measure. The landing pitch    1.78%, runs 54 and 56). The floorplan
+     needed cut from 7% to about 10%. A top                  changes in both levels' grid settings   check holds the top's M7 straps over
+     landing pitch that is not a divisor of A0's             together, to 2.56 um, a divisor of      every tile to the tile's landings, with
+     would feed the tile's analysis where no                 A0's, with A0's offset (13.3).          a bad case that removes a strap.
+     landing exists.
+C4   A C0 change of the RTL would have edited the  high      C0 uses the frozen RTL. An RTL change   A0 and B0 SIGNOFF PASS in the same make
+     frozen RTL, so A0 would rebuild from other              for C0 would be a patch in C0's own     signoff run as C0 (runs 57, 58, 61 and 62).
+     RTL and B0's frozen and equivalence checks              folder applied to a copy, with its own
+     would fail.                                             proof, the locked bench and latency of
+                                                             at most 10 edges, after this review
+                                                             (13.2). None was needed.
+===  ============================================  ========  ======================================  ========================================
+
+
+3 Coverage
 ==========
 
 The reference model's self-test passes (6,031 checks, none failed), which
@@ -152,10 +190,10 @@ covers faults 1, 2, 11 and 16 in the model. The tile's unit benches pass
 at ``COLUMNS`` 1, 2 and 3 (run record "Tile timing closed in the RTL",
 section 6), and the last run of all unit benches, the sequencer's and
 the ring stop's included, passed every bench. The cluster's testbench
-holds every run named in Table 1, but none of them has a recorded pass
-yet, so the faults that only the testbench covers at the cluster are not
-yet shown closed.
+holds every run named in Table 1, and each passed in the release runs
+of the cluster (check ``bench`` of runs 35, 37 and 60), so the faults
+that only the testbench covers are shown closed at the cluster too.
 
-Two items are still to come. The count of fault 4 has no script for the
-top, and the tile's count is printed but not judged. The IR run of fault
-9 has been made on the tile only, and the top's waits for its routing.
+The count of fault 4 is printed by the routed checks of both levels and
+is not judged (specification, section 12.2). The IR runs of fault 9 are
+the drop checks of the tile's and the top's sign-off runs.

@@ -24,30 +24,50 @@ Biggar-DPC specification gives the function and the derivation of every
 size and budget, and the Biggar-DPC interface document gives the ports
 and their ordering rules. Run numbers below are those of the run table.
 
-2 Revisions
-===========
+2 Revisions and grades
+======================
 
-Two revisions are delivered. B0 is an ECO on A0's routed tile and top
-for the stricter hold and slew rules of the next stepping. It adds,
-resizes or moves cells, touching at most 4% of each level's instances,
-and keeps the RTL, pins, outline, memory placement, supply grid and
-clock-tree topology of A0. A floorplan and bump plan made for A0
-therefore hold for B0. Table 1 gives the rules of the two revisions.
+Two revisions and one faster grade are delivered. B0 is an ECO on A0's
+routed tile and top for the stricter hold and slew rules of the next
+stepping. It adds, resizes or moves cells, touching at most 4% of each
+level's instances, and keeps the RTL, pins, outline, memory placement,
+supply grid and clock-tree topology of A0. C0 is the grade for chips
+that run the core clock at 1.0 GHz. It is the same RTL built again at
+both levels for a 1.000 ns clock under B0's rules, with A0's outline,
+pins (layer, shape, edge and order), bump sites and tile places. A
+floorplan, bump plan and routing made for A0 therefore hold for B0 and
+C0 alike, and C0 is placed in the same slot. Table 1 gives the rules of
+the three.
 
-==========================  ======================  ======================
-Rule                        A0                      B0
-==========================  ======================  ======================
-Levels                      ``dpc_tile``, ``dpc``   ``dpc_tile_b0``,
-                                                    ``dpc_b0``
-Setup uncertainty           33 ps                   33 ps
-Hold uncertainty            5 ps                    10 ps
-Maximum transition          120 ps                  90 ps
-Static drop, tile and top   0.9% and 2.1%           0.9% and 2.1%
-==========================  ======================  ======================
+==========================  ======================  ======================  ======================
+Rule                        A0                      B0                      C0
+==========================  ======================  ======================  ======================
+Levels                      ``dpc_tile``, ``dpc``   ``dpc_tile_b0``,        ``dpc_tile_c0``,
+                                                    ``dpc_b0``              ``dpc_c0``
+``clk`` period              1.111 ns                1.111 ns                1.000 ns
+Setup uncertainty           33 ps                   33 ps                   33 ps
+Hold uncertainty            5 ps                    10 ps                   10 ps
+Maximum transition          120 ps                  90 ps                   90 ps
+Port delays                 section 11.2            as A0                   as A0, in ns
+Static drop, tile and top   0.9% and 2.1%           0.9% and 2.1%           0.9% and 2.1%
+==========================  ======================  ======================  ======================
 
-Both revisions are signed off at both levels (``SIGNOFF PASS`` in runs
-34 to 37, and with ``--release`` in runs 38 to 41, release 1.0). The
-closure note gives their figures.
+C0 differs from A0 at the chip's boundary in three ways. Its constraints
+carry the 1.000 ns clock, 10 ps of hold uncertainty and 90 ps of
+transition, with the same port delays in ns, so a chip timer keeps the
+external delays it planned for A0 and each port's share of the cycle is
+111 ps shorter. It draws more power, 403 mW for the cluster in the
+workload at 1.0 GHz (run 60) against 361 mW at 900 MHz, which is
+576 mA, or 20.6 mA a ``VDD`` bump on average. And its top draws M7
+straps over the tiles at half of A0's pitch (2.56 um), inside the block.
+The M8 and M9 mesh, the bump sites and every pin are A0's.
+
+All three are signed off at both levels. A0 and B0 were released as
+1.0 (``SIGNOFF PASS`` in runs 34 to 37, and with ``--release`` in runs
+38 to 41). Release 1.1 added C0 (``SIGNOFF PASS`` in runs 59 and 60,
+and with ``--release`` in runs 63 and 64) and signed off A0 and B0 again
+with the figures of 1.0 (runs 57, 58, 61 and 62). The closure note gives
+the figures of every revision.
 
 3 Outline and placement
 =======================
@@ -254,9 +274,10 @@ and a chain of odd length inverts from its input to its output.
 ================
 
 ``make handoff`` writes the views into one folder for each revision and
-level, so that A0 and B0 each deliver a tile folder and a top folder.
-Table 10 gives the views of one level. Every view of B0 is delivered
-again, though its pins, outline and grid are those of A0.
+level (``build/handoff/a0``, ``b0`` and ``c0``), so that A0, B0 and C0
+each deliver a tile folder and a top folder. Table 10 gives the views of
+one level. Every view of B0 and C0 is delivered again, though their pins
+and outline are those of A0.
 
 =======  ================================  ====================================================
 View     File                              Content
@@ -278,7 +299,8 @@ SPEF     ``dpc.spef``                      one extraction for every corner, sinc
                                            one set of RC rules. The tile's file applies to
                                            each of its eight copies.
 SDC      ``dpc.func.sdc``,                 constraints of each mode. B0's carry 10 ps of hold
-         ``dpc.shift.sdc``                 uncertainty and 90 ps of maximum transition.
+         ``dpc.shift.sdc``                 uncertainty and 90 ps of maximum transition, and
+                                           C0's a 1.000 ns ``clk`` as well.
 =======  ================================  ====================================================
 
 The tile's folder holds the same views under the name ``dpc_tile``. The
@@ -304,8 +326,10 @@ Memory setup and hold of 50 ps at every corner      the typical view
 Memory clock lead at FF (47.6 to 53.8 ps) and the   the typical view (specification, section 11.6)
 FF clock arrivals of section 6
 Power, 38.0 of the tile's 44.4 mW (run 23) and      the memories' power in the typical view
-the cluster's 361 mW (run 24), and the bump
+the cluster's 361 mW (run 24), C0's 49.5 and
+402.8 mW (runs 59 and 60), and the bump
 current
-Static drop, tile 0.77% and top 2.03% and 1.93%     the power above
+Static drop, tile 0.77% and top 2.03% and 1.93%,    the power above
+C0's 0.75% and 1.78%
 DRC and LVS of the tile and the top                 the memories as black boxes
 ==================================================  ==================================================

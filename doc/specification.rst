@@ -1265,3 +1265,124 @@ top    5               5          18             10 of 17,275, 0.06%
 
 The instance counts of Table 27 leave out fill and taps, as the
 project's routed checks count them. No cell is moved or removed.
+
+13 Revision C0, the 1.0 GHz grade
+=================================
+
+13.1 Rules
+----------
+
+C0 is a faster grade of the cluster for chips that run the core clock at
+1.0 GHz. It is the frozen RTL synthesized, placed, clocked and routed
+again at both levels for a 1.000 ns clock, under B0's hold and slew
+rules, with the outlines, pins, bump sites and tile places of A0, so
+that it fits the slot that the chip plans for A0 and B0. Table 28
+compares the grade with the two revisions.
+
+==================  ==================  ==================  ==================================
+Rule                A0                  B0                  C0
+==================  ==================  ==================  ==================================
+``clk`` period      1.111 ns            1.111 ns            1.000 ns
+Hold uncertainty    5 ps                10 ps               10 ps
+Maximum transition  120 ps              90 ps               90 ps
+Port delays         section 11.2        as A0               as A0, in ns
+Memory power        3.0 and 2.0 mW      as A0               3.34 and 2.23 mW
+Built from          the RTL             A0's routed layout  the RTL, by A0's stage scripts
+Kept from A0                            RTL, floorplan,     RTL, outline, pins (layer, shape,
+                                        pins, memory        edge and order), bump sites, tile
+                                        places, grid,       places, memory places
+                                        clock tree
+==================  ==================  ==================  ==================================
+
+The memory powers are the 900 MHz figures of section 6 scaled to
+1.0 GHz. Everything else stands as in A0: ``COLUMNS`` = 3, the layers,
+SLVT at most 35% of each level's cells, hold buffers at most 8% of its
+cell area, the throughput of section 1 in MACs a cycle and the latency
+of section 5.3. The chip's external port delays are the figures of
+section 11.2 in ns, so a port's own share of the cycle shrinks by 111
+ps, and the tile's port budgets stay at 300 ps.
+
+13.2 Build
+----------
+
+C0's constraints are A0's, patched in the period of ``clk`` (1000 ps),
+the bounds of one core period on the reset pin and the clock-domain
+crossings (1000 ps), the hold uncertainty (10 ps) and the maximum
+transition (90 ps). The bounds stand for the same proofs as in A0: a
+reset assertion is bounded to one period of the clock that it resets,
+and the data beside a handshake request is held until the request is
+acknowledged through a two-flop synchronizer, so one core period keeps
+it ahead. C0's design descriptions give ``clk`` at 1.000 ns, so the
+bench's workload, and its activity for power and drop, run at 1.0 GHz.
+
+A0's stage scripts build C0. The grade's settings take A0's and change
+these:
+
+- Utilization. C0's netlist holds 3,367.3 um2 of cells with the scan
+  twins, 0.3% more than A0's 3,356.5 um2, and the tile's sizing at 56%
+  would widen the core by two sites. At 56.14% it gives A0's core of
+  107.622 x 89.910 um. The floorplans of both levels fail on any other
+  outline.
+- Slew. Data nets are repaired to 84 ps, 7% under the 90 ps limit, the
+  same target as A0's. The 30% margin of A0 would repair to 63 ps.
+- Pin band. The tile's own router takes no M6 in a 0.6 um band along
+  the pin edge, and the band is open again in the final database and
+  its abstract. The top reaches neighbouring tile pins on M6 tracks of
+  their own there.
+- Landing pitch. The top's M7 straps land on the tile's M6 straps every
+  2.56 um, half of A0's pitch (section 13.3).
+
+13.3 Grid and drop
+------------------
+
+The drop budget of section 10.2 stands: 0.9% in the tile and 2.1% at the
+top. At 1.0 GHz the dynamic power grows with the clock. From B0's
+routed power (tile 44.4 mW, cluster 361.5 mW) the tile's 0.77% becomes
+about 0.86% and the top's 2.03% about 2.26%, so the top's drop must come
+down by at least 7%.
+
+Most of the top's drop lies in the M6 run from each tile's centre line,
+where its analysis injects the tile's current, to the nearest landing
+(section 10.4). C0 therefore halves the landing pitch to 2.56 um in both
+levels' grid settings, a divisor of A0's 5.12 um, and both levels read
+the one setting, so the tile's analysis is fed only where the top lands.
+VDD lands at 2.56 + 2.56 k um, on every A0 landing of VDD and halfway
+between them, and VSS half a pitch further on, at 3.84 + 2.56 k um,
+counted from the tile's west edge. A0's VSS landings (5.12 + 5.12 k um)
+are therefore VDD landings in C0. The M7 straps
+keep the width of 0.544 um, the widest of the kit's M7 width table that
+V6 can match, and M8 and M9 keep A0's mesh. Table 29 gives the drop of
+each level at its first routed C0 run against its share.
+
+=====  =====  ========  ==============  ========  =============================
+Level  Share  Run       Power           Drop      Fed at
+=====  =====  ========  ==============  ========  =============================
+tile   0.9%   46        49.5 mW         0.75%     714 VDD and 697 VSS landings
+top    2.1%   56        402.8 mW        1.78%     the bump sites of section 10.2
+=====  =====  ========  ==============  ========  =============================
+
+13.4 Timing
+-----------
+
+The paths that bind are those of A0 (section 11). Table 30 gives the
+worst setup slack of each level at SS in the functional mode, by the
+router's extraction at the end of the flow and by the sign-off runs 54
+and 56, with the plan's estimate from A0's paths. The flat figures are
+the project's flat checks of the top with its eight routed tiles. The
+plan's loop estimate was that of the worse loop, the block exponent.
+
+=========================  =================  ==============  ==============
+Figure                     Estimate from A0   Flow, routed    Sign-off
+=========================  =================  ==============  ==============
+Tile                       +61 ps             +44.8 ps        +50.4 ps
+Top                        +37 ps             +79.8 ps        +88.7 ps
+Flat, top with tiles       +18 ps             +44.5 ps        --
+Carry-save loop, flat      --                 +131.4 ps       --
+Exponent loop, flat        +109 ps            +104.1 ps       --
+=========================  =================  ==============  ==============
+
+The tile's worst paths run from the format select registers of a
+column's product stage into its partial-product registers, and the flat
+cluster's worst path is the same path inside ``u_tile_1``, so the spine
+and the tile ports leave the tiles' own paths binding. Hold and
+slew are met by the flow under B0's rules, so C0 needs no ECO.

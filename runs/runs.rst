@@ -118,6 +118,21 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
        _b0              every check
 56     dpc_c0    3      sign-off,      +88.7     0          +9.4      --        0         0     2,611.0      c0-grade
                         every check
+57     dpc_tile  3      sign-off,      +171.8    0          +7.5      +255.4    0         0     3,538.2      closure
+                        release 1.1
+58     dpc       3      sign-off,      +148.2    0          +11.4     --        0         0     2,389.1      closure
+                        release 1.1
+59     dpc_tile  3      sign-off,      +50.4     0          +6.1      +139.1    0         0     3,624.3      closure
+       _c0              release 1.1
+60     dpc_c0    3      sign-off,      +88.7     0          +9.4      --        0         0     2,611.0      closure
+                        release 1.1
+61     dpc_tile  3      sign-off,      +171.8    0          +9.95     +255.4    0         0     3,550.9      closure
+       _b0              release 1.1
+62     dpc_b0    3      sign-off,      +148.2    0          +10.4     --        0         0     2,389.4      closure
+                        release 1.1
+63     dpc_tile  3      --release      +50.4     0          +6.1      --        0         0     3,624.3      closure
+       _c0
+64     dpc_c0    3      --release      +88.7     0          +9.4      --        0         0     2,611.0      closure
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -228,3 +243,9 @@ Notes on the rows:
   version, and runs 54 and 56 are the first whole C0 runs, with
   ``--record``, both ``SIGNOFF PASS``. The loop column of C0 is the
   tile's carry-save loop by the routed check.
+- Runs 57 to 62 are the sign-off runs of ``make signoff`` with
+  ``--record`` for release 1.1, run once, whole, in a fresh clone of
+  commit 244e159 with an empty build folder. Runs 63 and 64 are
+  ``signoff run --release`` on the two C0 configurations in the same
+  clone, each into a folder of its own. The figures of A0 and B0 are
+  those of runs 34 to 37.

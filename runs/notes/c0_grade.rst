@@ -40,6 +40,13 @@ Run      Margin  Buffers at placement     Placed      Setup, SS   Hold, FF
 The slack and hold figures are the router's own extraction at the end of
 each run. Hold counts the 10 ps uncertainty.
 
+At placement the tile read -59.5 ps at SS with ideal clocks, on the
+accumulator's ``sum`` and the partial-product registers, since the tile
+repairs setup only after its tree. The top, which repairs setup at
+placement, read +42.4 ps. The flat cluster was not timed at placement,
+because the flat check reads routed parasitics. Both levels therefore
+went on to routing with the A0 settings and the margin above.
+
 2 Pin band
 ==========
 
@@ -114,7 +121,8 @@ keep 0.544 um, and the top's DRC passed in run 56.
 ==========
 
 Both C0 levels gave ``SIGNOFF PASS`` in runs 54 and 56. Table 3 gives
-their main figures.
+their main figures, the loops by the project's routed check of the tile
+and its flat check of the top with its tiles.
 
 ==========================  ===============  ==============
 Figure                      ``dpc_tile_c0``  ``dpc_c0``
@@ -125,6 +133,8 @@ Worst transition at SS      82.0 ps          80.5 ps
 Clock pin slew at TT        29.4 ps          33.9 ps
 Power                       49.5 mW          402.8 mW
 Drop, worse rail            0.75%            1.78%
+Carry-save loop at SS       +139.1 ps        +131.4 ps, flat
+Exponent loop at SS         +116.2 ps        +104.1 ps, flat
 ==========================  ===============  ==============
 
 The tile's worst setup path runs from ``format_select[6]`` to
