@@ -28,3 +28,8 @@ missing cells. The top, streamed twice after its stream key was removed,
 gave byte-identical GDS as well (203 records, 2,842 bytes in the time
 fields only against the old stream). The stage keys of every A0 stage
 and view are unchanged. Only the stream keys are new.
+
+After release 1.1, C0 was built again from commit ec32577, whose grid
+settings differ from the release commit in one comment, in another
+checkout. Its DEF, netlist and GDS came out byte for byte as those of
+the release run (runs 59 and 60) at both levels.
