@@ -133,6 +133,8 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 63     dpc_tile  3      --release      +50.4     0          +6.1      --        0         0     3,624.3      closure
        _c0
 64     dpc_c0    3      --release      +88.7     0          +9.4      --        0         0     2,611.0      closure
+65     dpc_tile  3      GDS            +44.5     0          +8.1      --        0         0     3,669.3      c0_band
+       _c0
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -249,3 +251,7 @@ Notes on the rows:
   ``signoff run --release`` on the two C0 configurations in the same
   clone, each into a folder of its own. The figures of A0 and B0 are
   those of runs 34 to 37.
+- Run 65 redoes the C0 tile's finish and stream stages on the routed
+  database of release 1.1 after the pin band came to be removed by its
+  box (commit 6630eac). Its DEF, netlist, GDS and views are those of
+  the release byte for byte. Overflow and DRC are the release's routing.
