@@ -94,7 +94,8 @@ Requests can meet on a memory, a register, the result port or the ring
 stop. Table 3 gives the outcome of every such case, with the section of
 the specification that holds the rule. Where the order is free, a
 checker must accept any order. Here a is the accepting edge of a row's
-first beat and z that of a row's last beat.
+first beat and z that of a row's last beat. Cases 28 to 33 hold for B1
+only, whose ERROR register has bit 3, OVERFLOW (section 4).
 
 ===  ==============================  ====================================================  =============
 No.  Case                            Outcome                                               Section
@@ -191,6 +192,29 @@ No.  Case                            Outcome                                    
      reset                           refresh. A write is accepted, because the buffer is
                                      empty, unless the core is in reset. Other packets
                                      are forwarded.
+28   Infinite result transferred at  OVERFLOW stays set. The set wins over the clear, as   6.4, 14.2
+     the edge where a ring write     for every ERROR bit (case 9).
+     that clears OVERFLOW is
+     applied
+29   Infinite result held on the     OVERFLOW is set at the edge where ``res_ready`` is 1  14.2
+     results port with               and the result is transferred, and not before. A
+     ``res_ready`` at 0              clear applied while the result waits leaves the bit
+                                     at 0 until that edge.
+30   Core reset alone while          OVERFLOW is cleared with the rest of ERROR. An        7.2, 14.2
+     OVERFLOW is set                 infinite result waiting on the port is lost without
+                                     setting it, because ``res_valid`` falls at the
+                                     assertion of ``rst_n``.
+31   Ring reset alone while          OVERFLOW is kept with the rest of ERROR, and a pass   7.2, 14.2
+     OVERFLOW is set                 in progress can still set it.
+32   Read of ERROR in the first      Refused until the first refresh after the reset, as   6.3, 7.2, 14.2
+     ring cycle after a core reset   in case 15. The first acknowledged read returns
+                                     OVERFLOW at 0, unless an infinite result has been
+                                     transferred since the reset ended.
+33   Read of ERROR in the first      Refused until the first refresh after the reset, as   6.3, 7.2, 14.2
+     ring cycle after a ring reset   in case 27. The first acknowledged read returns
+                                     OVERFLOW as the core domain kept it: 1 where it was
+                                     set before the reset and not cleared since, or set
+                                     by a transfer after it.
 ===  ==============================  ====================================================  =============
 
 In a chunk that is neither the first nor the last, the rule of case 21
@@ -198,3 +222,43 @@ slows short rows offered back to back. Rows of 1 beat then take one row
 every 2 cycles, rows of 2 beats 4 rows every 9 cycles, rows of 3 beats 3
 rows every 10 cycles and rows of 6 beats 2 rows every 13 cycles. Rows
 that all have one other length run at one beat a cycle.
+
+4 Registers
+===========
+
+The registers are read and written over the ring, and the
+specification, section 6.4, gives their addresses. ERROR (address 1)
+holds the cluster's error flags. Each bit is set by the hardware and
+cleared by a ring write with a 1 in that bit, and a 0 leaves a bit as
+it is. Table 4 gives the bits of ERROR.
+
+=====  ========  ======  =====  =========  ==============================================
+Bits   Name      Access  Reset  Revisions  Set when
+=====  ========  ======  =====  =========  ==============================================
+0      CODE3     RW1C    0      all        a block opens with format code 3
+                                           (specification, section 4.1)
+1      CHANGE    RW1C    0      all        a later beat of a block carries another format
+                                           code than the block's first beat (section 4.1)
+2      CUT       RW1C    0      all        a row runs past its 256th beat (section 4.2)
+3      OVERFLOW  RW1C    0      B1         a result of +infinity or -infinity
+                                           (0x7F800000 or 0xFF800000) is transferred on
+                                           the results port
+31:4   --        RO      0      all        never
+=====  ========  ======  =====  =========  ==============================================
+
+OVERFLOW is set at the rising edge of ``clk`` where ``res_valid`` and
+``res_ready`` are both 1 and ``res_data`` holds either infinity, and it
+reads 1 from that edge on. A result that waits on the port with
+``res_ready`` at 0 does not set it. NaN (0x7FC00000) and finite results
+never set it, and neither does a partial-sum save, which never reaches
+the port. The drain gives an infinity only where a row's rounded sum is
+beyond the FP32 range (specification, section 3.7). In A0, B0 and C0
+bit 3 reads 0, and a write of it has no effect.
+
+OVERFLOW follows the rules of the other ERROR bits (specification,
+sections 6.4 and 7.2). A set and a clear in one cycle leave it set. A
+core reset clears it, and a ring reset alone keeps it. The ring reads it
+through the mirror, so a change of the bit, a set or a clear, shows in a
+ring read only once a refresh that began after the change has reached
+the ring stop, a few ring cycles later. Whether a read in between
+returns the old or the new value is free.
