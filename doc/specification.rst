@@ -450,7 +450,8 @@ Address  Name    Access  Reset        Fields
 =======  ======  ======  ===========  ========================================
 0        SHAPE   RW      0x00030000   [7:0] BLOCKS (0 = 256), [14:8] ROWS
                                       (0 = 128), [16] FIRST, [17] LAST
-1        ERROR   RW1C    0x00000000   [0] CODE3, [1] CHANGE, [2] CUT
+1        ERROR   RW1C    0x00000000   [0] CODE3, [1] CHANGE, [2] CUT,
+                                      [3] OVERFLOW (B1 only, section 14.2)
 2        STATUS  RO      --           [0] pass active (START, PASS or
                                       DRAIN), [1] B load open (IDLE),
                                       [2] a result is waiting,
@@ -1386,3 +1387,156 @@ column's product stage into its partial-product registers, and the flat
 cluster's worst path is the same path inside ``u_tile_1``, so the spine
 and the tile ports leave the tiles' own paths binding. Hold and
 slew are met by the flow under B0's rules, so C0 needs no ECO.
+
+14 Revision B1, the overflow flag
+=================================
+
+14.1 Rules
+----------
+
+B1 is a functional ECO of B0 that adds bit 3, OVERFLOW, to ERROR. With
+it, software learns from one register read that a result overflowed,
+where before it had to test every result. The change came after B0's
+layout was closed, so it is mapped onto B0's routed top rather than
+built again. The tiles are B0's (``dpc_tile_b0``) and are not touched.
+B1 is pin- and outline-compatible with A0, B0 and C0 and takes the same
+slot in the chip. Its constraints and limits are B0's: a 1.111 ns
+``clk``, 10 ps of hold uncertainty, 90 ps of maximum transition and A0's
+port budgets. Table 31 compares B1 with B0.
+
+==================  ============================  ==============================================
+Rule                B0                            B1
+==================  ============================  ==============================================
+Levels              ``dpc_tile_b0``, ``dpc_b0``   ``dpc_tile_b0``, ``dpc_b1``
+Built from          A0's routed tile and top      B0's routed top
+RTL                 the frozen RTL                the frozen RTL with the flag's patch, applied
+                                                  to a copy
+ERROR bit 3         reads 0, writes ignored       OVERFLOW
+``clk`` period      1.111 ns                      1.111 ns
+Hold uncertainty    10 ps                         10 ps
+Maximum transition  90 ps                         90 ps
+Port delays         as A0                         as A0
+Instances touched   at most 4% of each level's    at most 1% of the top's, none in a tile
+                    instances                     (section 14.5)
+Equivalence         to A0's frozen RTL            to the patched RTL
+Frozen              RTL, floorplan, pins, memory  ports, pins, pin order, outline, clock tree,
+                    placement, grid, clock-tree   placement and the M8 to M9 mesh of B0's
+                    topology                      routed top
+==================  ============================  ==============================================
+
+The sign-off configuration ``signoff/dpc_b1.toml`` reads
+``dpc_b1.limits.toml``, which holds B0's limits of the top. Its table of
+what is frozen names B0's routed top. The new flops are excepted from
+the clock tree. Removed cells, and any resized cell that has to move,
+are excepted from the placement, each listed with its reason and
+counted. The grid below M8 shares its layers with signal wires, so the
+project's own comparison of the two databases holds it. Every other
+register and result, the throughput of section 1 and the latency of
+section 5.3 are those of B0.
+
+14.2 Flag
+---------
+
+OVERFLOW is taken at the results port. Its set is the AND of
+``res_valid``, ``res_ready`` and a compare of ``res_data[30:0]`` with
+0x7F800000, so both infinities match and the sign is not read. It enters
+ERROR beside the sets of the other bits, at the edge of the transfer,
+and the Biggar-DPC interface, section 4, gives its behaviour at the
+ports. ``res_valid`` and ``res_data`` are the outputs of the result port
+register (edge 12 of section 5.3), and ``res_ready`` is the port's
+input.
+
+Nothing is taken from the input side of the port register. That side is
+the collector's entry multiplexer, which selects among 8 tiles, 2
+entries and 3 columns for each bit, and it holds the top's worst placed
+path. A flag computed from the value being loaded would need that
+multiplexer's cone, about 1,300 cells, copied into the ECO against the
+172 instances that its budget allows (section 14.5), and would load the
+worst path as well. At the output side the compare has most of the
+period, because the 445 ps output budget of the results port is spent
+outside the pin. ``res_ready`` arrives within its 555 ps input budget
+and already drives the load of the port register, so the flag adds one
+short path of the same kind.
+
+ERROR goes to the ring stop as before. Bit 3 joins ERROR's held refresh
+copy in the core domain and the mirror in the ring domain, and a ring
+clear of bit 3 takes the existing write path (``write_fields[3]``). The
+two handshakes keep their schemes, and the crossing patterns of the
+sign-off configuration match the wider buses without change.
+
+14.3 The ECO
+------------
+
+The frozen RTL, reference model and testbench stay as they are. The
+RTL change, and the matching changes of the model and the bench, are
+patches in the ECO's own folder that make applies to copies
+(``build/b1/src``), so that A0, B0 and C0 build unchanged from the same
+commit. The ECO then takes these steps:
+
+1. The patched RTL is synthesized on the B0 tile's views, as level
+   ``dpc_b1``. That netlist is the reference of the ECO and of the
+   equivalence proof.
+2. The fan-in cones of the registers that the patch adds or changes are
+   copied from that netlist into B0's routed database, whose register
+   names match. These are ERROR[3], its held refresh copy, the ring
+   side's mirror bit and bit 3 of the ring stop's answer register.
+3. Gates of B0 that the new logic leaves without a load are removed.
+4. The count of copied cells is compared with the expected count of
+   about 30 (the compare, the three flops and their set, clear and read
+   gates) before anything is routed, so that a cone that reaches into the
+   collector is found at once.
+5. The new cells are placed in free sites of the spine, with every other
+   cell locked.
+6. Only the changed nets are routed again, and the database, netlist and
+   GDS are written.
+
+The ECO script maps the change itself, because no tool computes a
+functional patch.
+
+The new flops are scan flops, stitched by clock domain. The two on
+``clk`` join one of the spine's core chains, and the mirror bit on
+``ring_clk`` joins the ring chain (``scan_in[37]``). No scan port is
+added, and the chains grow by those flops. In ``shift`` the two clocks
+are asynchronous with no hold check between them, and the scan shift
+check reads only a chain's length and inversion. The project's chain
+check therefore compares the clock of every link, so that a ring flop
+on a core chain fails it.
+
+14.4 Verification
+-----------------
+
+The locked testbench transfers both infinities and expects ERROR to read
+exactly the bits that A0 sets, and it clears ERROR with 0x7, which
+leaves bit 3 set. It therefore fails on B1, as it must. B1's bench is
+the locked bench with a patch that changes only what bit 3 changes: the
+reference model sets OVERFLOW, the ERROR expectations and clears take
+in bit 3, and tests of cases 28 to 33 of the Biggar-DPC interface,
+section 3, are added. The locked bench still judges A0, B0 and C0. Two
+further runs are recorded: the locked bench on B1, which must fail at
+exactly the changed ERROR checks, and the overflow tests of the patched
+bench on B0's netlist, which must fail.
+
+The equivalence proof takes the netlist of step 1 of section 14.3 as its
+reference, and its RTL check compares that netlist with the patched
+RTL.
+
+14.5 Targets
+------------
+
+Table 32 gives B1's targets. Instances are counted as for B0 in Table
+27, fill and taps aside, against B0's routed top. The closure note gives
+the measured figures.
+
+======================  ==============================================================
+Target                  B1
+======================  ==============================================================
+Instances touched       at most 172, 1% of the top's 17,275 instances, counted as
+                        added, removed, resized and moved; none in a tile
+Setup and hold          no negative slack in ``func`` and ``shift`` at every corner of
+                        section 11.1, at the top and flat across the top with its tiles
+Maximum transition      90 ps
+Shares                  as B0: SLVT at most 35% of the top's cells, hold buffers at
+                        most 8% of its cell area, static drop at most 2.1%
+Function                equal to the patched RTL
+Throughput and latency  as B0 (sections 1 and 5.3)
+======================  ==============================================================
