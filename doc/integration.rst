@@ -37,7 +37,7 @@ both levels for a 1.000 ns clock under B0's rules, with A0's outline,
 pins (layer, shape, edge and order), bump sites and tile places. A
 floorplan, bump plan and routing made for A0 therefore hold for B0 and
 C0 alike, and C0 is placed in the same slot. Table 1 gives the rules of
-the three.
+the three. Revision B1 adds an overflow flag to B0 (section 11).
 
 ==========================  ======================  ======================  ======================
 Rule                        A0                      B0                      C0
@@ -333,3 +333,35 @@ Static drop, tile 0.77% and top 2.03% and 1.93%,    the power above
 C0's 0.75% and 1.78%
 DRC and LVS of the tile and the top                 the memories as black boxes
 ==================================================  ==================================================
+
+11 Revision B1
+==============
+
+B1 is B0 with one more error flag. ERROR (register 1 on the ring) gains
+bit 3, OVERFLOW, which is set when a result of +infinity or -infinity
+(0x7F800000 or 0xFF800000) is taken from the results port. The cluster
+gives an infinity only where a row's rounded sum lies beyond the FP32
+range, so the bit says that a result has overflowed since it was last
+cleared. Software can read ERROR after a pass instead of testing every
+result for an infinity, and needs to search the results only when the
+bit is set. The bit is cleared by a ring write to ERROR with bit 3 at 1,
+which leaves the other bits as they are, and by a core reset. A ring
+reset alone keeps it. In A0, B0 and C0 the bit reads 0 and a write of
+it has no effect.
+
+A ring read returns the ring stop's mirror of ERROR, which the core
+domain refreshes continuously. A set or a clear therefore shows in a
+read only a few ring cycles after it happened, and a read that reaches
+the cluster right after the last result of a pass can still return the
+old value. Software that reads a 0 at once should read ERROR again a few
+ring cycles later before it takes the pass as free of overflow. The Biggar-DPC interface, section 4, gives the bit in full, with
+its collisions and its behaviour under each reset.
+
+Nothing else changes at the block's boundary. The ports, pins, outline,
+bump sites, supply grid, constraints and timing budgets, throughput and
+latency are B0's, and so are every other register and every result.
+The tiles and their views are B0's, unchanged. Inside the spine the
+three new flops are on scan chains, two on one of the core chains and
+one on the ring chain, so those chains are longer than B0's by the new
+flops and a tester must take B1's chain lengths. The chain ports of
+Table 9 are unchanged.
