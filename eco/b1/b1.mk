@@ -46,3 +46,36 @@ dpc_b1_DEPENDS   := $(dpc_b1_LIB)
 dpc_b1_DESIGN    := designs/dpc_b1.json
 
 $(BUILD)/dpc_b1/synth.v: | b0-tile-views
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+include tools/b1.mk
+
+# Registers whose cone the patch changes. A new register takes its clock
+# leaf, scan enable and chain place from the twin named after it.
+B1_REGISTERS := 'u_registers.error[3]$$_SDFF_PP0_=u_registers.error[2]$$_SDFF_PP0_' \
+                'u_registers.mirror_error[3]$$_DFFE_PP_=u_registers.mirror_error[2]$$_DFFE_PP_' \
+                'u_ring_stop.error_copy[3]$$_DFFE_PP_=u_ring_stop.error_copy[2]$$_DFFE_PP_' \
+                'u_ring_stop.ring_out_data[3]$$_DFF_P_'
+
+$(BUILD)/dpc_b1/eco_patch.txt: $(BUILD)/dpc_b1/synth.v $(BUILD)/dpc_b0/finish.odb FORCE
+	$(call keyed,$(BUILD)/dpc_b1/eco_patch.key,$< $(BUILD)/dpc_b0/finish.v eco/b1/cones.py $(KIT_SLOW_LIB) $(dpc_b1_LEF),\
+	  $(B1_REGISTERS),\
+	  echo "cones of dpc_b1" && eco/b1/cones.py --new $< --old $(BUILD)/dpc_b0/finish.v --lib $(KIT_SLOW_LIB) \
+	    --macro-lef $(dpc_b1_LEF) --register $(B1_REGISTERS) --output $@)
+
+# The ECO on B0's routed top
+$(BUILD)/dpc_b1/finish.odb: $(BUILD)/dpc_b0/finish.odb $(BUILD)/dpc_b1/eco_patch.txt $(dpc_b1_SDC_MODES) FORCE
+	$(call keyed,$(BUILD)/dpc_b1/finish.key,$(BUILD)/dpc_b0/finish.key $(BUILD)/dpc_b1/eco_patch.txt eco/b1/eco.tcl \
+	  eco/b1/settings.tcl $(sort $(wildcard flow/lib/*.tcl)) flow/dpc/setup.tcl $(dpc_b1_SDC_MODES) $(dpc_b1_LEF) \
+	  $(dpc_b1_LIB) $(BUILD)/dpc/scan_chains.txt tools/tools.mk tools/b1.mk tools/hooks.tcl,\
+	  $(dpc_b1_TOP) $(dpc_b1_MACROS) $(LAYOUT_VERSION),\
+	  $(call b1_eco,dpc_b1,$<,,$(BUILD)/dpc_b1/eco_patch.txt,$(BUILD)/dpc/scan_chains.txt))
+$(BUILD)/dpc_b1/finish.def $(BUILD)/dpc_b1/finish.v $(BUILD)/dpc_b1/scan_chains.txt: $(BUILD)/dpc_b1/finish.odb ;
+
+.PHONY: b1 b1-top
+b1: b1-top
+b1-top: $(BUILD)/dpc_b1/finish.gds
+$(BUILD)/dpc_b1/finish.gds: | $(BUILD)/dpc_tile_b0/finish.gds
