@@ -205,26 +205,32 @@ ci-own:
 # at most one tile run and one top run, because a top run was seen at
 # about 21 GB and a tile run at 10 GB, and two top runs with a tile run
 # would not fit the machine's 47 GB. The A0 top runs beside the C0 tile,
-# the C0 top beside the B0 tile, and then the B0 top. The tile's ECO reads
+# the C0 top beside the B0 tile, then the B0 top beside the own checks of
+# B0 and B1, and last the B1 top beside the hand-off. The tile's ECO reads
 # the A0 tile's sign-off parasitics and the top's ECO the A0 top's, so
 # each is built a stage after the run it reads and a stage ahead of its
-# own run. Last comes the hand-off. A top's run needs its tile's passed
-# run and power. Only SIGNOFF PASS passes a level, and SIGNOFF_FLAGS
-# reaches every run of the command. The steps of one stage never build
-# the same files, so the runs of the command build nothing. The own
-# checks of C0 are defined in c0/checks.mk, and a run without them stops
+# own run. B1's ECO extracts B0's routed top itself and is built right
+# after it. A top's run needs its tile's passed run and power. Only
+# SIGNOFF PASS passes a level, and SIGNOFF_FLAGS reaches every run of the
+# command. The steps of one stage never build the same files, so the runs
+# of the command build nothing. The own checks of C0 and B1 are defined
+# in c0/checks.mk and eco/b1/checks.mk, and a run without them stops
 # before the first stage.
 .PHONY: signoff layouts own-checks own-checks-b0 b0-top-and-views
 signoff:
-	@undefined=$$($(MAKE) --no-print-directory -q own-checks-c0 2>&1 || true); \
-	if grep -q "No rule to make target 'own-checks-c0'" <<< "$$undefined"; then \
-	  echo "signoff: no target own-checks-c0, which c0/checks.mk defines"; false; \
-	fi
+	@for target in own-checks-c0 own-checks-b1; do \
+	  undefined=$$($(MAKE) --no-print-directory -q $$target 2>&1 || true); \
+	  if grep -q "No rule to make target '$$target'" <<< "$$undefined"; then \
+	    echo "signoff: no target $$target"; exit 1; \
+	  fi; \
+	done
 	tests/run_ci.sh layouts c0 -- signoff-dpc_tile own-checks c0-top-views -- \
 	  signoff-dpc signoff-dpc_tile_c0 b0-tile own-checks-c0 -- signoff-dpc_c0 signoff-dpc_tile_b0 b0-top-and-views -- \
-	  signoff-dpc_b0 own-checks-b0 -- handoff
+	  signoff-dpc_b0 own-checks-b0 own-checks-b1 -- signoff-dpc_b1 handoff
 
+# B1's ECO reads B0's routed top, so it follows it in the same step
 b0-top-and-views: b0-top top-views b0-top-views
+	$(MAKE) --no-print-directory b1-top b1-top-views
 
 layouts: tile top top-picture tile-picture
 
@@ -247,6 +253,7 @@ own-checks-b0: check-routed-tile-b0 check-routed-top-b0 check-top-flat-b0 check-
 dpc_TILE_RUN    := dpc_tile
 dpc_b0_TILE_RUN := dpc_tile_b0
 dpc_c0_TILE_RUN := dpc_tile_c0
+dpc_b1_TILE_RUN := dpc_tile_b0
 
 SIGNOFF_FLAGS :=
 

@@ -28,6 +28,17 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
 reason = "B1 is a functional ECO on the routed B0 top: pins, outline, clock tree, placement and mesh stay"
 
+# The three new scan flops (OVERFLOW, its refresh copy and the ring-side
+# mirror bit) are sinks added to the clock tree's existing leaves. The
+# gate removed is the one that drove the old ring answer bit 3, which the
+# patch leaves without a load. No cell of B0 is resized or moved.
+except = [
+  "u_registers.error[3]$_SDFF_PP0_",
+  "u_registers.mirror_error[3]$_DFFE_PP_",
+  "u_ring_stop.error_copy[3]$_DFFE_PP_",
+  "_16505_",
+]
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

@@ -73,9 +73,18 @@ $(BUILD)/dpc_b1/finish.odb: $(BUILD)/dpc_b0/finish.odb $(BUILD)/dpc_b1/eco_patch
 	  $(dpc_b1_LIB) $(BUILD)/dpc/scan_chains.txt tools/tools.mk tools/b1.mk tools/hooks.tcl,\
 	  $(dpc_b1_TOP) $(dpc_b1_MACROS) $(LAYOUT_VERSION),\
 	  $(call b1_eco,dpc_b1,$<,,$(BUILD)/dpc_b1/eco_patch.txt,$(BUILD)/dpc/scan_chains.txt))
-$(BUILD)/dpc_b1/finish.def $(BUILD)/dpc_b1/finish.v $(BUILD)/dpc_b1/scan_chains.txt: $(BUILD)/dpc_b1/finish.odb ;
+$(BUILD)/dpc_b1/finish.def $(BUILD)/dpc_b1/scan_chains.txt: $(BUILD)/dpc_b1/finish.odb ;
 
-.PHONY: b1 b1-top
-b1: b1-top
+# ----------------------------------------------------------------------
+# Views and targets
+# ----------------------------------------------------------------------
+
+# Abstract, Liberty at each corner and parasitics of the B1 top, on the
+# B0 tile's views; the tile's hand-off views are B0's
+$(eval $(call top_views_rule,dpc_b1))
+
+.PHONY: b1 b1-top b1-top-views
+b1: b1-top b1-top-views
 b1-top: $(BUILD)/dpc_b1/finish.gds
+b1-top-views: $(call level_views,dpc_b1,dpc)
 $(BUILD)/dpc_b1/finish.gds: | $(BUILD)/dpc_tile_b0/finish.gds

@@ -215,26 +215,44 @@ close $file
 # Placement
 # ----------------------------------------------------------------------
 
-# Each new cell starts at the centre of the cells it connects to, then
-# only the new cells are legalized into free sites; every other cell is
-# locked for the placer and takes back its status after.
-for {set pass 0} {$pass < 3} {incr pass} {
+# Each new cell is drawn to the driver of each of its inputs and to the
+# loads of its output, placed cells and new cells alike, over rounds that
+# let the new cells settle between their fixed ends. Nets of many pins,
+# the clock leaves and scan_en, are left out.
+proc net_points {net inst added} {
+    set points {}
+    foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+        if {[$neighbour getPlacementStatus] eq "NONE"} continue
+        lappend points [$neighbour getLocation]
+    }
+    return $points
+}
+foreach inst $added {
+    $inst setPlacementStatus NONE
+}
+for {set round 0} {$round < 30} {incr round} {
     foreach inst $added {
-        set xs {}
-        set ys {}
+        set points {}
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || ([lsearch -exact $added $neighbour] >= 0 && $pass == 0)} continue
-                if {[$neighbour getPlacementStatus] eq "NONE" || [[$neighbour getMaster] isBlock]} continue
-                lassign [$neighbour getLocation] x y
-                lappend xs $x
-                lappend ys $y
+            if {[llength [$net getITerms]] > $eco_place_fanout} continue
+            if {[$term isOutputSignal]} {
+                lappend points {*}[net_points $net $inst $added]
+            } else {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [$other getInst] ne $inst \
+                        && [[$other getInst] getPlacementStatus] ne "NONE"} {
+                        lappend points [[$other getInst] getLocation]
+                    }
+                }
             }
         }
-        if {![llength $xs]} continue
+        if {![llength $points]} continue
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
         $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
                           [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
         $inst setPlacementStatus PLACED
@@ -246,6 +264,57 @@ foreach inst $added {
     }
 }
 
+# Slew and capacitance of the new nets are repaired on estimated wires.
+# Every other net and cell is held, so B0's logic stays as it is.
+estimate_parasitics -placement
+foreach inst $added {
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} {
+            dict set touched_nets [[$term getNet] getName] [$term getNet]
+        }
+    }
+}
+set held_nets  {}
+set held_insts {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set_dont_use $repair_dont_use
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] [[$inst getMaster] getName]
+}
+repair_electrical
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_repair $name]} {
+        lappend added $inst
+        puts "eco.repair: added [$inst getName] [[$inst getMaster] getName]"
+    } elseif {[dict get $before_repair $name] ne [[$inst getMaster] getName]} {
+        puts "eco.repair: resized [$inst getName] to [[$inst getMaster] getName]"
+    }
+}
+puts "eco.repair: [llength $added] cells added in all"
+if {[llength $added] > $eco_cell_limit} {
+    fail "eco: [llength $added] cells added, more than the limit of $eco_cell_limit"
+}
+
+# Only the new cells are legalized into free sites; every other cell is
+# locked for the placer and takes back its status after
 foreach inst [$block getInsts] {
     if {[lsearch -exact $added $inst] < 0} {
         $inst setPlacementStatus LOCKED
@@ -348,3 +417,4 @@ report_stage
 report_hold_buffers
 report_timing_summary eco.after
 report_flag_paths after
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $flow_reports/eco.after.electrical.rpt
