@@ -6,10 +6,10 @@ set level    $env(CHECK_LEVEL)
 set database $env(CHECK_INPUT)
 set misses   0
 
-# A grade of a level (dpc_tile_c0, dpc_c0) is checked as its A0 level.
-# Where CHECK_BASELINE names A0's placed DEF, the grade is also held to
-# A0's outline, tile places and bump sites.
-set a0_level [regsub {_c0$} $level {}]
+# A grade or revision of a level (dpc_tile_c0, dpc_c0, dpc_b1) is
+# checked as its A0 level. Where CHECK_BASELINE names A0's placed DEF,
+# it is also held to A0's outline, tile places and bump sites.
+set a0_level [regsub {_(c0|b1)$} $level {}]
 set baseline [expr {[info exists env(CHECK_BASELINE)] ? $env(CHECK_BASELINE) : ""}]
 
 proc miss {item text} {
@@ -681,9 +681,15 @@ if {$ports != $expected} {
     miss chains "$ports scan_in ports, planned $expected"
 }
 
-# Each chain shifts on one clock, so that no link crosses domains.
+# Each chain shifts on one clock, so that no link crosses domains. Each
+# link is also judged on its own: the clock that reaches the flop or
+# tile driving a scan input against the clock of the flop or tile that
+# it feeds.
 set chains 0
 set lengths {}
+set joints 0
+set crossings {}
+set unclocked {}
 for {set chain 0} {$chain < $expected} {incr chain} {
     set start [$block findBTerm "scan_in\[$chain\]"]
     if {$start eq "NULL"} {
@@ -694,6 +700,7 @@ for {set chain 0} {$chain < $expected} {incr chain} {
     set length 0
     set clocks {}
     set ended  ""
+    set driver ""
     while {$ended eq ""} {
         set links [chain_links $net]
         if {[llength $links] != 1} {
@@ -710,7 +717,9 @@ for {set chain 0} {$chain < $expected} {incr chain} {
                 }
             }
             tile {
-                set net [[$object findITerm "scan_out\[$index\]"] getNet]
+                set name  "[$object getName] scan_out\[$index\]"
+                set clock [clock_port [[$object findITerm clk] getNet]]
+                set net   [[$object findITerm "scan_out\[$index\]"] getNet]
             }
             flop {
                 set name [$object getName]
@@ -720,10 +729,24 @@ for {set chain 0} {$chain < $expected} {incr chain} {
                 }
                 dict set scan_flops $name 1
                 incr length
-                dict set clocks [clock_port [[$object findITerm CLK] getNet]] 1
+                set clock [clock_port [[$object findITerm CLK] getNet]]
+                dict set clocks $clock 1
                 set net [output_net $object]
             }
         }
+        if {$kind eq "port"} continue
+        if {$clock eq ""} {
+            lappend unclocked "chain $chain at $name"
+        }
+        if {$driver ne ""} {
+            incr joints
+            lassign $driver driver_name driver_clock
+            if {$driver_clock ne $clock} {
+                lappend crossings "chain $chain: $driver_name on [expr {$driver_clock eq "" ? "no clock" : $driver_clock}]\
+                                   feeds $name on [expr {$clock eq "" ? "no clock" : $clock}]"
+            }
+        }
+        set driver [list $name $clock]
     }
     if {$ended ne "done"} {
         miss chains "chain $chain $ended"
@@ -742,6 +765,17 @@ if {[llength $loose]} {
 if {$chains == $expected && [llength $loose] == 0} {
     set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
     pass chains "$chains chains, [dict size $scan_flops] scan flops, longest $longest flops"
+}
+
+if {[llength $unclocked]} {
+    miss chain-clocks "[llength $unclocked] chain members reached by no clock port, first [lindex $unclocked 0]"
+}
+if {[llength $crossings]} {
+    miss chain-clocks "[llength $crossings] of $joints links cross clocks, first [lindex $crossings 0]"
+} elseif {$joints == 0} {
+    miss chain-clocks "no link between two chain members found"
+} elseif {![llength $unclocked]} {
+    pass chain-clocks "$joints links, each between members of one clock"
 }
 
 # Every scan enable, of the scan flops and of the clock gates' test
