@@ -5,6 +5,12 @@
 set level  $env(CHECK_LEVEL)
 set misses 0
 
+# Names of the two layouts in the report, and the layer from which up
+# the comparison stops (none: every layer)
+set start_name [expr {[info exists env(CHECK_BASELINE_NAME)] ? $env(CHECK_BASELINE_NAME) : "A0"}]
+set end_name   [expr {[info exists env(CHECK_NAME)] ? $env(CHECK_NAME) : "B0"}]
+set below      [expr {[info exists env(CHECK_BELOW)] ? $env(CHECK_BELOW) : ""}]
+
 proc miss {item text} {
     global misses
     incr misses
@@ -51,6 +57,21 @@ set before [read_layout $env(CHECK_BASELINE) $env(CHECK_BASELINE_LEF)]
 set after  [read_layout $env(CHECK_INPUT) $env(CHECK_LEF)]
 puts "grid: $env(CHECK_BASELINE) against $env(CHECK_INPUT)"
 
+# A via counts as below the limit where its lower layer is
+set limit_level 1000
+if {$below ne ""} {
+    set layer [[[$before getDb] getTech] findLayer $below]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+        error "grid: no routing layer $below"
+    }
+    set limit_level [$layer getRoutingLevel]
+    puts "grid: shapes below $below only"
+}
+
+proc kept {layer} {
+    expr {[$layer getRoutingLevel] < $::limit_level}
+}
+
 # ----------------------------------------------------------------------
 # Shapes
 # ----------------------------------------------------------------------
@@ -77,8 +98,10 @@ proc wiring {block name} {
                 if {$via eq "NULL"} {
                     set via [$box getTechVia]
                 }
+                if {![kept [$via getBottomLayer]]} continue
                 set what "via [$via getName]"
             } else {
+                if {![kept [$box getTechLayer]]} continue
                 set what "wire [[$box getTechLayer] getName]"
             }
             lappend lines [list $type $what [$box getWireShapeType] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -93,6 +116,7 @@ proc pin_shapes {block name} {
     foreach term [[$block findNet $name] getBTerms] {
         foreach pin [$term getBPins] {
             foreach box [$pin getBoxes] {
+                if {![kept [$box getTechLayer]]} continue
                 lappend lines [list [$term getName] [$pin getPlacementStatus] [[$box getTechLayer] getName] \
                                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
@@ -121,21 +145,23 @@ proc missing_from {lines others} {
 proc compare {item name what lines_before lines_after} {
     set lost   [missing_from $lines_before $lines_after]
     set gained [missing_from $lines_after $lines_before]
+    global start_name end_name
     if {![llength $lines_before]} {
-        miss $item "$name: no $what in A0"
+        miss $item "$name: no $what in $start_name"
         return
     }
-    set text [format "%s: %d %s in A0, %d in B0" $name [llength $lines_before] $what [llength $lines_after]]
+    set text [format "%s: %d %s in %s, %d in %s" $name [llength $lines_before] $what $start_name \
+                  [llength $lines_after] $end_name]
     if {![llength $lost] && ![llength $gained]} {
         pass $item "$text, every one equal"
         return
     }
-    miss $item [format "%s, %d only in A0, %d only in B0" $text [llength $lost] [llength $gained]]
+    miss $item [format "%s, %d only in %s, %d only in %s" $text [llength $lost] $start_name [llength $gained] $end_name]
     foreach line [lrange $lost 0 2] {
-        note $item "$name in A0 only: $line"
+        note $item "$name in $start_name only: $line"
     }
     foreach line [lrange $gained 0 2] {
-        note $item "$name in B0 only: $line"
+        note $item "$name in $end_name only: $line"
     }
 }
 
@@ -145,7 +171,7 @@ proc compare {item name what lines_before lines_after} {
 
 set nets [supply_nets $before]
 judge supply_nets [expr {![llength $nets] || $nets ne [supply_nets $after]}] \
-    "A0 [join $nets {, }], B0 [join [supply_nets $after] {, }]"
+    "$start_name [join $nets {, }], $end_name [join [supply_nets $after] {, }]"
 
 foreach name $nets {
     if {[$after findNet $name] eq "NULL"} continue
@@ -153,5 +179,5 @@ foreach name $nets {
     compare supply_pins $name "pin shapes" [pin_shapes $before $name] [pin_shapes $after $name]
 }
 
-puts [format "%s supply grid: %s" $level [expr {$misses ? "$misses misses" : "every wire, via and pin shape as in A0"}]]
+puts [format "%s supply grid: %s" $level [expr {$misses ? "$misses misses" : "every wire, via and pin shape as in $start_name"}]]
 exit [expr {$misses ? 1 : 0}]
