@@ -2,7 +2,7 @@
 # stale_chain_file.chains.awk    ring chain listed without its new flop
 # ----------------------------------------------------------------------
 
-# expect: scan_out[37] follows scan_in[37] after
+# expect: 1 scan flops are on no chain, first u_ring_stop.error_copy[3]
 
 # The ring chain as it stood before the ECO: error_copy[3] left out and
 # the chain one flop shorter
