@@ -226,9 +226,39 @@ reset-four-state-b1-cases: $(RESET_BUILD)/cells/done $(B1_COPIES) $(B1_RESET)/rt
 routed_b1 = ROUTED_TOP_B0=$(b1_top) ROUTED_TILE_B0=$(b1_tile) ROUTED_TOP=$(abspath $(BUILD)/dpc) \
             ROUTED_TILE=$(abspath $(BUILD)/dpc_tile) ROUTED=$(BUILD)/routed_b1
 
-.PHONY: check-routed-top-b1 check-top-flat-b1 check-top-flat-b1-case
+.PHONY: check-routed-top-b1 check-routed-b1-cases check-top-flat-b1 check-top-flat-b1-case
 check-routed-top-b1:
 	@$(MAKE) --no-print-directory check-routed-top-b0 $(routed_b1)
+
+# Each case damages a copy of B1's layout, which is then checked in the
+# functional mode against A0 on B1's extraction, unless the case sets
+# case_parasitics to extract. It is judged only where B1's own session
+# passes the item.
+B1_ROUTED_CASES := $(sort $(wildcard $(B1_CASES)/routed/*.tcl))
+B1_ROUTED       := $(BUILD)/routed_b1/dpc_b0
+
+routed_b1_case = CHECK_LEF=$(b1_lef) CHECK_LIB=$(b1_tile)/views/dpc_tile_SS.lib \
+  CHECK_BASELINE=$(abspath $(BUILD)/dpc/finish.def) CHECK_BASELINE_LEF=$(abspath $(BUILD)/dpc_tile/views/dpc_tile.lef)
+
+check-routed-b1-cases: check-routed-top-b1
+	@test -n '$(B1_ROUTED_CASES)' || { echo "no cases in $(B1_CASES)/routed"; exit 1; }
+	@passed=0; failed=0; output=$(B1_CHECKS)/routed_cases; mkdir -p $$output; \
+	for case in $(B1_ROUTED_CASES); do \
+	  name=$$(basename $$case .tcl); log=$$output/$$name.log; status=$$output/$$name.status; \
+	  rm -rf $$output/$$name $$status && mkdir -p $$output/$$name; \
+	  expected=$$(sed -n 's/^set expected_miss *//p' $$case); \
+	  if [ -z "$$expected" ]; then echo "case $$name: names no expected_miss"; failed=$$((failed+1)); continue; fi; \
+	  if ! grep -q "^pass  $$expected " $(B1_ROUTED)/func.log; then \
+	    echo "case $$name: not judged, B1's own session does not pass $$expected"; failed=$$((failed+1)); continue; \
+	  fi; \
+	  $(call b1_damage,$$case,$$output/$$name/finish.def,$$output/$$name.damage.log) \
+	    || { echo "case $$name: damage failed"; tail -n 3 $$output/$$name.damage.log; failed=$$((failed+1)); continue; }; \
+	  spef=$(B1_ROUTED)/dpc.spef; grep -q '^set case_parasitics *extract' $$case && spef=; \
+	  $(routed_b1_case) CHECK_INPUT=$$output/$$name/finish.def CHECK_SPEF=$$spef \
+	    $(call routed_session,dpc,func,$(call routed_sdc,dpc_b1,func),$$output/$$name,$$log,$$status); \
+	  $(call b1_case_verdict,$$name,$$(cut -d' ' -f2 $$status),$$log,$$expected); \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 check-top-flat-b1:
 	@$(MAKE) --no-print-directory check-top-flat-b0 $(routed_b1)
@@ -323,7 +353,7 @@ check-grid-b1-cases:
 # Each check, then its bad inputs. Every step runs, and the target fails
 # when any of them failed.
 B1_OWN_CHECKS := check-floorplan-b1 check-floorplan-b1-cases scan-shift-b1 scan-shift-b1-cases \
-                 reset-four-state-b1 reset-four-state-b1-cases check-routed-top-b1 check-top-flat-b1 \
+                 reset-four-state-b1 reset-four-state-b1-cases check-routed-top-b1 check-routed-b1-cases check-top-flat-b1 \
                  check-top-flat-b1-case check-touched-b1 check-touched-b1-cases check-grid-b1 check-grid-b1-cases
 
 .PHONY: own-checks-b1
