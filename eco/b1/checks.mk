@@ -221,8 +221,8 @@ reset-four-state-b1-cases: $(RESET_BUILD)/cells/done $(B1_COPIES) $(B1_RESET)/rt
 # hold-buffer items against A0's top (so that B0's and B1's new buffers
 # both count into the hold share), and flat timing with every B0 tile,
 # with its bad input of 100 ps hold uncertainty. B1's constraints are
-# B0's. The count of instances touched against A0 in these sessions is
-# B0's budget; B1's own count is the touched check below.
+# B0's. These sessions also count the instances touched against A0 with
+# B0's budget. B1's own count against B0 is the touched check below.
 routed_b1 = ROUTED_TOP_B0=$(b1_top) ROUTED_TILE_B0=$(b1_tile) ROUTED_TOP=$(abspath $(BUILD)/dpc) \
             ROUTED_TILE=$(abspath $(BUILD)/dpc_tile) ROUTED=$(BUILD)/routed_b1
 
