@@ -88,3 +88,5 @@ b1: b1-top b1-top-views
 b1-top: $(BUILD)/dpc_b1/finish.gds
 b1-top-views: $(call level_views,dpc_b1,dpc)
 $(BUILD)/dpc_b1/finish.gds: | $(BUILD)/dpc_tile_b0/finish.gds
+
+include eco/b1/checks.mk
