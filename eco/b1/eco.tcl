@@ -203,7 +203,7 @@ foreach link $linked {
     set chains [linsert $chains [expr {$index + 1}] [list flop $flop]]
     for {set header $index} {[lindex $chains $header 0] ne "chain"} {incr header -1} {}
     lassign [lindex $chains $header 1] - number in out length inversions
-    lset chains $header [list chain [list chain $number $in $out [incr length] [incr inversions]]]
+    lset chains $header [list chain "chain $number $in $out [incr length] [incr inversions]"]
 }
 set file [open $flow_dir/scan_chains.txt w]
 foreach entry $chains {
