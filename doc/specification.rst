@@ -1485,13 +1485,20 @@ commit. The ECO then takes these steps:
    about 30 (the compare, the three flops and their set, clear and read
    gates) before anything is routed, so that a cone that reaches into the
    collector is found at once.
-5. The new cells are placed in free sites of the spine, with every other
+5. The new cells are placed between the drivers of their inputs and the
+   loads of their outputs. Slew and capacitance of the new nets are
+   repaired with every other net and cell held, and the new cells and
+   buffers are legalized into free sites of the spine, with every other
    cell locked.
 6. Only the changed nets are routed again, and the database, netlist and
    GDS are written.
 
 The ECO script maps the change itself, because no tool computes a
-functional patch.
+functional patch. The compare reads the 31 output bits of the port
+register, whose flops are of the weakest size and stand along about
+100 um of the spine, so the slew repair buffers most of its taps. The
+buffers count against the touched budget, and the ECO stops above 100
+added cells.
 
 The new flops are scan flops, stitched by clock domain. The two on
 ``clk`` join one of the spine's core chains, and the mirror bit on
