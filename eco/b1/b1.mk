@@ -46,3 +46,4 @@ dpc_b1_DEPENDS   := $(dpc_b1_LIB)
 dpc_b1_DESIGN    := designs/dpc_b1.json
 
 $(BUILD)/dpc_b1/synth.v: | b0-tile-views
+include eco/b1/bench.mk
