@@ -33,7 +33,8 @@
       "+test=resets",
       "+test=collide",
       "+test=limits",
-      "+test=pulses"
+      "+test=pulses",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",
