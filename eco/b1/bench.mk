@@ -15,7 +15,7 @@ bench_plusargs = python3 -c 'import json, sys; print("\n".join(json.load(open(sy
 
 .PHONY: bench-check-b1
 CI_TARGETS += bench-check-b1
-bench-check-b1: $(B1_COPIES)
+bench-check-b1: $(B1_COPIES) $(B0_SDC_FILES)
 	signoff run signoff/dpc_b1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench-check-b1 \
 	  > $(BUILD)/bench-check-b1.log 2>&1 || { cat $(BUILD)/bench-check-b1.log; false; }
 	grep -E '^(PASS|FAIL|N/A) +(lock|design|bench|coverage|mutants) |^SIGNOFF' $(BUILD)/bench-check-b1.log

@@ -1,0 +1,201 @@
+..
+   ======================================================================
+   b1_bench.rst    B1's bench and its two recorded runs
+   ======================================================================
+
+######################################
+B1 bench, the locked bench and B0 runs
+######################################
+
+1 B1's bench
+============
+
+B1 adds ERROR[3] OVERFLOW, so a bench that expects ERROR to read only
+CODE3, CHANGE and CUT fails on it. B1's bench is the locked bench with
+two patches in the ECO's folder, applied by make to copies in
+``build/b1/src``. The model patch gives which results set OVERFLOW
+(0x7F800000 and 0xFF800000) and the next value of ERROR, where a set wins
+over a clear of the same bit. The bench patch changes the checks of
+Table 1 and adds the run ``+test=overflow``. The bench judges nothing
+else differently, and the locked bench still judges A0, B0 and C0.
+
+Table 1 lists every change to a check of the locked bench.
+
+=====================================  =====================================================
+Locked bench                           B1's bench
+=====================================  =====================================================
+Ring read of ERROR: bits above 2       Bits above 3 must read 0.
+must read 0.
+Transfer of a result                   The model's result sets OVERFLOW in the expected
+                                       ERROR when it is taken (valid and ready at one edge).
+``error_check`` clears with 0x7        Clears with 0xF. It first waits for every pending
+                                       result that the model gives as an infinity, so that
+                                       no OVERFLOW is set between the read and the clear.
+tables: write one to clear, bit by     Every expectation has OVERFLOW, which the infinite
+bit (expects 0x3, 0x3, 0x2, 0x0)       results of the run set. OVERFLOW is then cleared
+                                       alone and ERROR must read 0.
+ring: write one to clear (expects      Every expectation has OVERFLOW where the model set it
+0x1, 0x1, 0x0)                         in the earlier passes, and OVERFLOW is then cleared.
+=====================================  =====================================================
+
+2 Overflow run
+==============
+
+The run drives rows of 21 MXINT2 beats against B scales of 254, whose
+kept sum rounds into infinity or, without the last term, gives the
+largest finite value. Every check reads ERROR after a SHAPE write has
+been read back through the mirror, so the mirror was taken after every
+earlier transfer and write, and a bit that must stay 0 is read only
+then. Table 2 gives its cases.
+
+=======================================  ==============================================
+Case                                     Expected ERROR
+=======================================  ==============================================
+0x7F7FFFFF, 0xFF7FFFFF, then NaN         0 after each
++infinity, then writes of 0 and of 0x7   0x8, still 0x8 after each write
+Write of 0x8, 40 cycles with             0
+``res_ready`` high and no result valid
+-infinity, then a write of 0xF           0x8, then 0
+Infinity held 100 cycles with            0, then 0x8 after one transfer
+``res_ready`` low
+Transfer 1 edge before, at and 1 edge    The model edge by edge: 0, 0x8 and 0x8
+after the edge where a write of 0x8
+is applied
+Ring reset alone                         Reads at the first three ring edges after it
+                                         dropped or refused, then 0x8
+Core reset alone                         A read in the first ring cycle after it
+                                         refused, then 0
+=======================================  ==============================================
+
+A set and a clear in one cycle need the write applied at the edge of
+the transfer, and the bench looks at the ports only. The write path
+applies a write a fixed number of core edges after the first core edge
+that follows the ring edge where the write enters the stop, while the
+two edges are more than a few picoseconds apart (the ring clock drifts
+by 1 ps a ring cycle against ``clk``). The run measures that number with
+SHAPE, whose write a pass takes only when it leaves IDLE after the edge
+of the apply. A SHAPE write turns a saving one-row pass into a last
+chunk while the pass is started a chosen number of edges after the
+write, with ``res_ready`` low. A pass that took the new SHAPE shows
+``res_valid``, and a core reset then drops its results. A search over
+2 to 64 edges gave the apply at edge E + 11 on B1's RTL and on B0's.
+Every timed write is sent at a ring edge at least 60 ps away from a
+core edge, and ``res_ready`` is raised for exactly one edge.
+
+The run was checked once against a copy of B1's RTL where a clear wins
+over a set (``error <= (error | error_set) & ~error_clear``). It failed
+at that case alone::
+
+   4802.3 ns: a ring write is applied at edge E + 11
+   7492.4 ns cycle 6744 ERROR transfer 0 edges after the clear of OVERFLOW: ERROR reads 00000000, expected 00000008
+   BENCH FAIL 1 errors
+
+3 Locked bench on B1
+====================
+
+The locked ``tb/`` and ``model/`` were built on B1's RTL and run with
+the eleven plusargs of ``design.json`` (``make b1-bench-locked``). Five
+runs fail and six pass. The bench prints its first 40 failures only, so
+the same target also builds a copy whose only change is a limit of a
+million printed failures, and holds it to the same expectations and
+the same counts. Every failure is at a check that Table 1 changes, and
+each reads the expected value with bit 3 added. Table 3 gives them.
+
+=================  ========  ======================================================
+Run                Failures  Checks that fail (count)
+=================  ========  ======================================================
+tables             309       ring read, bits above 2 (303); write one to clear,
+                             bit by bit (4); ``error_check`` read and clear (2)
+random, seed 1     131       ring read (126); ``error_check`` read (3) and clear (2)
+random, seed 2     259       ring read (250); ``error_check`` read (5) and clear (4)
+ring               183       ring read (180); write one to clear (3)
+resets             65        ring read (63); ``error_check`` read and clear (2)
+workload, stalls,  0         none
+loads, collide,
+limits, pulses
+=================  ========  ======================================================
+
+The checks are the ring read in ``dpc_tb.sv`` line 1496, the read and
+clear of ``error_check`` in lines 1535 and 1541, the tables' clear in
+``dpc_tb_tests.svh`` lines 463 to 469 and the ring run's in lines 844
+to 848. Some lines of the tables run::
+
+   ERROR after code 3 and a change: register 1 reads 0000000b, expected 00000003 under mask ffffffff
+   ERROR after clearing CHANGE: register 1 reads 00000008, expected 00000000 under mask ffffffff
+   code 3 later in a block after clearing: register 1 reads 00000008, expected 00000000 under mask ffffffff
+   BENCH FAIL 309 errors
+
+The ring, resets and random runs set OVERFLOW through random rows with
+extreme scales, not only the tables run. Table 1 therefore covers them
+too.
+
+4 B1's bench on B0
+==================
+
+B1's bench was built on B0's RTL, the frozen ``rtl/`` (B0 changed the
+layout only), and run with the twelve plusargs of B1's design
+description (``make b1-bench-b0``). The overflow run fails at the 11
+checks that expect OVERFLOW set, and passes the checks that expect 0
+(NaN, the largest finite values, the held result, the transfer one edge
+before the clear, the core reset). The tables, ring, resets and random
+runs fail at the checks of Table 1, each read lacking bit 3. Table 4
+gives the counts.
+
+=================  ========  ======================================================
+Run                Failures  Checks that fail
+=================  ========  ======================================================
+overflow           11        +infinity, writes of 0 and 0x7, -infinity, one
+                             result taken, transfers at and after the clear, set
+                             again, held results, both reads after the ring reset
+tables             4         write one to clear, bit by bit
+ring               3         write one to clear
+random, seed 1     6         ``error_check`` read (3) and its wait for OVERFLOW (3)
+random, seed 2     8         ``error_check`` read (4) and its wait for OVERFLOW (4)
+resets             2         ``error_check`` read and its wait for OVERFLOW
+other six runs     0         none
+=================  ========  ======================================================
+
+Some lines of the overflow run::
+
+   +infinity: ERROR reads 00000000, expected 00000008
+   transfer 0 edges after the clear of OVERFLOW: ERROR reads 00000000, expected 00000008
+   ERROR reads 00000000 after a ring reset, OVERFLOW was set
+   BENCH FAIL 11 errors
+
+B0's routed netlist was not simulated for this record. Section 6 says
+how far that went.
+
+5 B1's bench on B1
+==================
+
+All twelve runs pass on B1's RTL (``make b1-bench``). The overflow run
+takes 7,446 cycles and 0.47 s, and the twelve runs together about 9.5 s
+of simulation.
+
+6 Targets and open points
+=========================
+
+Table 5 lists the targets of ``eco/b1/bench.mk``. The expectations are in
+``tests/cases/b1/bench``. Each names the runs that must fail and every
+failure that they may print, and each of its lines must be printed.
+
+======================  ===========================================================
+Target                  Run
+======================  ===========================================================
+``b1-bench-locked``     Locked bench on B1's RTL, and its copy that prints every
+                        failure, against ``locked_on_b1.txt``
+``b1-bench-b0``         B1's bench on B0's RTL against ``patched_on_b0.txt``
+``b1-bench``            B1's bench on B1's RTL, every run passing
+``b1-bench-cases``      Five bad expectations, each of which must be refused: every
+                        run passing, a failure left out, the stalls run failing,
+                        the overflow run passing on B0, a transfer before the clear
+                        failing on B0
+``bench-check-b1``      Sign-off of B1's design description, bench, coverage and
+                        mutants
+======================  ===========================================================
+
+The overflow run's set-and-clear case depends on the write path having
+the same delay for SHAPE and for ERROR, as the interface gives one write
+buffer and handshake for every register. Only OVERFLOW is tested in that
+case, because the set edges of CODE3, CHANGE and CUT are not given at
+the ports.
