@@ -27,19 +27,21 @@ bench-check-b1: $(B1_COPIES) $(B0_SDC_FILES)
 # Each bench is built once in Verilator from a design and a copy of the
 # testbench and model, and runs every entry of its plusargs in a process
 # of its own. A run's log is named after its plusargs, as the sign-off
-# command names it.
+# command names it. A run that hangs is stopped after 15 minutes, and its
+# log then has no BENCH PASS.
 B1_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
                 -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
                 --output-groups $(THREADS) --output-split-cfuncs 1000 --top-module dpc_tb -o bench
 
 B1_DESIGN_FILES := rtl/dpc_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/tile/*.sv rtl/spine/*.sv)) rtl/dpc.sv
+B1_B1_RTL       := $(KIT_CELL_MODELS) $(addprefix $(B1_SRC)/,$(B1_DESIGN_FILES))
 
 # $(1) name, $(2) design files, $(3) their prerequisites, $(4) folder of
 # the bench's tb/ and model/, $(5) design description whose plusargs run
 define b1_bench
 $(B1_BENCH)/$(1)/obj/bench: $(3) $(4)/tb/dpc_tb.sv $(4)/tb/dpc_tb_tests.svh $(4)/model/dpc_model_pkg.sv
 	rm -rf $(B1_BENCH)/$(1) && mkdir -p $(B1_BENCH)/$(1)
-	$(B1_VERILATOR) --Mdir $(B1_BENCH)/$(1)/obj -I$(4)/tb $(KIT_CELL_MODELS) $(2) $(wildcard sim/macros/*.sv) \
+	$(B1_VERILATOR) --Mdir $(B1_BENCH)/$(1)/obj -I$(4)/tb $(2) $(wildcard sim/macros/*.sv) \
 	  $(4)/model/dpc_model_pkg.sv $(4)/tb/dpc_tb.sv > $(B1_BENCH)/$(1)/build.log 2>&1 \
 	  || { tail -n 30 $(B1_BENCH)/$(1)/build.log; false; }
 
@@ -48,7 +50,7 @@ $(B1_BENCH)/$(1)/runs.done: $(B1_BENCH)/$(1)/obj/bench $(5)
 	$(call bench_plusargs,$(5)) | while read -r arguments; do \
 	  name=$$$$(echo $$$$arguments | sed 's/^+//; s/ +/,/g'); \
 	  echo "run  $$$$name"; \
-	  $(B1_BENCH)/$(1)/obj/bench $$$$arguments +period_ns=$(B1_RUN_PERIOD) > $(B1_BENCH)/$(1)/run.$$$$name.log 2>&1 || true; \
+	  timeout 900 $(B1_BENCH)/$(1)/obj/bench $$$$arguments +period_ns=$(B1_RUN_PERIOD) > $(B1_BENCH)/$(1)/run.$$$$name.log 2>&1 || true; \
 	done
 	touch $$@
 endef
@@ -103,7 +105,7 @@ endef
 # ERROR checks that B1's bench patch changes.
 B1_LOCKED_EXPECT ?= $(B1_CASES)/locked_on_b1.txt
 
-$(eval $(call b1_bench,locked_on_b1,$(addprefix $(B1_SRC)/,$(B1_DESIGN_FILES)),$(B1_COPIES),.,design.json))
+$(eval $(call b1_bench,locked_on_b1,$(B1_B1_RTL),$(B1_COPIES),.,design.json))
 
 # The bench prints its first 40 failures only. A copy that prints every
 # one, and is otherwise the locked bench, names the rest, and must count
@@ -117,7 +119,7 @@ $(B1_LISTING)/tb/dpc_tb.sv $(B1_LISTING)/tb/dpc_tb_tests.svh $(B1_LISTING)/model
 	sed -i 's/ERRORS_SHOWN     = 40;/ERRORS_SHOWN     = 1000000;/' $(B1_LISTING)/tb/dpc_tb.sv
 	grep -q 'ERRORS_SHOWN     = 1000000;' $(B1_LISTING)/tb/dpc_tb.sv
 
-$(eval $(call b1_bench,locked_on_b1_listed,$(addprefix $(B1_SRC)/,$(B1_DESIGN_FILES)),$(B1_COPIES),$(B1_LISTING),design.json))
+$(eval $(call b1_bench,locked_on_b1_listed,$(B1_B1_RTL),$(B1_COPIES),$(B1_LISTING),design.json))
 
 .PHONY: b1-bench-locked
 b1-bench-locked: $(B1_BENCH)/locked_on_b1/runs.done $(B1_BENCH)/locked_on_b1_listed/runs.done
@@ -131,21 +133,51 @@ b1-bench-locked: $(B1_BENCH)/locked_on_b1/runs.done $(B1_BENCH)/locked_on_b1_lis
 	done
 
 # B1's bench on B1's RTL, every run passing
-$(eval $(call b1_bench,patched_on_b1,$(addprefix $(B1_SRC)/,$(B1_DESIGN_FILES)),$(B1_COPIES),$(B1_SRC),designs/dpc_b1.json))
+$(eval $(call b1_bench,patched_on_b1,$(B1_B1_RTL),$(B1_COPIES),$(B1_SRC),designs/dpc_b1.json))
 
 .PHONY: b1-bench
 b1-bench: $(B1_BENCH)/patched_on_b1/runs.done
 	$(call b1_outcome,$(B1_BENCH)/patched_on_b1,/dev/null,designs/dpc_b1.json,every)
 
-# B1's bench on B0's RTL, the frozen sources. The overflow run and every
-# check that expects OVERFLOW must fail there.
-B1_B0_EXPECT ?= $(B1_CASES)/patched_on_b0.txt
+# B1's bench on B0's routed top and tile netlists. The overflow run and
+# every check that expects OVERFLOW must fail there. The cells' models
+# are made from the kit's typical Liberty. Liberty gives no function for
+# the clock gates, fills and taps, so their models are written here.
+B1_B0_EXPECT   ?= $(B1_CASES)/patched_on_b0.txt
+B1_B0_NETLISTS := $(BUILD)/dpc_b0/finish.v $(BUILD)/dpc_tile_b0/finish.v
+B1_CELLS       := $(B1_BENCH)/cells
 
-$(eval $(call b1_bench,patched_on_b0,$(B1_DESIGN_FILES),$(B1_DESIGN_FILES) $(B1_COPIES),$(B1_SRC),designs/dpc_b1.json))
+$(B1_CELLS)/liberty.v: $(KIT_TYPICAL_LIB)
+	rm -rf $(B1_CELLS) && mkdir -p $(B1_CELLS)/lib
+	for lib in $(KIT_TYPICAL_LIB); do \
+	  case $$lib in *.gz) zcat $$lib ;; *) cat $$lib ;; esac > $(B1_CELLS)/lib/$$(basename $$lib .gz); \
+	done
+	yosys -q -p "$$(for lib in $(B1_CELLS)/lib/*.lib; do printf 'read_liberty -ignore_miss_func %s; ' $$lib; done) \
+	  write_verilog -noattr $@" > $(B1_CELLS)/liberty.log 2>&1 || { cat $(B1_CELLS)/liberty.log; false; }
+
+$(B1_CELLS)/other.v: $(B1_CELLS)/liberty.v
+	for vt in R L SL; do \
+	  for cell in FILLER FILLERxp5 TAPCELL; do echo "module $${cell}_ASAP7_75t_$$vt; endmodule"; done; \
+	  for cell in ICGx1 ICGx8DC; do \
+	    printf 'module %s(output GCLK, input CLK, input ENA, input SE);\n  logic enable;\n' $${cell}_ASAP7_75t_$$vt; \
+	    printf '  always_latch if (!CLK) enable = ENA | SE;\n  assign GCLK = CLK & enable;\nendmodule\n'; \
+	  done; \
+	done > $@
+	! comm -12 <(grep -oh '^module [A-Za-z0-9_]*' $@ | sort) \
+	           <(grep -oh '^module [A-Za-z0-9_]*' $(B1_CELLS)/liberty.v | sort) | grep .
+
+$(eval $(call b1_bench,patched_on_b0,$(B1_CELLS)/liberty.v $(B1_CELLS)/other.v rtl/dpc_pkg.sv $(B1_B0_NETLISTS),$(B1_CELLS)/other.v $(B1_COPIES),$(B1_SRC),designs/dpc_b1.json))
 
 .PHONY: b1-bench-b0
 b1-bench-b0: $(B1_BENCH)/patched_on_b0/runs.done
 	$(call b1_outcome,$(B1_BENCH)/patched_on_b0,$(B1_B0_EXPECT),designs/dpc_b1.json,every)
+
+# The same on B0's RTL, the frozen sources (B0 changed the layout only)
+$(eval $(call b1_bench,patched_on_b0_rtl,$(KIT_CELL_MODELS) $(B1_DESIGN_FILES),$(B1_DESIGN_FILES) $(B1_COPIES),$(B1_SRC),designs/dpc_b1.json))
+
+.PHONY: b1-bench-b0-rtl
+b1-bench-b0-rtl: $(B1_BENCH)/patched_on_b0_rtl/runs.done
+	$(call b1_outcome,$(B1_BENCH)/patched_on_b0_rtl,$(B1_B0_EXPECT),designs/dpc_b1.json,every)
 
 # ----------------------------------------------------------------------
 # Bad expectations

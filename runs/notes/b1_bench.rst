@@ -132,14 +132,23 @@ too.
 4 B1's bench on B0
 ==================
 
-B1's bench was built on B0's RTL, the frozen ``rtl/`` (B0 changed the
-layout only), and run with the twelve plusargs of B1's design
-description (``make b1-bench-b0``). The overflow run fails at the 11
+B1's bench was built on B0's routed netlists, the top's
+(``build/dpc_b0/finish.v``) with the tile's
+(``build/dpc_tile_b0/finish.v``) in all eight places, and run with the
+twelve plusargs of B1's design description (``make b1-bench-b0``). The
+cells are modelled from the functions of the kit's typical Liberty, at
+zero delay. The clock gates, fills and taps, which Liberty gives no
+function, have models of their own in the target. The build took 13
+minutes and the twelve runs 100 s. The overflow run fails at the 11
 checks that expect OVERFLOW set, and passes the checks that expect 0
 (NaN, the largest finite values, the held result, the transfer one edge
 before the clear, the core reset). The tables, ring, resets and random
-runs fail at the checks of Table 1, each read lacking bit 3. Table 4
-gives the counts.
+runs fail at the checks of Table 1, each read lacking bit 3. Every
+result, ready and ring answer agreed with the model, and the same bench
+on B0's RTL (``make b1-bench-b0-rtl``) gave the same failures, line for
+line. The overflow run failed in the same 11 checks from two random
+starts of the netlist's registers (``+verilator+rand+reset+2``, seeds 1
+and 2). Table 4 gives the counts.
 
 =================  ========  ======================================================
 Run                Failures  Checks that fail
@@ -162,8 +171,6 @@ Some lines of the overflow run::
    ERROR reads 00000000 after a ring reset, OVERFLOW was set
    BENCH FAIL 11 errors
 
-B0's routed netlist was not simulated for this record. Section 6 says
-how far that went.
 
 5 B1's bench on B1
 ==================
@@ -172,10 +179,38 @@ All twelve runs pass on B1's RTL (``make b1-bench``). The overflow run
 takes 7,446 cycles and 0.47 s, and the twelve runs together about 9.5 s
 of simulation.
 
-6 Targets and open points
+6 Sign-off of the bench
+=======================
+
+``make bench-check-b1`` ran the sign-off command on B1's configuration
+with lock, design, bench, coverage and mutants (10 minutes)::
+
+   PASS  bench        16 of 16 items passed, 160 s
+   PASS  coverage     3 of 3 items passed, 240 s
+   PASS  mutants      2 of 2 items passed, 603 s
+   SIGNOFF PARTIAL dpc_b1 (not signed off): 5 passed; not run: gatesim, ...
+
+Table 5 compares the bars with A0's last sign-off report of the top. The lines
+and branches left uncovered are A0's, the default arm of the
+sequencer's state case. Two of the 50 mutants fall in B1's new logic,
+and the overflow run catches both: ``res_valid & res_ready`` stuck at 1
+in the flag's set (``dpc.sv`` line 266), and the ERROR address compare
+of the clear stuck at 0 (``dpc_registers.sv`` line 130). The survivors
+are A0's, listed in the bench's README.
+
+==================  =================  =================  ===========
+Figure              A0 (dpc)           B1                 Bar
+==================  =================  =================  ===========
+Lines               641 of 643         641 of 643         90%
+Branches            236 of 237         236 of 237         90%
+Mutants, all        27 of 30           27 of 30           85%
+Mutants, control    16 of 20           16 of 20           70%
+==================  =================  =================  ===========
+
+7 Targets and open points
 =========================
 
-Table 5 lists the targets of ``eco/b1/bench.mk``. The expectations are in
+Table 6 lists the targets of ``eco/b1/bench.mk``. The expectations are in
 ``tests/cases/b1/bench``. Each names the runs that must fail and every
 failure that they may print, and each of its lines must be printed.
 
@@ -184,7 +219,9 @@ Target                  Run
 ======================  ===========================================================
 ``b1-bench-locked``     Locked bench on B1's RTL, and its copy that prints every
                         failure, against ``locked_on_b1.txt``
-``b1-bench-b0``         B1's bench on B0's RTL against ``patched_on_b0.txt``
+``b1-bench-b0``         B1's bench on B0's routed netlists against
+                        ``patched_on_b0.txt``
+``b1-bench-b0-rtl``     The same on B0's RTL
 ``b1-bench``            B1's bench on B1's RTL, every run passing
 ``b1-bench-cases``      Five bad expectations, each of which must be refused: every
                         run passing, a failure left out, the stalls run failing,
@@ -199,3 +236,8 @@ the same delay for SHAPE and for ERROR, as the interface gives one write
 buffer and handshake for every register. Only OVERFLOW is tested in that
 case, because the set edges of CODE3, CHANGE and CUT are not given at
 the ports.
+
+B1's own netlist did not exist for these runs, so the bench has not
+run on it. The sign-off command's gatesim check will run every run of
+B1's bench on ``build/dpc_b1/finish.v``. The netlist runs here take
+their cells at zero delay, and no timing of B0's layout was simulated.
