@@ -90,3 +90,4 @@ b1-top-views: $(call level_views,dpc_b1,dpc)
 $(BUILD)/dpc_b1/finish.gds: | $(BUILD)/dpc_tile_b0/finish.gds
 
 include eco/b1/checks.mk
+include eco/b1/bench.mk
