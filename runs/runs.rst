@@ -135,6 +135,18 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 64     dpc_c0    3      --release      +88.7     0          +9.4      --        0         0     2,611.0      closure
 65     dpc_tile  3      GDS            +44.5     0          +8.1      --        0         0     3,669.3      c0_band
        _c0
+66     dpc_b1    3      GDS            +32.2     0          +11.6     --        0         0     --           b1_eco
+67     dpc_b1    3      GDS            +14.5     0          +11.7     --        0         0     --           b1_eco
+68     dpc_b1    3      GDS            +102.8    0          +11.8     --        0         0     2,396.2      b1_eco
+69     dpc_b1    3      sign-off,      +106.2    0          +10.65    --        --        --    --           b1_eco
+                        logic and
+                        timing
+70     dpc_b1    3      sign-off,      --        --         --        --        0         0     2,396.2      b1_eco
+                        layout and
+                        decks
+71     dpc_b1    3      sign-off,      --        --         --        --        --        --    --           b1_bench
+                        gate
+                        simulation
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -255,3 +267,17 @@ Notes on the rows:
   database of release 1.1 after the pin band came to be removed by its
   box (commit 6630eac). Its DEF, netlist, GDS and views are those of
   the release byte for byte. Overflow and DRC are the release's routing.
+- Runs 66 to 68 are the B1 ECO on B0's routed top, timed by the
+  router's extraction with B0's constraints (hold at FF with 10 ps).
+  Runs 66 (commit 8f9ed82) and 67 failed on transition (308.8 and
+  456.2 ps), because the compare's gates stood far from the port
+  register. Run 67's placement was tried and not kept. Run 68 (commit
+  a2f873a) places the new cells between their drivers and loads and
+  repairs the new nets' slew, with 73 cells added and one removed.
+- Runs 69 to 71 are partial sign-off runs of B1 on the layout of run 68.
+  Run 69 passed the logic and timing groups but for ``frozen``, which
+  failed only on the three new flops and the removed gate, and those
+  became the configuration's exceptions. Run 70 passed the layout and
+  deck groups. Run 71 passed the gate simulation of B1's bench on the
+  routed netlist, after a first function run had read copies of the
+  bench older than its patch.
