@@ -83,11 +83,16 @@ $(BUILD)/dpc_b1/finish.def $(BUILD)/dpc_b1/scan_chains.txt: $(BUILD)/dpc_b1/fini
 # B0 tile's views; the tile's hand-off views are B0's
 $(eval $(call top_views_rule,dpc_b1))
 
-.PHONY: b1 b1-top b1-top-views
+.PHONY: b1 b1-top b1-top-views b1-picture
 b1: b1-top b1-top-views
 b1-top: $(BUILD)/dpc_b1/finish.gds
 b1-top-views: $(call level_views,dpc_b1,dpc)
 $(BUILD)/dpc_b1/finish.gds: | $(BUILD)/dpc_tile_b0/finish.gds
+
+# Layout picture of the B1 top for the documents
+b1-picture: doc/dpc_b1.png
+doc/dpc_b1.png: $(BUILD)/dpc_b1/finish.png
+	cp $< $@
 
 include eco/b1/checks.mk
 include eco/b1/bench.mk
