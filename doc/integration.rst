@@ -274,10 +274,11 @@ and a chain of odd length inverts from its input to its output.
 ================
 
 ``make handoff`` writes the views into one folder for each revision and
-level (``build/handoff/a0``, ``b0`` and ``c0``), so that A0, B0 and C0
-each deliver a tile folder and a top folder. Table 10 gives the views of
-one level. Every view of B0 and C0 is delivered again, though their pins
-and outline are those of A0.
+level (``build/handoff/a0``, ``b0``, ``c0`` and ``b1``), so that each
+revision delivers a tile folder and a top folder. Table 10 gives the
+views of one level. Every view of B0, C0 and B1 is delivered again,
+though their pins and outline are those of A0, and B1's tile folder
+holds B0's tile views.
 
 =======  ================================  ====================================================
 View     File                              Content
@@ -354,14 +355,22 @@ domain refreshes continuously. A set or a clear therefore shows in a
 read only a few ring cycles after it happened, and a read that reaches
 the cluster right after the last result of a pass can still return the
 old value. Software that reads a 0 at once should read ERROR again a few
-ring cycles later before it takes the pass as free of overflow. The Biggar-DPC interface, section 4, gives the bit in full, with
-its collisions and its behaviour under each reset.
+ring cycles later before it takes the pass as free of overflow. The
+Biggar-DPC interface, section 4, gives the bit in full, with its
+collisions and its behaviour under each reset.
 
 Nothing else changes at the block's boundary. The ports, pins, outline,
 bump sites, supply grid, constraints and timing budgets, throughput and
 latency are B0's, and so are every other register and every result.
 The tiles and their views are B0's, unchanged. Inside the spine the
-three new flops are on scan chains, two on one of the core chains and
-one on the ring chain, so those chains are longer than B0's by the new
-flops and a tester must take B1's chain lengths. The chain ports of
-Table 9 are unchanged.
+three new flops are on scan chains, by clock domain, so three chains
+are one flop longer than B0's and a tester must take B1's chain lengths.
+Table 12 gives them. The chain ports of Table 9 are unchanged.
+
+=====  ==============  =========  =========
+Chain  Clock           B0 length  B1 length
+=====  ==============  =========  =========
+33     ``clk``         588        589
+34     ``clk``         589        590
+37     ``ring_clk``    150        151
+=====  ==============  =========  =========
