@@ -1,32 +1,45 @@
 ..
    ======================================================================
-   closure.rst    closure note of revisions A0, B0 and C0
+   closure.rst    closure note of revisions A0, B0, C0 and B1
    ======================================================================
 
-##################################
-Closure note, A0, B0 and C0
-##################################
+######################################
+Closure note, A0, B0, C0 and B1
+######################################
 
 1 Verdicts
 ==========
 
-Both revisions of the cluster and its 1.0 GHz grade are signed off at
-both levels. Table 1 gives the verdict of each sign-off configuration in
-the two release runs, each ``make signoff`` from a fresh clone with an
-empty build folder followed by ``signoff run --release``: release 1.0
-from commit dccdfef, and release 1.1 from commit 244e159, which added C0
-and ran A0 and B0 again.
+The three revisions of the cluster, its 1.0 GHz grade and the B1 top
+are signed off. Table 1 gives the verdict of each sign-off configuration
+in the three release runs, each ``make signoff`` from a fresh clone with
+an empty build folder followed by ``signoff run --release``: release 1.0
+from commit dccdfef, release 1.1 from commit 244e159, which added C0,
+and release 1.2 from commit 0131975, which added B1. Each later release
+ran the earlier configurations again.
 
-==============  ==================  ==============  ==============  ==============
-Revision        Level               Verdict         Runs, 1.0       Runs, 1.1
-==============  ==================  ==============  ==============  ==============
-A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57
-A0              ``dpc``             SIGNOFF PASS    35, 39          58
-B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61
-B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62
-C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63
-C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64
-==============  ==================  ==============  ==============  ==============
+==============  ==================  ==============  ==============  ==============  ==============
+Revision        Level               Verdict         Runs, 1.0       Runs, 1.1       Runs, 1.2
+==============  ==================  ==============  ==============  ==============  ==============
+A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57              72
+A0              ``dpc``             SIGNOFF PASS    35, 39          58              73
+B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61              76
+B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62              77
+C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63          74
+C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64          75
+B1              ``dpc_b1``          SIGNOFF PASS    --              --              78, 79
+==============  ==================  ==============  ==============  ==============  ==============
+
+In release 1.2, A0, B0 and C0 wrote the figures of release 1.1 to the
+run record unchanged, and their DEF, netlist, GDS, parasitics and views
+came out byte for byte as those of the release 1.1 build. The keys of
+the A0 tile's stages are those of release 1.1. The other levels' keys
+differ between the two builds, because the top's keys name the tile
+abstract by its full path, B0's ECO keys read the sign-off command's
+parasitics, whose header holds the date of the run, and the C0 keys
+read the C0 grid settings, whose one comment changed after release 1.1,
+and the C0 tile's finish script, which now removes only the pin band
+that the floorplan drew (run 65).
 
 In release 1.1, A0 and B0 gave the figures of release 1.0 at every
 level. Their stage inputs are those of release 1.0 but for the GDS
@@ -159,7 +172,80 @@ levels' grid settings. The tile's drop fell from 0.77% to 0.75% with
 it. Hold and slew were met by the flow under B0's rules, so C0 has no
 ECO.
 
-7 What failed or went unchecked
+7 Revision B1
+=============
+
+B1 adds ERROR bit 3, OVERFLOW, as a functional ECO on B0's routed top
+(specification, section 14). Its tiles are B0's, and its verdict is
+SIGNOFF PASS. Table 6 gives its figures from the release run, ``make
+signoff`` from a fresh clone of commit 0131975, and ``signoff run
+--release`` on ``dpc_b1`` in the same clone.
+
+==================================  ==============  ==================  ==================
+Figure                              Limit           B0, ``dpc_b0``      B1, ``dpc_b1``
+==================================  ==============  ==================  ==================
+Verdict, runs                       SIGNOFF PASS    PASS, 77            PASS, 78 and 79
+Setup at SS                         not negative    +148.2 ps           +106.2 ps
+Flat setup, top with tiles          not negative    +129.2 ps           +102.6 ps
+Hold at FF, 10 ps uncertainty       not negative    +10.4 ps            +10.65 ps
+Flat hold, top with tiles           not negative    +11.6 ps            +11.8 ps (FF)
+Worst transition at SS              90 ps           84.2 ps             87.4 ps
+Clock pin slew at SS, flat          80 ps           47.7 ps             56.0 ps
+Static drop, worse rail             2.1%            2.03% (VSS)         2.03% (VSS)
+Power in the workload               --              361 mW              361.5 mW
+Hold buffers, share of cell area    at most 8%      2.66%               2.82%
+SLVT cells, share of cells          at most 35%     1.40%               1.41%
+Instances touched, against B0       at most 1%      --                  74 of 17,280, 0.43%
+==================================  ==============  ==================  ==================
+
+The flat, clock, share and touched figures are the project's own
+checks, the rest the sign-off command's. The ECO copied 22 cells from
+the resynthesized netlist: the three new scan flops, the 31-bit compare
+with ``res_ready``, and the set, clear, refresh and read gates. The
+slew repair of the new nets added 51 buffers, most of them on the
+compare's taps of the port register's weak flops, and resized 8 of the
+copied gates. One gate of B0, the old driver of the ring answer's bit
+3, was removed. No cell of B0 was resized or moved, and the tiles'
+masters and places are B0's.
+
+Table 7 gives the slack of the paths that the flag loads, by the
+router's extraction at SS, before and after the ECO.
+
+==========================================  =============  ============
+Path                                        B0             B1
+==========================================  =============  ============
+Collector's read path (res_data[*]/D)       +160.5 ps      +149.7 ps
+Result output ports (res_data[*])           +154.6 ps      +136.2 ps
+res_ready to OVERFLOW                       --             +102.8 ps
+==========================================  =============  ============
+
+The level's worst setup path is now the new one, from ``res_ready``
+through the compare's last gate to OVERFLOW. Hold at FF is unchanged,
+and the new flops' clock pins have the worst clock slew of the level,
+since each joins an existing leaf of the tree.
+
+The sign-off command proved the B1 netlist equal to the patched RTL's
+synthesized netlist (``equiv``) and matched it with the patched RTL
+(``rtl``), with the scan enable held at 0. Its frozen check held B0's
+ports, pins, pin order, outline, clock tree, placement and the M8 to M9
+mesh, with the three new flops and the removed gate as its only
+exceptions, which match the ECO's log of changes. The project's grid
+comparison found every supply wire, via and pin below M8 equal to B0's.
+The three new flops join the spine's chains by clock domain: the two on
+``clk`` after their twins in chains 33 and 34, and the mirror bit on
+``ring_clk`` in the ring chain 37. The floorplan check found every scan
+link on one clock, and the scan shift passed through all 38 chains.
+
+B1's bench is the locked bench with a patch that changes only the ERROR
+expectations and adds the overflow run. The locked bench on B1's RTL
+failed in 5 of its 11 runs, at exactly the ERROR checks that the patch
+changes, and the patched bench's overflow checks failed on B0's routed
+netlists, at the 11 checks that expect OVERFLOW (run record "B1
+bench"). The patched bench passes all 12 runs on B1, and coverage and
+mutants meet A0's bars, with both drawn mutants of the new logic
+killed.
+
+8 What failed or went unchecked
 ===============================
 
 - In the release 1.0 run, the own checks of B0 stopped at the scan shift,
@@ -189,5 +275,28 @@ ECO.
   under the same bumps would fail it.
 - The own checks take 45 to 57 minutes for each revision, which is most
   of the 194 minutes of the release 1.1 run.
+- The first two B1 ECO runs (66 and 67) placed the compare's gates far
+  from the port register and missed the 90 ps transition by up to
+  366 ps. Run 68 places each new cell between its input drivers and
+  output loads and repairs the new nets' slew (run record "B1, the
+  functional ECO on B0").
+- The plan expected about 30 cells for B1. The copy is 22, but the slew
+  repair of the compare's taps added 51 buffers, so B1 touched 74
+  instances, inside the budget of 172.
+- The router's extraction reads two new B1 nets at 99.9 and 93.9 ps,
+  where the sign-off command's reads them under 90 ps. Only the
+  command's extraction is judged.
+- A first partial sign-off run of B1's function group ran the locked
+  bench, because the patched copies in the build folder were older than
+  the bench patch, and failed. The sign-off command builds nothing, so
+  the copies must be made before a run. ``make signoff`` makes them in
+  the B1 build step, ahead of the run.
+- B1's overflow run meets a set and a clear in one cycle by timing a
+  ring write from the ports. It rests on the SHAPE and ERROR writes
+  taking the same path, which the interface states but no test checks.
+- The routed checks of B1 reuse B0's sessions and print B0's wording
+  (buffers "new in B0", the touched count against A0 and 4%). B1's 1%
+  count is its own touched check. Changed fill is reported there and
+  not counted.
 - Every timing, power and drop figure rests on the memories' typical
   views and is an estimate.

@@ -193,30 +193,30 @@ the flag's behaviour under each reset were found consistent. Table 3
 gives the faults, with the sections of the specification that fix them
 and the checks and runs that cover them.
 
-===  ============================================  ========  ======================================  ========================================
-No.  Failing case                                  Severity  Fix, with its section                   Test or run
-===  ============================================  ========  ======================================  ========================================
-B1-1 A flag computed from the value loaded into    high      OVERFLOW is set from the port           The touched check of B1's own checks
-     the result port register would have the                 register's outputs, the output valid    (74 of 17,280 instances, 0.43%), and
-     collector's entry multiplexer in its fan-in             and res_ready at the transfer edge.     the slack of the collector's read path
-     cone, about 1,300 cells against the 172 that            The ECO copies 22 cells and stops       and of the result ports before and after
-     1% allows, and would load the top's worst               above 30 (14.2, 14.3).                  the ECO (run record "B1, the functional
-     placed path.                                                                                    ECO on B0", Table 2).
-B1-2 The locked bench transfers both infinities,   high      B1's bench patch changes only what      The locked bench run on B1's RTL, failing
-     expects ERROR to read 0x3 and clears it with            B1's register description changes and   exactly at the changed ERROR checks, and
-     0x7, so it fails on B1, and a patch that                adds the overflow tests. The locked     the patched bench's overflow tests run
-     only adds tests fails too.                              bench still judges A0, B0 and C0        on B0 and failing (run record "B1
-                                                             (14.4).                                 bench").
-B1-3 Stitching the ring-side mirror bit into the   medium    New flops are stitched by clock         The floorplan check's chain-clocks item
-     nearest chain would put a ring_clk flop on a            domain, each after a twin of its own    on B1, with the bad case of a ring flop
-     core chain, where a hold miss of about 0.5 ns           clock, and the chain check compares     joined to a core chain, and scan shift
-     of skew goes unseen in shift.                           each link's clock (14.3).               through every B1 chain (38 chains).
-B1-4 Frozen placement fails on a start cell that   low       Removed cells and resized cells that    The B1 sign-off run's frozen check with
-     moves, and resized cells may move.                      move stand under the configuration's    the exceptions, against the ECO's log of
-                                                             exceptions with their reasons (14.3).   changes: 3 flops added to the clock
-                                                                                                     tree, 1 gate removed, none resized or
-                                                                                                     moved.
-===  ============================================  ========  ======================================  ========================================
+====  ============================================  ========  ======================================  ========================================
+No.   Failing case                                  Severity  Fix, with its section                   Test or run
+====  ============================================  ========  ======================================  ========================================
+B1-1  A flag computed from the value loaded into    high      OVERFLOW is set from the port           The touched check of B1's own checks
+      the result port register would have the                 register's outputs, the output valid    (74 of 17,280 instances, 0.43%), and
+      collector's entry multiplexer in its fan-in             and res_ready at the transfer edge.     the slack of the collector's read path
+      cone, about 1,300 cells against the 172 that            The ECO copies 22 cells and stops       and of the result ports before and after
+      1% allows, and would load the top's worst               above 30 (14.2, 14.3).                  the ECO (run record "B1, the functional
+      placed path.                                                                                    ECO on B0", Table 2).
+B1-2  The locked bench transfers both infinities,   high      B1's bench patch changes only what      The locked bench run on B1's RTL, failing
+      expects ERROR to read 0x3 and clears it with            B1's register description changes and   exactly at the changed ERROR checks, and
+      0x7, so it fails on B1, and a patch that                adds the overflow tests. The locked     the patched bench's overflow tests run
+      only adds tests fails too.                              bench still judges A0, B0 and C0        on B0 and failing (run record "B1
+                                                              (14.4).                                 bench").
+B1-3  Stitching the ring-side mirror bit into the   medium    New flops are stitched by clock         The floorplan check's chain-clocks item
+      nearest chain would put a ring_clk flop on a            domain, each after a twin of its own    on B1, with the bad case of a ring flop
+      core chain, where a hold miss of about 0.5              clock, and the chain check compares     joined to a core chain, and scan shift
+      ns of skew goes unseen in shift.                        each link's clock (14.3).               through every B1 chain (38 chains).
+B1-4  Frozen placement fails on a start cell that   low       Removed cells and resized cells that    The B1 sign-off run's frozen check with
+      moves, and resized cells may move.                      move stand under the configuration's    the exceptions, against the ECO's log of
+                                                              exceptions with their reasons (14.3).   changes: 3 flops added to the clock
+                                                                                                      tree, 1 gate removed, none resized or
+                                                                                                      moved.
+====  ============================================  ========  ======================================  ========================================
 
 
 4 Coverage

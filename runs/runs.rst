@@ -147,6 +147,21 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 71     dpc_b1    3      sign-off,      --        --         --        --        --        --    --           b1_bench
                         gate
                         simulation
+72     dpc_tile  3      sign-off,      +171.8    0          +7.5      +255.4    0         0     3,538.2      closure
+                        release 1.2
+73     dpc       3      sign-off,      +148.2    0          +11.4     --        0         0     2,389.1      closure
+                        release 1.2
+74     dpc_tile  3      sign-off,      +50.4     0          +6.1      +139.1    0         0     3,624.3      closure
+       _c0              release 1.2
+75     dpc_c0    3      sign-off,      +88.7     0          +9.4      --        0         0     2,611.0      closure
+                        release 1.2
+76     dpc_tile  3      sign-off,      +171.8    0          +9.95     +255.4    0         0     3,550.9      closure
+       _b0              release 1.2
+77     dpc_b0    3      sign-off,      +148.2    0          +10.4     --        0         0     2,389.4      closure
+                        release 1.2
+78     dpc_b1    3      sign-off,      +106.2    0          +10.65    --        0         0     2,396.2      closure
+                        release 1.2
+79     dpc_b1    3      --release      +106.2    0          +10.65    --        0         0     2,396.2      closure
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -281,3 +296,10 @@ Notes on the rows:
   deck groups. Run 71 passed the gate simulation of B1's bench on the
   routed netlist, after a first function run had read copies of the
   bench older than its patch.
+- Runs 72 to 78 are the sign-off runs of ``make signoff`` with
+  ``--record`` for release 1.2, run once, whole, in a fresh clone of
+  commit 0131975 with an empty build folder (175 minutes). Run 79 is
+  ``signoff run --release`` on ``dpc_b1`` in the same clone. A0, B0 and
+  C0 wrote the figures of release 1.1 to ``runs/signoff.csv`` unchanged,
+  and their DEF, netlist, GDS, parasitics and views are those of the
+  release 1.1 build byte for byte.

@@ -49,6 +49,31 @@ dpc_b0,setup_slack_ns,0.148157
 dpc_b0,synth_cells,9722
 dpc_b0,timed_endpoints,15537
 dpc_b0,wire_length_um,282132
+dpc_b1,bench_cycles,12461
+dpc_b1,bench_latency_mxint2,6
+dpc_b1,bench_latency_mxint4,7
+dpc_b1,bench_latency_mxint8,9
+dpc_b1,bench_macs_per_cycle_mxint2,768
+dpc_b1,bench_macs_per_cycle_mxint4,384
+dpc_b1,bench_macs_per_cycle_mxint8,192
+dpc_b1,bench_short_row_cycles_mxint2,24
+dpc_b1,bench_short_row_cycles_mxint4,24
+dpc_b1,bench_short_row_cycles_mxint8,24
+dpc_b1,bench_workload_from_ns,4661
+dpc_b1,bench_workload_to_ns,13805
+dpc_b1,cell_area_um2,2396.19
+dpc_b1,core_area_um2,8202.18
+dpc_b1,die_area_um2,92395.2
+dpc_b1,excepted_endpoints,804
+dpc_b1,exceptions,24
+dpc_b1,hold_slack_ns,0.010654
+dpc_b1,max_delays_ns,11.111
+dpc_b1,period_ns,1.111
+dpc_b1,power_mw,361.538
+dpc_b1,setup_slack_ns,0.106225
+dpc_b1,synth_cells,9758
+dpc_b1,timed_endpoints,15549
+dpc_b1,wire_length_um,284168
 dpc_c0,bench_cycles,12471
 dpc_c0,bench_latency_mxint2,6
 dpc_c0,bench_latency_mxint4,7
