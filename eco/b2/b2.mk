@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# b2.mk    revision B2, spare cells in the tile and the spine
+# ----------------------------------------------------------------------
+
+# B2 puts spare clusters into the free sites of B0's routed tile and of
+# B1's routed top, which reads B2's tile views. Function, constraints
+# and chain ports are B1's.
+
+include tools/b2.mk
+
+# ----------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------
+
+dpc_tile_b2_BLOCK     := dpc_tile
+dpc_tile_b2_TOP       := $(dpc_tile_TOP)
+dpc_tile_b2_MACROS    := $(dpc_tile_MACROS)
+dpc_tile_b2_LEF       := $(dpc_tile_LEF)
+dpc_tile_b2_LIB       := $(dpc_tile_LIB)
+dpc_tile_b2_SDC       := $(dpc_tile_b0_SDC)
+dpc_tile_b2_SDC_MODES := $(dpc_tile_b0_SDC_MODES)
+
+$(BUILD)/dpc_tile_b2/finish.odb: $(BUILD)/dpc_tile_b0/finish.odb $(dpc_tile_b2_SDC_MODES) FORCE
+	$(call keyed,$(BUILD)/dpc_tile_b2/finish.key,$(BUILD)/dpc_tile_b0/finish.key eco/b2/spares.tcl eco/b2/tile.tcl \
+	  $(sort $(wildcard flow/lib/*.tcl)) $(dpc_tile_b2_SDC_MODES) $(dpc_tile_b2_LEF) $(dpc_tile_b2_LIB) \
+	  $(BUILD)/dpc_tile/scan_chains.txt tools/tools.mk tools/b2.mk tools/hooks.tcl,\
+	  $(dpc_tile_b2_TOP) $(dpc_tile_b2_MACROS) $(LAYOUT_VERSION),\
+	  $(call b2_spares,dpc_tile_b2,$<,eco/b2/tile.tcl,$(BUILD)/dpc_tile/scan_chains.txt))
+$(BUILD)/dpc_tile_b2/finish.def $(BUILD)/dpc_tile_b2/finish.v $(BUILD)/dpc_tile_b2/scan_chains.txt: $(BUILD)/dpc_tile_b2/finish.odb ;
+
+# Abstract, timing views and parasitics of the B2 tile, for B2's top
+dpc_tile_b2_VIEWS := $(BUILD)/dpc_tile_b2/views
+
+$(dpc_tile_b2_VIEWS)/dpc_tile_%.lib: $(BUILD)/dpc_tile_b2/finish.odb FORCE
+	$(call keyed,$(dpc_tile_b2_VIEWS)/$*.key,$(BUILD)/dpc_tile_b2/finish.key flow/stages/views.tcl \
+	  $(sort $(wildcard flow/lib/*.tcl)) $(dpc_tile_b2_SDC) $(dpc_tile_b2_LIB) tools/tools.mk tools/hooks.tcl,\
+	  $* $(LAYOUT_VERSION),\
+	  $(call views,dpc_tile_b2,$*,$<))
+$(dpc_tile_b2_VIEWS)/dpc_tile.lef $(dpc_tile_b2_VIEWS)/dpc_tile.spef: $(dpc_tile_b2_VIEWS)/dpc_tile_SS.lib ;
+
+# ----------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------
+
+dpc_b2_BLOCK     := dpc
+dpc_b2_TOP       := $(dpc_TOP)
+dpc_b2_MACROS    := $(dpc_MACROS)
+dpc_b2_LEF       := $(abspath $(dpc_tile_b2_VIEWS)/dpc_tile.lef)
+dpc_b2_LIB       := $(dpc_tile_b2_VIEWS)/dpc_tile_SS.lib
+dpc_b2_GDS       := $(abspath $(BUILD)/dpc_tile_b2/finish.gds)
+dpc_b2_SDC       := $(dpc_b0_SDC)
+dpc_b2_SDC_MODES := $(dpc_b0_SDC_MODES)
+dpc_b2_DESIGN    := designs/dpc_b2.json
+
+$(BUILD)/dpc_b2/finish.odb: $(BUILD)/dpc_b1/finish.odb $(dpc_b2_SDC_MODES) FORCE | b2-tile-views
+	$(call keyed,$(BUILD)/dpc_b2/finish.key,$(BUILD)/dpc_b1/finish.key eco/b2/spares.tcl eco/b2/spine.tcl \
+	  $(sort $(wildcard flow/lib/*.tcl)) $(dpc_b2_SDC_MODES) $(dpc_b2_LEF) $(dpc_b2_LIB) \
+	  $(BUILD)/dpc_b1/scan_chains.txt tools/tools.mk tools/b2.mk tools/hooks.tcl,\
+	  $(dpc_b2_TOP) $(dpc_b2_MACROS) $(LAYOUT_VERSION),\
+	  $(call b2_spares,dpc_b2,$<,eco/b2/spine.tcl,$(BUILD)/dpc_b1/scan_chains.txt))
+$(BUILD)/dpc_b2/finish.def $(BUILD)/dpc_b2/finish.v $(BUILD)/dpc_b2/scan_chains.txt: $(BUILD)/dpc_b2/finish.odb ;
+$(BUILD)/dpc_b2/finish.gds: | $(BUILD)/dpc_tile_b2/finish.gds
+
+$(eval $(call top_views_rule,dpc_b2))
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+.PHONY: b2 b2-tile b2-tile-views b2-top b2-top-views b2-picture
+b2: b2-tile b2-top b2-top-views
+b2-tile-views: $(foreach corner,$(VIEW_CORNERS),$(dpc_tile_b2_VIEWS)/dpc_tile_$(corner).lib) \
+               $(dpc_tile_b2_VIEWS)/dpc_tile.lef $(dpc_tile_b2_VIEWS)/dpc_tile.spef
+b2-tile: $(BUILD)/dpc_tile_b2/finish.gds b2-tile-views
+b2-top: $(BUILD)/dpc_b2/finish.gds
+b2-top-views: $(call level_views,dpc_b2,dpc)

@@ -1,0 +1,501 @@
+# ----------------------------------------------------------------------
+# spares.tcl    spare clusters put into a routed level
+# ----------------------------------------------------------------------
+
+source flow/lib/flow.tcl
+
+open_corners SS FF
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------
+
+# Instance names without the escapes of their brackets
+proc plain_name {inst} {
+    return [string map {\\ ""} [$inst getName]]
+}
+
+proc is_flop {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# Scan flops whose name matches any of the patterns and none of the
+# exclusions
+proc region_flops {patterns {exclusions {}}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_flop $inst]} continue
+        set name [plain_name $inst]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set match 1
+            }
+        }
+        foreach pattern $exclusions {
+            if {[string match $pattern $name]} {
+                set match 0
+            }
+        }
+        if {$match} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        fail "spares: no flop matches $patterns"
+    }
+    return $found
+}
+
+# Mean place of instances, in um
+proc centroid {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] left bottom
+        set x [expr {$x + $left}]
+        set y [expr {$y + $bottom}]
+    }
+    set count [llength $insts]
+    return [list [expr {$x / $count / $::micron}] [expr {$y / $count / $::micron}]]
+}
+
+proc span {insts axis} {
+    set values [lmap inst $insts {lindex [$inst getLocation] $axis}]
+    return [list [expr {[tcl::mathfunc::min {*}$values] / double($::micron)}] \
+                 [expr {[tcl::mathfunc::max {*}$values] / double($::micron)}]]
+}
+
+# The root port of a clock net and whether a clock gate lies between,
+# traced up through the tree's buffers and gates
+proc clock_root {net} {
+    set gated 0
+    for {set depth 0} {$depth < 40} {incr depth} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                return [list [$term getName] $gated]
+            }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list "" $gated]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gated 1
+            set input [$driver findITerm CLK]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set input [$driver findITerm A]
+        } else {
+            return [list "" $gated]
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            return [list "" $gated]
+        }
+    }
+    return [list "" $gated]
+}
+
+# Manhattan distance in um from an instance to a point
+proc distance_to {inst x y} {
+    lassign [$inst getLocation] left bottom
+    return [expr {abs($left / double($::micron) - $x) + abs($bottom / double($::micron) - $y)}]
+}
+
+# The scan load that a flop's output drives: the next flop's SI or the
+# chain's scan-out buffer
+proc scan_load {flop} {
+    set loads {}
+    foreach term [[[$flop findITerm QN] getNet] getITerms] {
+        set inst [$term getInst]
+        if {([is_flop $inst] && [[$term getMTerm] getName] eq "SI") \
+            || [string match scan_out_*_buffer [$inst getName]]} {
+            lappend loads $term
+        }
+    }
+    return $loads
+}
+
+# Leaf nets that may clock a spare flop: every load a clock pin of a
+# scan flop of the level's own register tree, so never a memory's clock
+# net, a tile's clock, a trunk, a clock gate's input or a synchronizer
+set leaves [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set sinks {}
+    set other 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        if {[is_flop [$term getInst]] && [[$term getMTerm] getName] eq "CLK"} {
+            lappend sinks [$term getInst]
+        } else {
+            incr other
+        }
+    }
+    if {$other || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
+    lassign [clock_root $net] root gated
+    if {$root eq ""} continue
+    dict set leaves [$net getName] [list $net $root $gated $sinks]
+}
+puts "spares: [dict size $leaves] leaf nets may take a spare flop"
+
+# ----------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------
+
+# The level's plan names each cluster, the logic it serves, its place
+# and its mix as kind and count, a flop's kind as the clock it needs
+# (ROOT:gated, ROOT:ungated or ROOT:any)
+set spare_masters {
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2  NOR2x1_ASAP7_75t_R
+    inv   INVx2_ASAP7_75t_R
+    aoi22 AOI22xp5_ASAP7_75t_R
+    oai22 OAI22xp5_ASAP7_75t_R
+    xnor2 XNOR2x2_ASAP7_75t_R
+    buf   BUFx4_ASAP7_75t_R
+    flop  SDFHx1_ASAP7_75t_R
+    tiehi TIEHIx1_ASAP7_75t_R
+    tielo TIELOx1_ASAP7_75t_R
+}
+
+# Inputs of each gate go to the tie that keeps its output quiet
+set tie_of {
+    nand2 tielo
+    nor2  tiehi
+    inv   tielo
+    aoi22 tielo
+    oai22 tiehi
+    xnor2 tielo
+    buf   tielo
+}
+
+set clusters {}
+proc cluster {name region x y mix} {
+    lappend ::clusters [list $name $region $x $y $mix]
+}
+source $::env(SPARE_PLAN)
+puts "spares: [llength $clusters] clusters planned"
+
+# ----------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------
+
+set start_master [dict create]
+set start_status [dict create]
+set start_place  [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set start_master [$inst getName] [[$inst getMaster] getName]
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+    dict set start_place  [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Cells and ties
+# ----------------------------------------------------------------------
+
+set database [ord::get_db]
+proc new_cell {name kind} {
+    set master [$::database findMaster [dict get $::spare_masters $kind]]
+    if {$master eq "NULL"} {
+        fail "spares: no master [dict get $::spare_masters $kind]"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    if {$inst eq "NULL"} {
+        fail "spares: $name exists already"
+    }
+    return $inst
+}
+
+set added   {}
+set touched [dict create]
+set used_leaves [dict create]
+set linked  {}
+set report  {}
+foreach entry $clusters {
+    lassign $entry name region x y mix
+    set cells {}
+
+    set ties [dict create]
+    foreach kind {tiehi tielo} {
+        set tie [new_cell spare_${name}_${kind}_1 $kind]
+        set net [odb::dbNet_create $block spare_${name}_${kind}]
+        [$tie findITerm [expr {$kind eq "tiehi" ? "H" : "L"}]] connect $net
+        dict set ties $kind $net
+        dict set touched [$net getName] $net
+        lappend cells $tie
+    }
+
+    set numbers [dict create]
+    set flops   {}
+    foreach {kind count} $mix {
+        for {set index 0} {$index < $count} {incr index} {
+            if {[string match *:* $kind]} {
+                lappend flops $kind
+                continue
+            }
+            dict incr numbers $kind
+            set number [dict get $numbers $kind]
+            set inst [new_cell spare_${name}_${kind}_$number $kind]
+            set tie [dict get $ties [dict get $tie_of $kind]]
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal]} {
+                    $term connect $tie
+                }
+            }
+            lappend cells $inst
+        }
+    }
+
+    # Each flop takes a free leaf of its clock and follows a flop of that
+    # leaf in its chain. The flop it follows and the link it takes over
+    # should lie near the cluster, and the flop's output should drive
+    # few gates, since its net takes the new scan link's wire as well:
+    # each further gate counts as this many um of distance.
+    set spare_load_cost 4.0
+    set leaf_names {}
+    foreach wanted $flops {
+        lassign [split $wanted :] want_root want_gating
+        set best ""
+        set best_distance 1e12
+        dict for {leaf_name leaf} $leaves {
+            lassign $leaf net root gated sinks
+            if {$root ne $want_root || [dict exists $used_leaves $leaf_name]} continue
+            if {$want_gating eq "gated" && !$gated} continue
+            if {$want_gating eq "ungated" && $gated} continue
+            foreach sink $sinks {
+                set loads [scan_load $sink]
+                if {[llength $loads] != 1} continue
+                set next [[lindex $loads 0] getInst]
+                set distance [expr {[distance_to $sink $x $y] + [distance_to $next $x $y] \
+                    + $spare_load_cost * ([llength [[[$sink findITerm QN] getNet] getITerms]] - 2)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $leaf_name $sink]
+                }
+            }
+        }
+        if {$best eq ""} {
+            fail "spares: no free $wanted leaf for cluster $name"
+        }
+        lassign $best leaf_name twin
+        lassign [dict get $leaves $leaf_name] leaf_net root gated
+        dict set used_leaves $leaf_name $name
+        set kind [expr {$gated ? "gflop" : "flop"}]
+        dict incr numbers $kind
+        set number [dict get $numbers $kind]
+        set flop [new_cell spare_${name}_${kind}_$number flop]
+
+        set next   [lindex [scan_load $twin] 0]
+        set source [[$twin findITerm QN] getNet]
+        set output [odb::dbNet_create $block spare_${name}_${kind}_${number}_scan]
+        $next disconnect
+        $next connect $output
+        [$flop findITerm SI]  connect $source
+        [$flop findITerm QN]  connect $output
+        [$flop findITerm CLK] connect $leaf_net
+        [$flop findITerm SE]  connect [[$twin findITerm SE] getNet]
+        [$flop findITerm D]   connect [dict get $ties tielo]
+        foreach net [list $source $output $leaf_net [[$twin findITerm SE] getNet]] {
+            dict set touched [$net getName] $net
+        }
+        lappend linked [list [plain_name $twin] spare_${name}_${kind}_$number]
+        lappend leaf_names "$leaf_name ($root[expr {$gated ? ", gated" : ""}])"
+        lappend cells $flop
+    }
+
+    # Cells start in a short row at the cluster's place, and the
+    # legalizer takes them to the nearest free sites
+    set offset 0
+    foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {round($x * $micron) + $offset}] [expr {round($y * $micron)}]
+        $inst setPlacementStatus PLACED
+        set offset [expr {$offset + $width}]
+        if {$offset > 6 * $micron} {
+            set offset 0
+            set y [expr {$y + 0.27}]
+        }
+    }
+    lappend added {*}$cells
+    lappend report [list $name $region [llength $cells] $leaf_names $cells]
+}
+
+foreach inst $added {
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] eq "SIGNAL" && [$term getNet] eq "NULL" && [$term isInputSignal]} {
+            fail "spares: input [$inst getName]/[[$term getMTerm] getName] is open"
+        }
+    }
+}
+puts "spares: [llength $added] cells in [llength $clusters] clusters, [llength $linked] flops stitched"
+if {[llength $added] > $spare_limit} {
+    fail "spares: [llength $added] cells, more than the limit of $spare_limit"
+}
+
+# ----------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------
+
+# Each spare flop stands after the flop of its leaf that it follows
+set source [open $::env(ECO_CHAINS)]
+set lines  [split [string trimright [read $source] \n] \n]
+close $source
+set chains {}
+foreach line $lines {
+    if {[string index $line 0] eq "#"} {
+        lappend chains [list header $line]
+    } elseif {[lindex $line 0] eq "chain"} {
+        lappend chains [list chain $line]
+    } else {
+        lappend chains [list flop $line]
+    }
+}
+foreach link $linked {
+    lassign $link twin flop
+    set index [lsearch -exact -index 1 $chains $twin]
+    if {$index < 0} {
+        fail "spares: $twin is on no chain"
+    }
+    set chains [linsert $chains [expr {$index + 1}] [list flop $flop]]
+    for {set header $index} {[lindex $chains $header 0] ne "chain"} {incr header -1} {}
+    lassign [lindex $chains $header 1] - number in out length inversions
+    lset chains $header [list chain "chain $number $in $out [incr length] [incr inversions]"]
+}
+set file [open $flow_dir/scan_chains.txt w]
+foreach entry $chains {
+    puts $file [lindex $entry 1]
+}
+close $file
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# Only the spares are legalized into free sites. Every other cell is
+# locked for the placer and takes back its status after, and the spares
+# are then fixed in place.
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+        $inst setPlacementStatus [dict get $start_status $name]
+    }
+}
+foreach inst $added {
+    $inst setPlacementStatus FIRM
+    if {![is_flop $inst]} {
+        $inst setDoNotTouch 1
+    }
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------
+
+# The new nets and the existing nets that gained a pin (clock leaves,
+# scan enables and the chain links that now feed a spare) are routed;
+# every other wire stays
+set rerouted 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+global_route -end_incremental -congestion_report_file $flow_reports/spares.congestion.rpt
+
+detailed_route \
+    -output_drc      $flow_reports/spares.drc.rpt \
+    -droute_end_iter 64
+set antennas [check_antennas -report_file $flow_reports/spares.antenna.rpt]
+
+# ----------------------------------------------------------------------
+# Change against the start
+# ----------------------------------------------------------------------
+
+set resized 0
+set moved   0
+set removed 0
+foreach name [dict keys $start_master] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr removed
+        continue
+    }
+    if {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_place $name]} {
+        incr moved
+    }
+}
+set summary [format "spares.change: %d cells added, %d removed, %d resized, %d moved, %d nets routed, of %d start instances" \
+    [llength $added] $removed $resized $moved $rerouted [dict size $start_master]]
+puts $summary
+if {$removed || $resized || $moved} {
+    fail "spares: the start changed ($removed removed, $resized resized, $moved moved)"
+}
+
+set file [open $flow_reports/spares.rpt w]
+puts $file $summary
+puts $file [format "%-8s %-28s %6s %9s %9s  %s" cluster region cells x_um y_um "flop leaves"]
+foreach entry $report {
+    lassign $entry name region count leaf_names cells
+    lassign [centroid $cells] x y
+    puts $file [format "%-8s %-28s %6d %9.2f %9.2f  %s" $name $region $count $x $y [join $leaf_names ", "]]
+}
+foreach link $linked {
+    puts $file "stitched [lindex $link 1] after [lindex $link 0]"
+}
+close $file
+
+# ----------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------
+
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+check_constraints
+check_macros
+check_supply
+check_port_buffers
+check_filled_rows
+check_route_report $flow_reports/spares.drc.rpt
+if {$antennas > 0} {
+    fail "$antennas antenna violations, see $flow_reports/spares.antenna.rpt"
+}
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+save_stage
+extract_wires
+report_stage
+report_hold_buffers
+report_timing_summary spares.after
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $flow_reports/spares.after.electrical.rpt
