@@ -8,6 +8,8 @@
 
 include tools/b2.mk
 
+B2_SCRIPTS := eco/b2/spares.tcl eco/b2/splice.py eco/b2/finish.tcl flow/dpc_tile/setup.tcl flow/dpc/setup.tcl
+
 # ----------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------
@@ -21,11 +23,11 @@ dpc_tile_b2_SDC       := $(dpc_tile_b0_SDC)
 dpc_tile_b2_SDC_MODES := $(dpc_tile_b0_SDC_MODES)
 
 $(BUILD)/dpc_tile_b2/finish.odb: $(BUILD)/dpc_tile_b0/finish.odb $(dpc_tile_b2_SDC_MODES) FORCE
-	$(call keyed,$(BUILD)/dpc_tile_b2/finish.key,$(BUILD)/dpc_tile_b0/finish.key eco/b2/spares.tcl eco/b2/tile.tcl \
+	$(call keyed,$(BUILD)/dpc_tile_b2/finish.key,$(BUILD)/dpc_tile_b0/finish.key $(B2_SCRIPTS) eco/b2/tile.tcl \
 	  $(sort $(wildcard flow/lib/*.tcl)) $(dpc_tile_b2_SDC_MODES) $(dpc_tile_b2_LEF) $(dpc_tile_b2_LIB) \
 	  $(BUILD)/dpc_tile/scan_chains.txt tools/tools.mk tools/b2.mk tools/hooks.tcl,\
 	  $(dpc_tile_b2_TOP) $(dpc_tile_b2_MACROS) $(LAYOUT_VERSION),\
-	  $(call b2_spares,dpc_tile_b2,$<,eco/b2/tile.tcl,$(BUILD)/dpc_tile/scan_chains.txt))
+	  $(call b2_spares,dpc_tile_b2,$(BUILD)/dpc_tile_b0/finish.def,eco/b2/tile.tcl,$(BUILD)/dpc_tile/scan_chains.txt))
 $(BUILD)/dpc_tile_b2/finish.def $(BUILD)/dpc_tile_b2/finish.v $(BUILD)/dpc_tile_b2/scan_chains.txt: $(BUILD)/dpc_tile_b2/finish.odb ;
 
 # Abstract, timing views and parasitics of the B2 tile, for B2's top
@@ -53,11 +55,11 @@ dpc_b2_SDC_MODES := $(dpc_b0_SDC_MODES)
 dpc_b2_DESIGN    := designs/dpc_b2.json
 
 $(BUILD)/dpc_b2/finish.odb: $(BUILD)/dpc_b1/finish.odb $(dpc_b2_SDC_MODES) FORCE | b2-tile-views
-	$(call keyed,$(BUILD)/dpc_b2/finish.key,$(BUILD)/dpc_b1/finish.key eco/b2/spares.tcl eco/b2/spine.tcl \
+	$(call keyed,$(BUILD)/dpc_b2/finish.key,$(BUILD)/dpc_b1/finish.key $(B2_SCRIPTS) eco/b2/spine.tcl \
 	  $(sort $(wildcard flow/lib/*.tcl)) $(dpc_b2_SDC_MODES) $(dpc_b2_LEF) $(dpc_b2_LIB) \
 	  $(BUILD)/dpc_b1/scan_chains.txt tools/tools.mk tools/b2.mk tools/hooks.tcl,\
 	  $(dpc_b2_TOP) $(dpc_b2_MACROS) $(LAYOUT_VERSION),\
-	  $(call b2_spares,dpc_b2,$<,eco/b2/spine.tcl,$(BUILD)/dpc_b1/scan_chains.txt))
+	  $(call b2_spares,dpc_b2,$(BUILD)/dpc_b1/finish.def,eco/b2/spine.tcl,$(BUILD)/dpc_b1/scan_chains.txt))
 $(BUILD)/dpc_b2/finish.def $(BUILD)/dpc_b2/finish.v $(BUILD)/dpc_b2/scan_chains.txt: $(BUILD)/dpc_b2/finish.odb ;
 $(BUILD)/dpc_b2/finish.gds: | $(BUILD)/dpc_tile_b2/finish.gds
 
@@ -74,3 +76,4 @@ b2-tile-views: $(foreach corner,$(VIEW_CORNERS),$(dpc_tile_b2_VIEWS)/dpc_tile_$(
 b2-tile: $(BUILD)/dpc_tile_b2/finish.gds b2-tile-views
 b2-top: $(BUILD)/dpc_b2/finish.gds
 b2-top-views: $(call level_views,dpc_b2,dpc)
+dpc_b2_TILE_RUN := dpc_tile_b2

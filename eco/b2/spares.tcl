@@ -3,11 +3,15 @@
 # ----------------------------------------------------------------------
 
 source flow/lib/flow.tcl
+source flow/$flow_block/setup.tcl
 
-open_corners SS FF
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+# The start is read from its DEF, with the level's own abstracts: the top
+# then sees the B2 tile's views in place of the ones its database holds
+read_lef -tech $::env(KIT_TECH_LEF)
+foreach file [concat $::env(KIT_CELL_LEF) $::env(FLOW_LEF)] {
+    read_lef -library $file
+}
+read_def $::env(FLOW_INPUT)
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -204,7 +208,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # ----------------------------------------------------------------------
 # Cells and ties
@@ -269,6 +272,7 @@ foreach entry $clusters {
     # few gates, since its net takes the new scan link's wire as well:
     # each further gate counts as this many um of distance.
     set spare_load_cost 4.0
+    set link_distance   15.0
     set leaf_names {}
     foreach wanted $flops {
         lassign [split $wanted :] want_root want_gating
@@ -315,9 +319,40 @@ foreach entry $clusters {
         foreach net [list $source $output $leaf_net [[$twin findITerm SE] getNet]] {
             dict set touched [$net getName] $net
         }
-        lappend linked [list [plain_name $twin] spare_${name}_${kind}_$number]
-        lappend leaf_names "$leaf_name ($root[expr {$gated ? ", gated" : ""}])"
+        lappend linked [list $twin spare_${name}_${kind}_$number]
+        lappend leaf_names [format "%s (%s%s; after a flop %.1f um away with %d loads)" $leaf_name $root \
+            [expr {$gated ? ", gated" : ""}] [distance_to $twin $x $y] [expr {[llength [$source getITerms]] - 2}]]
         lappend cells $flop
+
+        # A spare far from its chain neighbours takes a repeater at each end
+        # of its links: the weak flop then drives no long wire, and the
+        # neighbour's output, a functional net, takes only a short stub.
+        if {[distance_to $twin $x $y] > $link_distance} {
+            set links [dict create]
+            foreach side {in out} {
+                dict incr links link
+                set repeater [new_cell spare_${name}_link_[dict get $links link] buf]
+                set link_net [odb::dbNet_create $block spare_${name}_${kind}_${number}_$side]
+                if {$side eq "in"} {
+                    set term [$flop findITerm SI]
+                    $term disconnect
+                    [$repeater findITerm A] connect $source
+                    [$repeater findITerm Y] connect $link_net
+                    $term connect $link_net
+                    $repeater setLocation {*}[$twin getLocation]
+                    $repeater setPlacementStatus PLACED
+                    lappend added $repeater
+                } else {
+                    $next disconnect
+                    [$repeater findITerm A] connect $output
+                    [$repeater findITerm Y] connect $link_net
+                    $next connect $link_net
+                    lappend cells $repeater
+                }
+                dict set touched [$link_net getName] $link_net
+            }
+            lset leaf_names end "[lindex $leaf_names end], with repeaters"
+        }
     }
 
     # Cells start in a short row at the cluster's place, and the
@@ -369,9 +404,13 @@ foreach line $lines {
 }
 foreach link $linked {
     lassign $link twin flop
-    set index [lsearch -exact -index 1 $chains $twin]
+    # The tile's chain file names flops without escapes, the top's with
+    set index [lsearch -exact -index 1 $chains [plain_name $twin]]
     if {$index < 0} {
-        fail "spares: $twin is on no chain"
+        set index [lsearch -exact -index 1 $chains [$twin getName]]
+    }
+    if {$index < 0} {
+        fail "spares: [plain_name $twin] is on no chain"
     }
     set chains [linsert $chains [expr {$index + 1}] [list flop $flop]]
     for {set header $index} {[lindex $chains $header 0] ne "chain"} {incr header -1} {}
@@ -412,28 +451,6 @@ foreach inst $added {
 check_placement -verbose
 
 # ----------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------
-
-# The new nets and the existing nets that gained a pin (clock leaves,
-# scan enables and the chain links that now feed a spare) are routed;
-# every other wire stays
-set rerouted 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-global_route -end_incremental -congestion_report_file $flow_reports/spares.congestion.rpt
-
-detailed_route \
-    -output_drc      $flow_reports/spares.drc.rpt \
-    -droute_end_iter 64
-set antennas [check_antennas -report_file $flow_reports/spares.antenna.rpt]
-
-# ----------------------------------------------------------------------
 # Change against the start
 # ----------------------------------------------------------------------
 
@@ -454,7 +471,7 @@ foreach name [dict keys $start_master] {
     }
 }
 set summary [format "spares.change: %d cells added, %d removed, %d resized, %d moved, %d nets routed, of %d start instances" \
-    [llength $added] $removed $resized $moved $rerouted [dict size $start_master]]
+    [llength $added] $removed $resized $moved [dict size $touched] [dict size $start_master]]
 puts $summary
 if {$removed || $resized || $moved} {
     fail "spares: the start changed ($removed removed, $resized resized, $moved moved)"
@@ -469,33 +486,160 @@ foreach entry $report {
     puts $file [format "%-8s %-28s %6d %9.2f %9.2f  %s" $name $region $count $x $y [join $leaf_names ", "]]
 }
 foreach link $linked {
-    puts $file "stitched [lindex $link 1] after [lindex $link 0]"
+    puts $file "stitched [lindex $link 1] after [plain_name [lindex $link 0]]"
 }
 close $file
 
 # ----------------------------------------------------------------------
-# Fill and checks
+# Fill
 # ----------------------------------------------------------------------
 
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
-check_constraints
-check_macros
-check_supply
-check_port_buffers
-check_filled_rows
+# ----------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------
+
+# The new nets and the existing nets that gained a pin (clock leaves,
+# scan enables and the chain links that now feed a spare) lose their
+# wires. The placed design is written with every other wire as it was.
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+write_def $flow_dir/spares.placed.def
+
+# The router moves the wires of any net it may route, so every other
+# net is held: its wires become special wires, which the router keeps
+# and routes around. Only the touched nets are then routed, and their
+# wiring goes back into the placed design.
+set shape  [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+
+# Nets with wire on M1 or M2 over a spare are left free: the router
+# keeps their wires but may move them to make way into the spares' pins.
+# Their wiring, moved or not, comes from the routed design too.
+set bins [dict create]
+set bin_size [expr {2 * $micron}]
+set near_margin [expr {$micron / 5}]
+foreach inst $added {
+    set box [$inst getBBox]
+    for {set column [expr {([$box xMin] - $near_margin) / $bin_size}]} {$column <= ([$box xMax] + $near_margin) / $bin_size} {incr column} {
+        for {set row [expr {([$box yMin] - $near_margin) / $bin_size}]} {$row <= ([$box yMax] + $near_margin) / $bin_size} {incr row} {
+            dict lappend bins $column,$row [list [expr {[$box xMin] - $near_margin}] [expr {[$box yMin] - $near_margin}] \
+                                                 [expr {[$box xMax] + $near_margin}] [expr {[$box yMax] + $near_margin}]]
+        }
+    }
+}
+proc near_spare {x_min y_min x_max y_max} {
+    for {set column [expr {$x_min / $::bin_size}]} {$column <= $x_max / $::bin_size} {incr column} {
+        for {set row [expr {$y_min / $::bin_size}]} {$row <= $y_max / $::bin_size} {incr row} {
+            if {![dict exists $::bins $column,$row]} continue
+            foreach site [dict get $::bins $column,$row] {
+                lassign $site left bottom right top
+                if {$x_max > $left && $x_min < $right && $y_max > $bottom && $y_min < $top} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set held 0
+set free [dict create]
+set neighbours {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set near 0
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level <= 2 && [near_spare [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                set near 1
+                break
+            }
+        }
+        if {$near} {
+            dict set free [$net getName] $net
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+}
+
+# A held wire that now runs over a spare's pins or obstructions cannot
+# stay. The router names it in its report, and it is released and
+# routed again with the touched nets, over a few rounds.
+puts "spares: [dict size $free] nets near the spares left free"
+set_routing_layers -signal $signal_layers -clock $clock_layers
+for {set round 1} {$round <= 4} {incr round} {
+    global_route -congestion_report_file $flow_reports/spares.congestion.rpt
+    detailed_route \
+        -output_drc      $flow_reports/spares.drc.rpt \
+        -droute_end_iter 64
+    set file [open $flow_reports/spares.drc.rpt]
+    set report [read $file]
+    close $file
+    set released 0
+    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+        dict set touched [$net getName] $net
+        lappend neighbours [$net getName]
+        incr released
+    }
+    puts "spares: round $round released $released held nets"
+    if {!$released} break
+}
+puts "spares: $held nets held, [dict size $touched] routed, [llength $neighbours] of them released after routing, [dict size $free] left free"
+set file [open $flow_dir/spares.nets w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+set file [open $flow_dir/spares.free w]
+puts $file [join [lsort [dict keys $free]] \n]
+close $file
+set file [open $flow_reports/spares.neighbours.rpt w]
+puts $file [join [lsort $neighbours] \n]
+close $file
+
+set antennas [check_antennas -report_file $flow_reports/spares.antenna.rpt]
 check_route_report $flow_reports/spares.drc.rpt
 if {$antennas > 0} {
     fail "$antennas antenna violations, see $flow_reports/spares.antenna.rpt"
 }
-
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches
-save_stage
-extract_wires
-report_stage
-report_hold_buffers
-report_timing_summary spares.after
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $flow_reports/spares.after.electrical.rpt
+write_def $flow_dir/spares.routed.def

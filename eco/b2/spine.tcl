@@ -12,12 +12,12 @@ set spare_limit 345
 # A strip cluster holds the least that reaches every kind. The clusters
 # at the result port register together hold B1's routed change mapped
 # onto spare kinds: the compare's AND tree as about 37 two-input gates,
-# three flops and about 51 buffers, since a metal-only change cannot
+# three flops and about 51 buffers (here 40, 5 and 50), since a metal-only change cannot
 # resize a gate for drive. The ring stop's cluster takes its two flops on
 # two different ring_clk leaves.
-set strip_mix {nand2 2 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 clk:any 1}
-set port_mix  {nand2 4 nor2 4 inv 2 aoi22 1 oai22 1 xnor2 1 buf 11 clk:any 1}
-set ring_mix  {nand2 2 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 ring_clk:any 2}
+set strip_mix {nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 clk:any 1}
+set port_mix  {nand2 4 nor2 4 inv 2 aoi22 1 oai22 1 xnor2 1 buf 10 clk:any 1}
+set ring_mix  {nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 ring_clk:any 2}
 
 # Along the strip every cell lies within this distance in x of a
 # cluster, so that with half the strip's 22.68 um in y it stays within

@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------
+# dpc_b2.toml    B2 sign-off configuration of the cluster top
+# ----------------------------------------------------------------------
+
+# B2 is B1's routed top with spare cells in the spine, on B2's tiles. The
+# bump sites, constraints and crossings are B0's, the function B1's.
+include = ["signoff/dpc_b2.limits.toml", "signoff/dpc.bumps.toml"]
+design  = "designs/dpc_b2.json"
+
+# The reference is B1's patched RTL, synthesized for B1's ECO
+[files]
+synth = "build/dpc_b1/synth.v"
+def   = "build/dpc_b2/finish.def"
+gds   = "build/dpc_b2/finish.gds"
+
+# ----------------------------------------------------------------------
+# Frozen from B1
+# ----------------------------------------------------------------------
+
+# B2 only puts spare cells into free sites of the routed B1 top. The mesh
+# on M8 and M9 carries no signal and stays as it is. The grid below M8
+# shares its layers with signal wires, so the project's own comparison
+# of the two databases holds it.
+[frozen]
+start  = "build/dpc_b1/finish.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "V8", "M9"]
+reason = "B2 is a spare-cell ECO on the routed B1 top: pins, outline, clock tree, placement and mesh stay"
+
+# The spare flops are new sinks of existing leaves of the register and
+# ring trees, clocked and stitched in the base so that a later
+# metal-only change needs no new clock or scan wiring. Every spare is
+# named spare_*.
+except = ["spare_*"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["build/b0/constraints/dpc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/b0/constraints/dpc.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Tiles and memories
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "dpc_tile"
+lef  = "build/dpc_tile_b2/views/dpc_tile.lef"
+gds  = "build/dpc_tile_b2/finish.gds"
+lib  = { slow = "build/dpc_tile_b2/views/dpc_tile_SS.lib", typical = "build/dpc_tile_b2/views/dpc_tile_TT.lib", fast = "build/dpc_tile_b2/views/dpc_tile_FF.lib" }
+report = "build/signoff/dpc_tile_b2/report.json"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_stop.ring_held*", "u_ring_stop.write_request*", "u_ring_stop.mirror_acknowledge*"]
+reason = "the ring domain's held indicator and the toggles of the write request and the refresh acknowledge, each into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.core_held*", "u_registers.write_acknowledge*", "u_registers.mirror_request*"]
+reason = "the core domain's held indicator and the toggles of the write acknowledge and the refresh request, each into a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_stop.write_register*", "u_ring_stop.write_fields*"]
+reason = "write data held from the request toggle until its acknowledge, taken on clk when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.mirror_shape*", "u_registers.mirror_error*", "u_registers.mirror_status*"]
+reason = "refresh data held from the request toggle until its acknowledge, taken on ring_clk when the synchronized request changes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in scan test, so the tester drives the internal resets from the pins"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "chain inputs move data only while scan_en is 1, which the functional mode holds at 0, so only their hold is timed there"
+
+[[crossing]]
+scheme = "static"
+from   = ["ring_id"]
+reason = "strap that holds the cluster's stop number and never changes while the ring runs"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the spine's flops take their scan twins after the floorplan and are chained after the first placement"
