@@ -8,7 +8,7 @@
 
 include tools/b2.mk
 
-B2_SCRIPTS := eco/b2/spares.tcl eco/b2/splice.py eco/b2/finish.tcl flow/dpc_tile/setup.tcl flow/dpc/setup.tcl
+B2_SCRIPTS := eco/b2/spares.tcl eco/b2/route.tcl eco/b2/splice.py eco/b2/finish.tcl flow/dpc_tile/setup.tcl flow/dpc/setup.tcl
 
 # ----------------------------------------------------------------------
 # Tile
@@ -77,3 +77,35 @@ b2-tile: $(BUILD)/dpc_tile_b2/finish.gds b2-tile-views
 b2-top: $(BUILD)/dpc_b2/finish.gds
 b2-top-views: $(call level_views,dpc_b2,dpc)
 dpc_b2_TILE_RUN := dpc_tile_b2
+
+# ----------------------------------------------------------------------
+# Trial
+# ----------------------------------------------------------------------
+
+# A metal-only change of B1's size mapped onto the spine's spares, in a
+# folder of its own. It is judged by its own configuration and never
+# ships in B2's database.
+dpc_b2_trial_BLOCK := dpc
+dpc_b2_trial_TOP   := $(dpc_b2_TOP)
+dpc_b2_trial_LEF   := $(dpc_b2_LEF)
+dpc_b2_trial_LIB   := $(dpc_b2_LIB)
+dpc_b2_trial_GDS   := $(dpc_b2_GDS)
+dpc_b2_trial_SDC   := $(dpc_b2_SDC)
+
+$(BUILD)/dpc_b2_trial/finish.odb: $(BUILD)/dpc_b2/finish.odb FORCE
+	$(call keyed,$(BUILD)/dpc_b2_trial/finish.key,$(BUILD)/dpc_b2/finish.key eco/b2/trial.tcl eco/b2/route.tcl \
+	  eco/b2/splice.py eco/b2/finish.tcl $(sort $(wildcard flow/lib/*.tcl)) flow/dpc/setup.tcl $(dpc_b2_SDC_MODES) \
+	  tools/tools.mk tools/b2.mk tools/hooks.tcl,\
+	  $(LAYOUT_VERSION),\
+	  $(call b2_trial,dpc_b2_trial,$(BUILD)/dpc_b2/finish.def))
+$(BUILD)/dpc_b2_trial/finish.def: $(BUILD)/dpc_b2_trial/finish.odb ;
+$(BUILD)/dpc_b2_trial/finish.gds: | $(BUILD)/dpc_tile_b2/finish.gds
+
+# The trial's own sign-off run: frozen with the base layers kept,
+# timing and transition
+.PHONY: b2-trial
+b2-trial: $(BUILD)/dpc_b2_trial/finish.gds
+	signoff run signoff/dpc_b2_trial.toml --only frozen,parasitics,slack,electrical --out $(BUILD)/signoff-trial \
+	  > $(BUILD)/signoff-trial.log 2>&1 || true
+	grep -E '^[A-Z/]+ +[a-z]|^ +[a-z]+ |^SIGNOFF ' $(BUILD)/signoff-trial.log
+	grep -q '^SIGNOFF ' $(BUILD)/signoff-trial.log

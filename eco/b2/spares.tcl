@@ -442,6 +442,131 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus [dict get $start_status $name]
     }
 }
+
+# The legalizer takes the nearest free sites, often under the start's
+# wires on M1 and M2, which the router must then move out of the way to
+# reach the spare's pins. Each spare moves to the free site nearby under
+# the fewest such nets, so that more of the start's wires stay as they
+# are.
+set bin_size [expr {$micron}]
+set wire_bins [dict create]
+set shape  [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {[[$via getBottomLayer] getRoutingLevel] > 1} continue
+        } elseif {[[$shape getTechLayer] getRoutingLevel] > 2} {
+            continue
+        }
+        set box [list [$net getId] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set column [expr {[$shape xMin] / $bin_size}]} {$column <= [$shape xMax] / $bin_size} {incr column} {
+            for {set row [expr {[$shape yMin] / $bin_size}]} {$row <= [$shape yMax] / $bin_size} {incr row} {
+                dict lappend wire_bins $column,$row $box
+            }
+        }
+    }
+}
+proc nets_under {x_min y_min x_max y_max} {
+    set found [dict create]
+    for {set column [expr {$x_min / $::bin_size}]} {$column <= $x_max / $::bin_size} {incr column} {
+        for {set row [expr {$y_min / $::bin_size}]} {$row <= $y_max / $::bin_size} {incr row} {
+            if {![dict exists $::wire_bins $column,$row]} continue
+            foreach box [dict get $::wire_bins $column,$row] {
+                lassign $box id left bottom right top
+                if {$x_max > $left && $x_min < $right && $y_max > $bottom && $y_min < $top} {
+                    dict set found $id 1
+                }
+            }
+        }
+    }
+    return [dict size $found]
+}
+
+# Free sites by row: the spans that placed cells hold
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list $row [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
+}
+set held_spans [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    foreach y [dict keys $rows] {
+        if {$y >= [$box yMin] && $y < [$box yMax]} {
+            dict lappend held_spans $y [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+}
+proc site_free {inst x y width} {
+    if {![dict exists $::rows $y]} {
+        return 0
+    }
+    lassign [dict get $::rows $y] row left right
+    if {$x < $left || $x + $width > $right} {
+        return 0
+    }
+    if {[dict exists $::held_spans $y]} {
+        foreach span [dict get $::held_spans $y] {
+            lassign $span start end other
+            if {$other ne $inst && $x < $end && $x + $width > $start} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# A spare moves by at most this much, which the plans' reach allows for
+set site_reach [expr {3 * $micron}]
+set under_before 0
+set under_after  0
+foreach inst $added {
+    set box    [$inst getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    lassign [$inst getLocation] x0 y0
+    set best       [list [nets_under [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0 $x0 $y0]
+    incr under_before [lindex $best 0]
+    if {[lindex $best 0] > 0} {
+        foreach y [dict keys $rows] {
+            if {abs($y - $y0) > $site_reach} continue
+            lassign [dict get $rows $y] row left right orient spacing
+            set span [expr {$site_reach - abs($y - $y0)}]
+            for {set x [expr {$x0 - $span}]} {$x <= $x0 + $span} {incr x $spacing} {
+                set x [expr {$left + (($x - $left) / $spacing) * $spacing}]
+                if {abs($x - $x0) + abs($y - $y0) > $site_reach} continue
+                if {![site_free $inst $x $y $width]} continue
+                set under [nets_under $x $y [expr {$x + $width}] [expr {$y + $height}]]
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$under < [lindex $best 0] || ($under == [lindex $best 0] && $distance < [lindex $best 1])} {
+                    set best [list $under $distance $x $y $orient]
+                }
+            }
+        }
+        if {[llength $best] == 5} {
+            lassign $best under distance x y orient
+            foreach key [dict keys $held_spans] {
+                dict set held_spans $key [lsearch -all -inline -not -index 2 [dict get $held_spans $key] $inst]
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            dict lappend held_spans $y [list $x [expr {$x + $width}] $inst]
+        }
+    }
+    incr under_after [lindex $best 0]
+}
+puts "spares: start nets over spare sites, $under_before before and $under_after after the site search"
+
 foreach inst $added {
     $inst setPlacementStatus FIRM
     if {![is_flop $inst]} {
@@ -502,144 +627,5 @@ check_placement -verbose
 # Route
 # ----------------------------------------------------------------------
 
-# The new nets and the existing nets that gained a pin (clock leaves,
-# scan enables and the chain links that now feed a spare) lose their
-# wires. The placed design is written with every other wire as it was.
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-write_def $flow_dir/spares.placed.def
-
-# The router moves the wires of any net it may route, so every other
-# net is held: its wires become special wires, which the router keeps
-# and routes around. Only the touched nets are then routed, and their
-# wiring goes back into the placed design.
-set shape  [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
-
-# Nets with wire on M1 or M2 over a spare are left free: the router
-# keeps their wires but may move them to make way into the spares' pins.
-# Their wiring, moved or not, comes from the routed design too.
-set bins [dict create]
-set bin_size [expr {2 * $micron}]
-set near_margin [expr {$micron / 5}]
-foreach inst $added {
-    set box [$inst getBBox]
-    for {set column [expr {([$box xMin] - $near_margin) / $bin_size}]} {$column <= ([$box xMax] + $near_margin) / $bin_size} {incr column} {
-        for {set row [expr {([$box yMin] - $near_margin) / $bin_size}]} {$row <= ([$box yMax] + $near_margin) / $bin_size} {incr row} {
-            dict lappend bins $column,$row [list [expr {[$box xMin] - $near_margin}] [expr {[$box yMin] - $near_margin}] \
-                                                 [expr {[$box xMax] + $near_margin}] [expr {[$box yMax] + $near_margin}]]
-        }
-    }
-}
-proc near_spare {x_min y_min x_max y_max} {
-    for {set column [expr {$x_min / $::bin_size}]} {$column <= $x_max / $::bin_size} {incr column} {
-        for {set row [expr {$y_min / $::bin_size}]} {$row <= $y_max / $::bin_size} {incr row} {
-            if {![dict exists $::bins $column,$row]} continue
-            foreach site [dict get $::bins $column,$row] {
-                lassign $site left bottom right top
-                if {$x_max > $left && $x_min < $right && $y_max > $bottom && $y_min < $top} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
-set held 0
-set free [dict create]
-set neighbours {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set near 0
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set level [[$via getBottomLayer] getRoutingLevel]
-            } else {
-                set level [[$shape getTechLayer] getRoutingLevel]
-            }
-            if {$level <= 2 && [near_spare [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                set near 1
-                break
-            }
-        }
-        if {$near} {
-            dict set free [$net getName] $net
-            continue
-        }
-        set special [odb::dbSWire_create $net ROUTED]
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lassign [$shape getViaXY] x y
-                odb::dbSBox_create $special $via $x $y NONE
-            } else {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-        }
-        odb::dbWire_destroy $wire
-    }
-    $net setSpecial
-    incr held
-}
-
-# A held wire that now runs over a spare's pins or obstructions cannot
-# stay. The router names it in its report, and it is released and
-# routed again with the touched nets, over a few rounds.
-puts "spares: [dict size $free] nets near the spares left free"
-set_routing_layers -signal $signal_layers -clock $clock_layers
-for {set round 1} {$round <= 4} {incr round} {
-    global_route -congestion_report_file $flow_reports/spares.congestion.rpt
-    detailed_route \
-        -output_drc      $flow_reports/spares.drc.rpt \
-        -droute_end_iter 64
-    set file [open $flow_reports/spares.drc.rpt]
-    set report [read $file]
-    close $file
-    set released 0
-    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        foreach special [$net getSWires] {
-            odb::dbSWire_destroy $special
-        }
-        $net clearSpecial
-        dict set touched [$net getName] $net
-        lappend neighbours [$net getName]
-        incr released
-    }
-    puts "spares: round $round released $released held nets"
-    if {!$released} break
-}
-puts "spares: $held nets held, [dict size $touched] routed, [llength $neighbours] of them released after routing, [dict size $free] left free"
-set file [open $flow_dir/spares.nets w]
-puts $file [join [lsort [dict keys $touched]] \n]
-close $file
-set file [open $flow_dir/spares.free w]
-puts $file [join [lsort [dict keys $free]] \n]
-close $file
-set file [open $flow_reports/spares.neighbours.rpt w]
-puts $file [join [lsort $neighbours] \n]
-close $file
-
-set antennas [check_antennas -report_file $flow_reports/spares.antenna.rpt]
-check_route_report $flow_reports/spares.drc.rpt
-if {$antennas > 0} {
-    fail "$antennas antenna violations, see $flow_reports/spares.antenna.rpt"
-}
-write_def $flow_dir/spares.routed.def
+set near_insts $added
+source eco/b2/route.tcl

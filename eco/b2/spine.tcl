@@ -12,17 +12,18 @@ set spare_limit 345
 # A strip cluster holds the least that reaches every kind. The clusters
 # at the result port register together hold B1's routed change mapped
 # onto spare kinds: the compare's AND tree as about 37 two-input gates,
-# three flops and about 51 buffers (here 40, 5 and 50), since a metal-only change cannot
+# three flops and about 51 buffers (here 40, 5 and 60, since the taps of
+# the port register take 32 buffers before the tree needs any), since a metal-only change cannot
 # resize a gate for drive. The ring stop's cluster takes its two flops on
 # two different ring_clk leaves.
 set strip_mix {nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 clk:any 1}
-set port_mix  {nand2 4 nor2 4 inv 2 aoi22 1 oai22 1 xnor2 1 buf 10 clk:any 1}
+set port_mix  {nand2 4 nor2 4 inv 2 aoi22 1 oai22 1 xnor2 1 buf 12 clk:any 1}
 set ring_mix  {nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 ring_clk:any 2}
 
-# Along the strip every cell lies within this distance in x of a
-# cluster, so that with half the strip's 22.68 um in y it stays within
-# the 25 um of the specification. Clusters then stand at most 24 um apart.
-set strip_reach 12.0
+# Every standard cell lies within this reach of a cluster's place before
+# legalization and the search for free sites, which move a spare by up
+# to 3 um, under the 25 um of the specification
+set plan_reach 22.0
 
 # ----------------------------------------------------------------------
 # Places
@@ -48,14 +49,17 @@ proc next_name {} {
     return [format "s%02d" [expr {[incr ::number] - 1}]]
 }
 
-# Result port register: its flops' span, cut into five clusters
-set port [region_flops {u_collector.res_data*}]
-lassign [span $port 0] x_low x_high
-set port_y [lindex [centroid $port] 1]
+# Result port register: its flops in order along the strip, cut into
+# five groups of equal count, a cluster at the middle of each, so that
+# the clusters crowd where the flops do
+set port [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}}} [region_flops {u_collector.res_data*}]]
 set count 5
 for {set index 0} {$index < $count} {incr index} {
-    set x [expr {$x_low + ($index + 0.5) * ($x_high - $x_low) / $count}]
-    cluster [next_name] "result port register" $x $port_y $port_mix
+    set first [expr {$index * [llength $port] / $count}]
+    set last  [expr {($index + 1) * [llength $port] / $count - 1}]
+    cluster [next_name] "result port register" {*}[centroid [lrange $port $first $last]] $port_mix
 }
 
 # Register block, split at its middle
@@ -74,24 +78,39 @@ foreach half $halves side {west east} {
 set ring [region_flops {u_ring_stop.u_sync_*}]
 cluster [next_name] "ring stop" {*}[centroid $ring] $ring_mix
 
-# Along the strip, from west to east, a cluster wherever a point is out
-# of reach of every cluster so far
+# Along the strip, from west to east, a strip cluster wherever a point
+# is out of reach of every cluster so far. A cluster reaches along the
+# strip as far as the plan's reach leaves once it has reached the
+# strip's farthest cell across it.
+set low_cell  1e9
+set high_cell -1e9
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set y [expr {[lindex [$inst getLocation] 1] / double($micron)}]
+    set low_cell  [expr {min($low_cell, $y)}]
+    set high_cell [expr {max($high_cell, $y)}]
+}
+proc along {y} {
+    return [expr {$::plan_reach - max(abs($y - $::low_cell), abs($y - $::high_cell))}]
+}
 set x 0.0
 while {$x < $strip_x} {
     set covered ""
     foreach entry $clusters {
-        set cluster_x [lindex $entry 2]
-        if {abs($cluster_x - $x) <= $strip_reach} {
-            if {$covered eq "" || $cluster_x > $covered} {
-                set covered $cluster_x
+        lassign $entry - - cluster_x cluster_y
+        set reach [along $cluster_y]
+        if {abs($cluster_x - $x) <= $reach} {
+            if {$covered eq "" || $cluster_x + $reach > $covered} {
+                set covered [expr {$cluster_x + $reach}]
             }
         }
     }
     if {$covered ne ""} {
-        set x [expr {$covered + $strip_reach + 0.01}]
+        set x [expr {$covered + 0.01}]
         continue
     }
-    set place [expr {min($x + $strip_reach, $strip_x - 2.0)}]
+    set place [expr {min($x + [along $strip_y], $strip_x - 2.0)}]
     cluster [next_name] "strip" $place $strip_y $strip_mix
-    set x [expr {$place + $strip_reach + 0.01}]
+    set x [expr {$place + [along $strip_y] + 0.01}]
 }

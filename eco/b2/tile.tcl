@@ -20,7 +20,8 @@ set small_mix   {nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 clk:gated 1}
 
 # Clusters keep off the core's edges, where the pins and the memories'
 # halos are, and lie within this reach of every standard cell before
-# legalization, 5 um under the 25 um of the specification
+# legalization and the search for free sites, which move a spare by up
+# to 3 um, under the 25 um of the specification
 set edge_keepout 5.0
 set plan_reach   20.0
 
