@@ -557,7 +557,8 @@ foreach inst $flops {
         set before [[driver $si_net] getInst]
     }
     if {$before eq "NULL" || ![is_scan_flop [$before getMaster]]} {
-        lappend chain_faults "$name SI is not driven by a scan flop"
+        lappend chain_faults "$name SI is not driven by a scan flop[expr {$before eq "NULL" ? "" : ", but by [$before getName]"}]"
+        set before NULL
     } elseif {[[$before findITerm CLK] getNet] ne $clock_net} {
         lappend chain_faults "$name follows [$before getName] of another leaf"
     }
