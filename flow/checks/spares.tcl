@@ -271,12 +271,25 @@ foreach inst $spares {
     }
     lassign [centre $inst] x y
     lappend bins($kind,[bin $x],[bin $y]) $x $y
+    lappend every($kind) $x $y
+}
+
+# Distance to the nearest spare of a kind, for cells out of reach
+proc nearest_of {kind x y} {
+    set nearest Inf
+    if {[info exists ::every($kind)]} {
+        foreach {sx sy} $::every($kind) {
+            set nearest [expr {min($nearest, abs($sx - $x) + abs($sy - $y))}]
+        }
+    }
+    return $nearest
 }
 
 set unreached [dict create]
 foreach kind $reach_kinds {
     dict set unreached $kind {}
-    set worst($kind) 0.0
+    set worst($kind)    0.0
+    set farthest($kind) 0.0
 }
 foreach inst $cells {
     lassign [centre $inst] x y
@@ -296,7 +309,9 @@ foreach inst $cells {
             }
         }
         if {$nearest > $reach_limit} {
-            dict lappend unreached $kind [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
+            set nearest [nearest_of $kind $x $y]
+            set farthest($kind) [expr {max($farthest($kind), $nearest)}]
+            dict lappend unreached $kind [format "%s at (%.1f, %.1f) %.1f um away" [$inst getName] $x $y $nearest]
         } elseif {$nearest > $worst($kind)} {
             set worst($kind) $nearest
         }
@@ -304,8 +319,8 @@ foreach inst $cells {
 }
 foreach kind $reach_kinds {
     set out [dict get $unreached $kind]
-    judge reach [llength $out] [format "%-5s %d of %d cells beyond %.0f um, farthest in reach %.1f um%s" \
-                                    $kind [llength $out] [llength $cells] $reach_limit $worst($kind) [first $out]]
+    judge reach [llength $out] [format "%-5s %d of %d cells beyond %.0f um (farthest %.1f um), farthest in reach %.1f um%s" \
+                                    $kind [llength $out] [llength $cells] $reach_limit $farthest($kind) $worst($kind) [first $out]]
 }
 
 # ----------------------------------------------------------------------

@@ -16,6 +16,11 @@ foreach inst [$block getInsts] {
 if {$moved eq "NULL"} {
     error "no standard cell of the start"
 }
+# A fixed or firm instance keeps its origin, so the cell is released for
+# the move and then held again
+set status [$moved getPlacementStatus]
 lassign [$moved getLocation] x y
+$moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + $step}] $y
+$moved setPlacementStatus $status
 puts "case: [$moved getName] moved from ($x $y) by one site"
