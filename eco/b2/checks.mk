@@ -343,7 +343,7 @@ check-chains-b2-cases:
 	  else \
 	    $(call b2_chain_check,top,$$output/$$name.def,$$log); \
 	  fi; \
-	  { $(call b2_chain_judge,$$log) > /dev/null; } && status=0 || status=1; \
+	  { $(call b2_chain_judge,$$log); } > /dev/null && status=0 || status=1; \
 	  $(call b2_case_verdict,$$name,$$status,$$log,$$expected); \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
