@@ -61,8 +61,9 @@ items miss::
 
 The top also misses reach. Six cells have no AOI22, four no XNOR2 and
 eight no spare flop within 25 um, all near the upper edge of the spine
-at x = 187 to 204 um (first ``_10592_`` at (186.9, 112.5) um). The
-distance is taken between cell centres. Either the contract admits the
+at x = 187 to 204 um (first ``_10592_`` at (186.9, 112.5) um), the
+farthest 25.5, 25.4 and 25.7 um from a spare of its kind. The distance
+is taken between cell centres. Either the contract admits the
 link repeaters or the ECO places its flops within reach of their twins,
 and a spine cluster near x = 195 um is needed, before the spare check
 can pass.
