@@ -86,10 +86,10 @@ b2_basis_lef_top  = $(b2_tile_start)/views/dpc_tile.lef
 
 B2_SPARES       := $(B2_CHECKS)/spares
 B2_SPARE_CASES  := $(sort $(wildcard $(B2_CASES)/spares/*.tcl))
-b2_spares_verdict = ^dpc\S* spares: 
+b2_spare_verdict = ^dpc\S* spares: 
 
-# $(call b2_spares,LEVEL,DEF,OUTPUT,LOG,SPEF)
-b2_spares = CHECK_LEVEL=$(b2_level_$(1)) CHECK_INPUT=$(2) CHECK_OUTPUT=$(3) CHECK_LEF='$(b2_lef_$(1))' \
+# $(call b2_spare_check,LEVEL,DEF,OUTPUT,LOG,SPEF)
+b2_spare_check = CHECK_LEVEL=$(b2_level_$(1)) CHECK_INPUT=$(2) CHECK_OUTPUT=$(3) CHECK_LEF='$(b2_lef_$(1))' \
   CHECK_LIB='$(b2_lib_$(1))' CHECK_START=$(b2_basis_$(1)) CHECK_START_LEF='$(b2_basis_lef_$(1))' \
   CHECK_SDC=$(b2_sdc_$(1)) CHECK_SPEF=$(5) \
   timeout $(ROUTED_TIMEOUT) openroad -exit -no_splash -threads $(THREADS) flow/checks/spares.tcl > $(4) 2>&1
@@ -101,11 +101,11 @@ check-spares-b2: $(dpc_tile_b0_SDC_MODES) $(dpc_b0_SDC_MODES)
 	for level in tile top; do \
 	  log=$(B2_SPARES)/$$level.log; echo "$$log"; \
 	  if [ $$level = tile ]; then \
-	    $(call b2_spares,tile,$(b2_layout_tile),$(B2_SPARES)/tile,$$log,) && status=0 || status=$$?; \
+	    $(call b2_spare_check,tile,$(b2_layout_tile),$(B2_SPARES)/tile,$$log,) && status=0 || status=$$?; \
 	  else \
-	    $(call b2_spares,top,$(b2_layout_top),$(B2_SPARES)/top,$$log,) && status=0 || status=$$?; \
+	    $(call b2_spare_check,top,$(b2_layout_top),$(B2_SPARES)/top,$$log,) && status=0 || status=$$?; \
 	  fi; \
-	  $(call b2_report,$$log,$(b2_spares_verdict)); \
+	  $(call b2_report,$$log,$(b2_spare_verdict)); \
 	  [ $$status -eq 0 ] || failed="$$failed $$level"; \
 	done; \
 	test -z "$$failed"
@@ -121,7 +121,7 @@ check-spares-b2-cases:
 	  expected=$$(sed -n 's/^set expected_miss *//p' $$case); \
 	  if [ -z "$$expected" ]; then echo "case $$name: names no expected_miss"; failed=$$((failed+1)); continue; fi; \
 	  test -f $(B2_SPARES)/$$level.log || { echo "case $$name: not judged, no run of the $$level"; failed=$$((failed+1)); continue; }; \
-	  $(call b2_judged,$$name,$(B2_SPARES)/$$level.log,$(b2_spares_verdict),$$expected); \
+	  $(call b2_judged,$$name,$(B2_SPARES)/$$level.log,$(b2_spare_verdict),$$expected); \
 	  spef=$(B2_SPARES)/$$level/$$(sed -n 's/^\(dpc\S*\) spares: .*/\1/p' $(B2_SPARES)/$$level.log).spef; \
 	  if [ $$level = tile ]; then \
 	    $(call b2_damage,tile,$$case,$$output/$$name.def,$$output/$$name.damage.log) && damaged=0 || damaged=1; \
@@ -131,9 +131,9 @@ check-spares-b2-cases:
 	  if [ $$damaged -ne 0 ]; then echo "case $$name: damage failed"; tail -n 3 $$output/$$name.damage.log; failed=$$((failed+1)); continue; fi; \
 	  grep -E '^case: ' $$output/$$name.damage.log | sed 's/^case: /  /' || true; \
 	  if [ $$level = tile ]; then \
-	    $(call b2_spares,tile,$$output/$$name.def,$$output/$$name,$$log,$$spef) && status=0 || status=$$?; \
+	    $(call b2_spare_check,tile,$$output/$$name.def,$$output/$$name,$$log,$$spef) && status=0 || status=$$?; \
 	  else \
-	    $(call b2_spares,top,$$output/$$name.def,$$output/$$name,$$log,$$spef) && status=0 || status=$$?; \
+	    $(call b2_spare_check,top,$$output/$$name.def,$$output/$$name,$$log,$$spef) && status=0 || status=$$?; \
 	  fi; \
 	  $(call b2_case_verdict,$$name,$$status,$$log,$$expected); \
 	done; \
