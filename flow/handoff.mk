@@ -42,7 +42,7 @@ b0-top-views: $(call level_views,dpc_b0,dpc)
 # its folder out.
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_MODES  := func shift
-HANDOFF_LEVELS := dpc_tile dpc dpc_tile_b0 dpc_b0 dpc_tile_c0 dpc_c0 dpc_b1
+HANDOFF_LEVELS := dpc_tile dpc dpc_tile_b0 dpc_b0 dpc_tile_c0 dpc_c0 dpc_b1 dpc_tile_b2 dpc_b2
 
 # The final stage writes the netlist beside its database
 $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/finish.v): %/finish.v: %/finish.odb ;
@@ -53,7 +53,7 @@ handoff_sources = $(if $(and $($(1)_TOP),$($(1)_SDC_MODES),$($(1)_VIEWS)),\
                     handoff-undefined-$(1))
 
 # Prerequisites are expanded a second time, after every include, since
-# the B0, C0 and B1 levels are defined after this file.
+# the B0, C0, B1 and B2 levels are defined after this file.
 # $(call handoff_rule,REVISION,LEVEL,BUILD_LEVEL)
 define handoff_rule
 $(HANDOFF)/$(1)/$(2)/manifest.txt: $$$$(call handoff_sources,$(3)) flow/handoff.sh FORCE
@@ -69,6 +69,8 @@ $(eval $(call handoff_rule,c0,dpc_tile,dpc_tile_c0))
 $(eval $(call handoff_rule,c0,dpc,dpc_c0))
 $(eval $(call handoff_rule,b1,dpc_tile,dpc_tile_b0))
 $(eval $(call handoff_rule,b1,dpc,dpc_b1))
+$(eval $(call handoff_rule,b2,dpc_tile,dpc_tile_b2))
+$(eval $(call handoff_rule,b2,dpc,dpc_b2))
 
 handoff-undefined-%:
 	@echo "handoff: level $* has no top, no constraints by mode or no views"

@@ -28,7 +28,7 @@ $(BUILD)/dpc_tile_b2/finish.odb: $(BUILD)/dpc_tile_b0/finish.odb $(dpc_tile_b2_S
 	  $(BUILD)/dpc_tile/scan_chains.txt tools/tools.mk tools/b2.mk tools/hooks.tcl,\
 	  $(dpc_tile_b2_TOP) $(dpc_tile_b2_MACROS) $(LAYOUT_VERSION),\
 	  $(call b2_spares,dpc_tile_b2,$(BUILD)/dpc_tile_b0/finish.def,eco/b2/tile.tcl,$(BUILD)/dpc_tile/scan_chains.txt))
-$(BUILD)/dpc_tile_b2/finish.def $(BUILD)/dpc_tile_b2/finish.v $(BUILD)/dpc_tile_b2/scan_chains.txt: $(BUILD)/dpc_tile_b2/finish.odb ;
+$(BUILD)/dpc_tile_b2/finish.def $(BUILD)/dpc_tile_b2/scan_chains.txt: $(BUILD)/dpc_tile_b2/finish.odb ;
 
 # Abstract, timing views and parasitics of the B2 tile, for B2's top
 dpc_tile_b2_VIEWS := $(BUILD)/dpc_tile_b2/views
@@ -60,7 +60,7 @@ $(BUILD)/dpc_b2/finish.odb: $(BUILD)/dpc_b1/finish.odb $(dpc_b2_SDC_MODES) FORCE
 	  $(BUILD)/dpc_b1/scan_chains.txt tools/tools.mk tools/b2.mk tools/hooks.tcl,\
 	  $(dpc_b2_TOP) $(dpc_b2_MACROS) $(LAYOUT_VERSION),\
 	  $(call b2_spares,dpc_b2,$(BUILD)/dpc_b1/finish.def,eco/b2/spine.tcl,$(BUILD)/dpc_b1/scan_chains.txt))
-$(BUILD)/dpc_b2/finish.def $(BUILD)/dpc_b2/finish.v $(BUILD)/dpc_b2/scan_chains.txt: $(BUILD)/dpc_b2/finish.odb ;
+$(BUILD)/dpc_b2/finish.def $(BUILD)/dpc_b2/scan_chains.txt: $(BUILD)/dpc_b2/finish.odb ;
 $(BUILD)/dpc_b2/finish.gds: | $(BUILD)/dpc_tile_b2/finish.gds
 
 $(eval $(call top_views_rule,dpc_b2))
@@ -76,7 +76,6 @@ b2-tile-views: $(foreach corner,$(VIEW_CORNERS),$(dpc_tile_b2_VIEWS)/dpc_tile_$(
 b2-tile: $(BUILD)/dpc_tile_b2/finish.gds b2-tile-views
 b2-top: $(BUILD)/dpc_b2/finish.gds
 b2-top-views: $(call level_views,dpc_b2,dpc)
-dpc_b2_TILE_RUN := dpc_tile_b2
 
 # ----------------------------------------------------------------------
 # Trial
@@ -109,3 +108,26 @@ b2-trial: $(BUILD)/dpc_b2_trial/finish.gds
 	  > $(BUILD)/signoff-trial.log 2>&1 || true
 	grep -E '^[A-Z/]+ +[a-z]|^ +[a-z]+ |^SIGNOFF ' $(BUILD)/signoff-trial.log
 	grep -q '^SIGNOFF ' $(BUILD)/signoff-trial.log
+include eco/b2/checks.mk
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+
+# Layout pictures of both B2 levels with the spare clusters marked, for
+# the documents
+b2_picture_margin_dpc_tile_b2 := 1.0
+b2_picture_margin_dpc_b2      := 1.5
+
+$(BUILD)/%/clusters.png: $(BUILD)/%/finish.def eco/b2/picture.tcl
+	PICTURE_LEF='$($*_LEF)' PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$@ \
+	  PICTURE_MARGIN=$(b2_picture_margin_$*) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash eco/b2/picture.tcl > $(BUILD)/$*/clusters.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/clusters.log; false; }
+	test $$(stat -c %s $@) -lt $(PICTURE_LIMIT) || { echo "$@ is over $(PICTURE_LIMIT) bytes"; rm $@; false; }
+
+b2-picture: doc/dpc_b2.png doc/dpc_tile_b2.png
+doc/dpc_b2.png: $(BUILD)/dpc_b2/clusters.png
+	cp $< $@
+doc/dpc_tile_b2.png: $(BUILD)/dpc_tile_b2/clusters.png
+	cp $< $@

@@ -187,8 +187,8 @@ set tie_of {
 }
 
 set clusters {}
-proc cluster {name region x y mix} {
-    lappend ::clusters [list $name $region $x $y $mix]
+proc cluster {name region x y mix {length 0}} {
+    lappend ::clusters [list $name $region $x $y $mix $length]
 }
 source $::env(SPARE_PLAN)
 puts "spares: [llength $clusters] clusters planned"
@@ -227,12 +227,13 @@ proc new_cell {name kind} {
 }
 
 set added   {}
+set cluster_place [dict create]
 set touched [dict create]
 set used_leaves [dict create]
 set linked  {}
 set report  {}
 foreach entry $clusters {
-    lassign $entry name region x y mix
+    lassign $entry name region x y mix length
     set cells {}
 
     set ties [dict create]
@@ -271,8 +272,9 @@ foreach entry $clusters {
     # should lie near the cluster, and the flop's output should drive
     # few gates, since its net takes the new scan link's wire as well:
     # each further gate counts as this many um of distance.
-    set spare_load_cost 4.0
-    set link_distance   15.0
+    set spare_load_cost   4.0
+    set link_in_distance  6.0
+    set link_out_distance 25.0
     set leaf_names {}
     foreach wanted $flops {
         lassign [split $wanted :] want_root want_gating
@@ -324,49 +326,92 @@ foreach entry $clusters {
             [expr {$gated ? ", gated" : ""}] [distance_to $twin $x $y] [expr {[llength [$source getITerms]] - 2}]]
         lappend cells $flop
 
-        # A spare far from its chain neighbours takes a repeater at each end
-        # of its links: the weak flop then drives no long wire, and the
-        # neighbour's output, a functional net, takes only a short stub.
-        if {[distance_to $twin $x $y] > $link_distance} {
-            set links [dict create]
-            foreach side {in out} {
-                dict incr links link
-                set repeater [new_cell spare_${name}_link_[dict get $links link] buf]
-                set link_net [odb::dbNet_create $block spare_${name}_${kind}_${number}_$side]
-                if {$side eq "in"} {
-                    set term [$flop findITerm SI]
-                    $term disconnect
-                    [$repeater findITerm A] connect $source
-                    [$repeater findITerm Y] connect $link_net
-                    $term connect $link_net
-                    $repeater setLocation {*}[$twin getLocation]
-                    $repeater setPlacementStatus PLACED
-                    lappend added $repeater
-                } else {
-                    $next disconnect
-                    [$repeater findITerm A] connect $output
-                    [$repeater findITerm Y] connect $link_net
-                    $next connect $link_net
-                    lappend cells $repeater
-                }
-                dict set touched [$link_net getName] $link_net
+        # The flop it follows takes a repeater beside it where the spare
+        # stands farther off, since that flop's output is a functional net
+        # and should take only a short stub. Where the next flop stands
+        # far off too, the spare's own weak output takes a repeater.
+        set sides {}
+        if {[distance_to $twin $x $y] > $link_in_distance} {
+            lappend sides in
+        }
+        if {[distance_to [$next getInst] $x $y] > $link_out_distance} {
+            lappend sides out
+        }
+        foreach side $sides {
+            dict incr numbers link
+            set repeater [new_cell spare_${name}_link_[dict get $numbers link] buf]
+            set link_net [odb::dbNet_create $block spare_${name}_${kind}_${number}_$side]
+            if {$side eq "in"} {
+                set term [$flop findITerm SI]
+                $term disconnect
+                [$repeater findITerm A] connect $source
+                [$repeater findITerm Y] connect $link_net
+                $term connect $link_net
+                $repeater setLocation {*}[$twin getLocation]
+                $repeater setPlacementStatus PLACED
+                lappend added $repeater
+            } else {
+                $next disconnect
+                [$repeater findITerm A] connect $output
+                [$repeater findITerm Y] connect $link_net
+                $next connect $link_net
+                lappend cells $repeater
             }
-            lset leaf_names end "[lindex $leaf_names end], with repeaters"
+            dict set touched [$link_net getName] $link_net
+        }
+        if {[llength $sides]} {
+            lset leaf_names end "[lindex $leaf_names end], with repeaters ([join $sides {, }])"
         }
     }
 
-    # Cells start in a short row at the cluster's place, and the
-    # legalizer takes them to the nearest free sites
-    set offset 0
-    foreach inst $cells {
-        set width [[$inst getMaster] getWidth]
-        $inst setLocation [expr {round($x * $micron) + $offset}] [expr {round($y * $micron)}]
-        $inst setPlacementStatus PLACED
-        set offset [expr {$offset + $width}]
-        if {$offset > 6 * $micron} {
-            set offset 0
-            set y [expr {$y + 0.27}]
+    # Cells start in a block of short rows centred on the cluster's
+    # place, or in one row of the plan's length with the kinds taken in
+    # turn, and the legalizer takes them to the nearest free sites
+    if {$length > 0} {
+        set by_kind [dict create]
+        foreach inst $cells {
+            regexp {^spare_[st]\d+_([a-z0-9]+)_} [$inst getName] - kind
+            dict lappend by_kind $kind $inst
         }
+        set ordered {}
+        while {[dict size $by_kind]} {
+            dict for {kind insts} $by_kind {
+                lappend ordered [lindex $insts 0]
+                if {[llength $insts] > 1} {
+                    dict set by_kind $kind [lrange $insts 1 end]
+                } else {
+                    dict unset by_kind $kind
+                }
+            }
+        }
+        set step [expr {$length * $micron / max([llength $ordered] - 1, 1)}]
+        set left [expr {round(($x - $length / 2.0) * $micron)}]
+        foreach inst $ordered index [lsearch -all $ordered *] {
+            $inst setLocation [expr {round($left + $index * $step)}] [expr {round($y * $micron)}]
+            $inst setPlacementStatus PLACED
+        }
+    } else {
+        set row_width [expr {3 * $micron}]
+        set total 0
+        foreach inst $cells {
+            incr total [[$inst getMaster] getWidth]
+        }
+        set rows_needed [expr {($total + $row_width - 1) / $row_width}]
+        set left   [expr {round($x * $micron) - $row_width / 2}]
+        set bottom [expr {round(($y - $rows_needed * 0.27 / 2) * $micron)}]
+        set offset 0
+        foreach inst $cells {
+            $inst setLocation [expr {$left + $offset}] $bottom
+            $inst setPlacementStatus PLACED
+            incr offset [[$inst getMaster] getWidth]
+            if {$offset > $row_width} {
+                set offset 0
+                incr bottom 270
+            }
+        }
+    }
+    foreach inst $cells {
+        dict set cluster_place $inst [$inst getLocation]
     }
     lappend added {*}$cells
     lappend report [list $name $region [llength $cells] $leaf_names $cells]
@@ -526,8 +571,11 @@ proc site_free {inst x y width} {
     return 1
 }
 
-# A spare moves by at most this much, which the plans' reach allows for
+# A spare moves by at most this much, which the plans' reach allows for,
+# and never farther from its place in the plan than 3 um or where the
+# legalizer put it, so that the plans' reach holds
 set site_reach [expr {3 * $micron}]
+set site_spread [expr {3 * $micron}]
 set under_before 0
 set under_after  0
 foreach inst $added {
@@ -536,6 +584,12 @@ foreach inst $added {
     set height [expr {[$box yMax] - [$box yMin]}]
     lassign [$inst getLocation] x0 y0
     set best       [list [nets_under [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0 $x0 $y0]
+    if {[dict exists $cluster_place $inst]} {
+        lassign [dict get $cluster_place $inst] centre_x centre_y
+        set spread [expr {max(abs($x0 - $centre_x) + abs($y0 - $centre_y), $site_spread)}]
+    } else {
+        lassign [list $x0 $y0 $site_reach] centre_x centre_y spread
+    }
     incr under_before [lindex $best 0]
     if {[lindex $best 0] > 0} {
         foreach y [dict keys $rows] {
@@ -545,6 +599,7 @@ foreach inst $added {
             for {set x [expr {$x0 - $span}]} {$x <= $x0 + $span} {incr x $spacing} {
                 set x [expr {$left + (($x - $left) / $spacing) * $spacing}]
                 if {abs($x - $x0) + abs($y - $y0) > $site_reach} continue
+                if {abs($x - $centre_x) + abs($y - $centre_y) > $spread} continue
                 if {![site_free $inst $x $y $width]} continue
                 set under [nets_under $x $y [expr {$x + $width}] [expr {$y + $height}]]
                 set distance [expr {abs($x - $x0) + abs($y - $y0)}]

@@ -12,18 +12,18 @@ set spare_limit 345
 # A strip cluster holds the least that reaches every kind. The clusters
 # at the result port register together hold B1's routed change mapped
 # onto spare kinds: the compare's AND tree as about 37 two-input gates,
-# three flops and about 51 buffers (here 40, 5 and 60, since the taps of
-# the port register take 32 buffers before the tree needs any), since a metal-only change cannot
-# resize a gate for drive. The ring stop's cluster takes its two flops on
-# two different ring_clk leaves.
+# three flops and about 51 buffers, since a metal-only change cannot
+# resize a gate for drive. They hold 36, 6 and 48, since the taps of the
+# port register take 32 buffers before the tree needs any. The ring
+# stop's cluster takes its two flops on two different ring_clk leaves.
 set strip_mix {nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 clk:any 1}
-set port_mix  {nand2 4 nor2 4 inv 2 aoi22 1 oai22 1 xnor2 1 buf 12 clk:any 1}
+set port_mix  {nand2 3 nor2 3 inv 1 aoi22 1 oai22 1 xnor2 1 buf 8 clk:any 1}
 set ring_mix  {nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 ring_clk:any 2}
 
 # Every standard cell lies within this reach of a cluster's place before
 # legalization and the search for free sites, which move a spare by up
 # to 3 um, under the 25 um of the specification
-set plan_reach 22.0
+set plan_reach 21.5
 
 # ----------------------------------------------------------------------
 # Places
@@ -50,16 +50,21 @@ proc next_name {} {
 }
 
 # Result port register: its flops in order along the strip, cut into
-# five groups of equal count, a cluster at the middle of each, so that
-# the clusters crowd where the flops do
+# six groups of equal count, each with a cluster in one row along it, so
+# that the clusters crowd where the flops do and every flop has spares
+# within a few um. A change that taps these weak flops can load them
+# only through a short stub.
+set port_length 8.0
 set port [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
 }}} [region_flops {u_collector.res_data*}]]
-set count 5
+set count 6
 for {set index 0} {$index < $count} {incr index} {
     set first [expr {$index * [llength $port] / $count}]
     set last  [expr {($index + 1) * [llength $port] / $count - 1}]
-    cluster [next_name] "result port register" {*}[centroid [lrange $port $first $last]] $port_mix
+    set group [lrange $port $first $last]
+    lassign [span $group 0] x_low x_high
+    cluster [next_name] "result port register" {*}[centroid $group] $port_mix [expr {max($x_high - $x_low, $port_length)}]
 }
 
 # Register block, split at its middle
@@ -87,7 +92,8 @@ set high_cell -1e9
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
-    set y [expr {[lindex [$inst getLocation] 1] / double($micron)}]
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     set low_cell  [expr {min($low_cell, $y)}]
     set high_cell [expr {max($high_cell, $y)}]
 }

@@ -93,8 +93,8 @@ set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
-    lassign [$inst getLocation] x y
-    lappend cells [expr {$x / double($micron)}] [expr {$y / double($micron)}]
+    set box [$inst getBBox]
+    lappend cells [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
 for {set round 0} {$round < 20} {incr round} {
     set farthest 0.0

@@ -46,6 +46,7 @@ lappend low [find_inst "u_collector.output_valid\$_SDFFE_PP0P_"]
 set pool [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(s\d+)_([a-z0-9]+)_\d+$} [$inst getName] - cluster kind]} continue
+    if {$kind in {link tiehi tielo}} continue
     dict lappend pool $kind $inst
 }
 proc net_middle {nets} {
@@ -65,7 +66,8 @@ proc net_middle {nets} {
 proc take_spare {kind x y} {
     set best ""
     set best_distance 1e12
-    foreach inst [dict get $::pool $kind] {
+    set pool_kind $kind
+    foreach inst [dict get $::pool $pool_kind] {
         lassign [$inst getLocation] left bottom
         set distance [expr {abs($left - $x) + abs($bottom - $y)}]
         if {$distance < $best_distance} {
@@ -76,7 +78,7 @@ proc take_spare {kind x y} {
     if {$best eq ""} {
         fail "trial: no free $kind spare"
     }
-    dict set ::pool $kind [lsearch -all -inline -not -exact [dict get $::pool $kind] $best]
+    dict set ::pool $pool_kind [lsearch -all -inline -not -exact [dict get $::pool $pool_kind] $best]
     lappend ::used $best
     return $best
 }
@@ -90,6 +92,11 @@ set count   0
 # taken through a spare buffer beside the driver, since a metal-only
 # change cannot size the weak gates up.
 set long_wire 15.0
+
+# A source of the port register takes a gate's input only within this
+# stub's length of its driver, and otherwise a spare buffer beside it
+set stub_length 2.0
+set source_nets [dict create]
 proc driver_of {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
@@ -116,7 +123,8 @@ proc use_gate {kind inputs} {
     set pins [lmap term [$gate getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
     foreach term $pins net $inputs {
         lassign [[driver_of $net] getLocation] driver_x driver_y
-        if {(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / double($::micron) > $::long_wire} {
+        set limit [expr {[dict exists $::source_nets [$net getName]] ? $::stub_length : $::long_wire}]
+        if {(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / double($::micron) > $limit} {
             set buffer [take_spare buf $driver_x $driver_y]
             rewire [$buffer findITerm A] $net
             set net [new_net]
@@ -129,42 +137,49 @@ proc use_gate {kind inputs} {
     return $output
 }
 
-# Each flop's output is tapped by a spare buffer beside it, since the
-# port register's flops are weak and already drive the port. Taps are
-# given out shortest first over all flops.
-proc tap_all {flops} {
-    set pairs {}
-    foreach flop $flops {
-        lassign [$flop getLocation] x y
-        foreach spare [dict get $::pool buf] {
-            lassign [$spare getLocation] left bottom
-            lappend pairs [list [expr {abs($left - $x) + abs($bottom - $y)}] $flop $spare]
+# Each bit comes from one of two sources: the flop's own output, or the
+# copy that a buffer of B1's repair drives from it where that copy's wire
+# is short. The first level's gates stand beside the flops they join and
+# are the only load that the change adds to either source.
+set copy_length 15.0
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set length 0
+    set shape  [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+            incr length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
         }
     }
-    set taps [dict create]
-    set taken [dict create]
-    foreach pair [lsort -integer -index 0 $pairs] {
-        lassign $pair distance flop spare
-        if {[dict exists $taps $flop] || [dict exists $taken $spare]} continue
-        dict set taps $flop $spare
-        dict set taken $spare 1
-    }
-    set outputs {}
-    foreach flop $flops {
-        if {![dict exists $taps $flop]} {
-            fail "trial: no buffer left to tap [$flop getName]"
+    return [expr {$length / double($::micron)}]
+}
+proc source_of {flop} {
+    set own [[$flop findITerm QN] getNet]
+    foreach term [$own getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+            set copy [[$inst findITerm Y] getNet]
+            if {[wire_length $copy] <= $::copy_length} {
+                dict set ::sources_used [$flop getName] "copy [$copy getName] of [$inst getName]"
+                return $copy
+            }
         }
-        set spare [dict get $taps $flop]
-        dict set ::pool buf [lsearch -all -inline -not -exact [dict get $::pool buf] $spare]
-        lappend ::used $spare
-        set net [[$flop findITerm QN] getNet]
-        rewire [$spare findITerm A] $net
-        dict set ::extended [$net getName] 1
-        set output [new_net]
-        [$spare findITerm Y] connect $output
-        lappend outputs $output
     }
-    return $outputs
+    dict set ::sources_used [$flop getName] "own output [$own getName]"
+    return $own
+}
+set sources_used [dict create]
+set high [lmap flop $high {source_of $flop}]
+set low  [lmap flop $low {source_of $flop}]
+foreach net [concat $high $low] {
+    dict set touched [$net getName] $net
+    dict set extended [$net getName] 1
+    dict set source_nets [$net getName] 1
 }
 
 # Nets in order of their driver's place along the strip, so that each
@@ -179,8 +194,6 @@ proc along_strip {nets} {
 # on a match by a NAND2, two nets low on a match by a NOR2, each giving
 # the other polarity. An odd net waits for the next level, and the last
 # two, if of both polarities, meet through an inverter.
-set high  [tap_all $high]
-set low   [tap_all $low]
 set level 0
 while {[llength $high] + [llength $low] > 1} {
     if {[llength $high] == 1 && [llength $low] == 1} {
@@ -227,6 +240,9 @@ set near_insts $used
 source eco/b2/route.tcl
 
 set file [open $flow_reports/trial.rpt w]
+dict for {flop source} $sources_used {
+    puts $file "$flop from its $source"
+}
 foreach inst $used {
     puts $file "used [$inst getName] [[$inst getMaster] getName]"
 }

@@ -67,6 +67,7 @@ set masters {
     gflop  SDFHx1_ASAP7_75t_R
     tiehi  TIEHIx1_ASAP7_75t_R
     tielo  TIELOx1_ASAP7_75t_R
+    link   BUFx4_ASAP7_75t_R
 }
 set gate_kinds  {nand2 nor2 inv aoi22 oai22 xnor2 buf}
 set flop_kinds  {flop gflop}
@@ -74,6 +75,10 @@ set reach_kinds [concat $gate_kinds flop]
 
 # Pins of a spare flop that are not tied
 set flop_pins {CLK SE SI}
+
+# A link is a repeater on a spare flop's scan link, where the flop stands
+# far from its chain neighbours: no spare, but counted with them
+set link_kinds {link}
 
 # ----------------------------------------------------------------------
 # Design
@@ -377,6 +382,7 @@ foreach inst $spares {
             lappend floating [pin_name $iterm]
             continue
         }
+        if {$kind in $link_kinds} continue
         set source [driver $net]
         if {$source eq "NULL" || [[$source getInst] getName] ni [list spare_${cluster}_tiehi_1 spare_${cluster}_tielo_1]} {
             lappend untied "[pin_name $iterm] on [$net getName]"
@@ -395,7 +401,7 @@ set outputs 0
 foreach inst $spares {
     if {![dict exists $kind_of [$inst getName]]} continue
     lassign [dict get $kind_of [$inst getName]] cluster kind
-    if {$kind in $flop_kinds} continue
+    if {$kind in $flop_kinds || $kind in $link_kinds} continue
     foreach iterm [$inst getITerms] {
         if {![is_signal $iterm] || ![$iterm isOutputSignal]} continue
         incr outputs
@@ -570,6 +576,10 @@ foreach inst $flops {
     set si_net [[$inst findITerm SI] getNet]
     if {$si_net ne "NULL" && [driver $si_net] ne "NULL"} {
         set before [[driver $si_net] getInst]
+        if {[dict exists $kind_of [$before getName]] && [lindex [dict get $kind_of [$before getName]] 1] in $link_kinds} {
+            set link_input [input_net $before]
+            set before [expr {$link_input ne "NULL" && [driver $link_input] ne "NULL" ? [[driver $link_input] getInst] : "NULL"}]
+        }
     }
     if {$before eq "NULL" || ![is_scan_flop [$before getMaster]]} {
         lappend chain_faults "$name SI is not driven by a scan flop[expr {$before eq "NULL" ? "" : ", but by [$before getName]"}]"
@@ -604,6 +614,25 @@ judge leaves [llength $leaf_faults] "[llength $leaf_faults] faults[first $leaf_f
 judge gating [llength $gate_faults] "[llength $gate_faults] flops whose kind differs from their leaf[first $gate_faults]"
 judge ungated [expr {$ungated < $ungated_least}] "$ungated spare flops on ungated leaves, at least $ungated_least"
 judge chain [llength $chain_faults] "[llength $chain_faults] faults[first $chain_faults]"
+
+# Each link repeater takes a flop's QN and drives one scan input alone
+set link_faults {}
+set links 0
+foreach inst $spares {
+    if {![dict exists $kind_of [$inst getName]] || [lindex [dict get $kind_of [$inst getName]] 1] ni $link_kinds} continue
+    incr links
+    set input  [input_net $inst]
+    set source [expr {$input eq "NULL" ? "NULL" : [driver $input]}]
+    if {$source eq "NULL" || ![is_scan_flop [[$source getInst] getMaster]] || [[$source getMTerm] getName] ne "QN"} {
+        lappend link_faults "[$inst getName] is not driven by a flop's QN"
+    }
+    set output [output_net $inst]
+    set found  [expr {$output eq "NULL" ? {} : [loads $output]}]
+    if {[llength $found] != 1 || [lindex $found 0 0] eq "port" || [[[lindex $found 0 1] getMTerm] getName] ne "SI"} {
+        lappend link_faults "[$inst getName] does not drive exactly one scan input"
+    }
+}
+judge links [llength $link_faults] "$links link repeaters, [llength $link_faults] faults[first $link_faults]"
 judge scan_enable [llength $enable_faults] "[llength $enable_faults] faults[first $enable_faults]"
 if {$ring_spares} {
     judge ring [expr {[llength $ring] != $ring_spares}] \
