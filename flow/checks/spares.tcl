@@ -621,14 +621,14 @@ set links 0
 foreach inst $spares {
     if {![dict exists $kind_of [$inst getName]] || [lindex [dict get $kind_of [$inst getName]] 1] ni $link_kinds} continue
     incr links
-    set input  [input_net $inst]
-    set source [expr {$input eq "NULL" ? "NULL" : [driver $input]}]
-    if {$source eq "NULL" || ![is_scan_flop [[$source getInst] getMaster]] || [[$source getMTerm] getName] ne "QN"} {
+    set link_in     [input_net $inst]
+    set link_source [expr {$link_in eq "NULL" ? "NULL" : [driver $link_in]}]
+    if {$link_source eq "NULL" || ![is_scan_flop [[$link_source getInst] getMaster]] || [[$link_source getMTerm] getName] ne "QN"} {
         lappend link_faults "[$inst getName] is not driven by a flop's QN"
     }
-    set output [output_net $inst]
-    set found  [expr {$output eq "NULL" ? {} : [loads $output]}]
-    if {[llength $found] != 1 || [lindex $found 0 0] eq "port" || [[[lindex $found 0 1] getMTerm] getName] ne "SI"} {
+    set link_out   [output_net $inst]
+    set link_loads [expr {$link_out eq "NULL" ? {} : [loads $link_out]}]
+    if {[llength $link_loads] != 1 || [lindex $link_loads 0 0] eq "port" || [[[lindex $link_loads 0 1] getMTerm] getName] ne "SI"} {
         lappend link_faults "[$inst getName] does not drive exactly one scan input"
     }
 }
