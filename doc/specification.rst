@@ -451,7 +451,7 @@ Address  Name    Access  Reset        Fields
 0        SHAPE   RW      0x00030000   [7:0] BLOCKS (0 = 256), [14:8] ROWS
                                       (0 = 128), [16] FIRST, [17] LAST
 1        ERROR   RW1C    0x00000000   [0] CODE3, [1] CHANGE, [2] CUT,
-                                      [3] OVERFLOW (B1 only, section 14.2)
+                                      [3] OVERFLOW (B1 and B2, section 14.2)
 2        STATUS  RO      --           [0] pass active (START, PASS or
                                       DRAIN), [1] B load open (IDLE),
                                       [2] a result is waiting,
@@ -1547,3 +1547,360 @@ Shares                  as B0: SLVT at most 35% of the top's cells, hold buffers
 Function                equal to the patched RTL
 Throughput and latency  as B0 (sections 1 and 5.3)
 ======================  ==============================================================
+
+15 Revision B2, a base with spare cells
+=======================================
+
+15.1 Rules
+----------
+
+B2 is the base of the next stepping. Its function, ports and registers
+are B1's, and its only change is spare cells in the tile and in the
+spine. A fix found after B2's base layers are made can then be done in
+metal alone, with the same cells in the same places, fill included.
+B1 holds no spare cells, so no metal-only change is possible on it. B2
+is an ECO on the routed levels that passed sign-off, B0's tile and B1's
+top, and puts the spares into free sites, so that their closed timing,
+pins, grid, clock trees and placement carry over. The top reads the B2
+tile's views in place of B0's. Table 33 compares B2 with B1.
+
+==================  ============================  ==============================================
+Rule                B1                            B2
+==================  ============================  ==============================================
+Levels              ``dpc_tile_b0``, ``dpc_b1``   ``dpc_tile_b2``, ``dpc_b2``
+Built from          B0's routed top               B0's routed tile, and B1's routed top with the
+                                                  B2 tile's views
+RTL                 the frozen RTL with the       as B1: the tile's is the frozen RTL, the top's
+                    flag's patch                  the patched RTL
+Ports, registers    B0's and ERROR[3] OVERFLOW    B1's
+``clk`` period      1.111 ns                      1.111 ns
+Hold uncertainty    10 ps                         10 ps
+Maximum transition  90 ps                         90 ps
+Spare cells         none                          clusters in the tile and the spine
+                                                  (section 15.2)
+Instances touched   at most 1% of the top's,      spare cells only, at most 2% of each level's
+                    none in a tile                instances and 1.5% of its cell area
+Frozen              ports, pins, pin order,       ports, pins, pin order, outline, clock tree
+                    outline, clock tree,          with the spare flops excepted, placement, the
+                    placement and the M8 to M9    top's M8 to M9 mesh, and the supply wiring of
+                    mesh of B0's routed top       the tile and of the top below M8
+==================  ============================  ==============================================
+
+The sign-off configurations ``signoff/dpc_tile_b2.toml`` and
+``signoff/dpc_b2.toml`` read ``dpc_tile_b2.limits.toml``, which holds the
+B0 tile's limits with its 0.9% drop share, and ``dpc_b2.limits.toml``,
+which holds B1's. Each freezes the ports, pins, pin order, outline,
+clock tree and placement of its start, and the top also M8, V8 and M9.
+Every instance named ``spare_*`` is excepted, because the spare flops
+are new sinks of existing clock leaves. The grid below M8 shares its
+layers with signal wires, so the project's own comparison holds the
+tile's supply wiring on every layer, and the top's below M8, equal to
+the start's. Constraints, crossings, chain ports, throughput and
+latency are B1's. The chains grow by the spare flops, and the
+integration notes give their lengths. A0, B0, C0 and B1 still build
+unchanged from the same commit.
+
+15.2 Clusters
+-------------
+
+A cluster is a group of spare cells placed side by side, with a TIEHI
+and a TIELO of its own. Its mix follows from the changes that a
+metal-only fix is expected to need. Table 34 gives each kind of spare,
+the change it serves and the tie that holds its inputs.
+
+=====  ========================  ========================================  ==============
+Kind   Cell                      Change it serves                          Inputs
+=====  ========================  ========================================  ==============
+nand2  ``NAND2x1_ASAP7_75t_R``   a gate added in a path                    ``TIELO``
+nor2   ``NOR2x1_ASAP7_75t_R``    a gate added in a path                    ``TIEHI``
+inv    ``INVx2_ASAP7_75t_R``     an inverter                               ``TIELO``
+aoi22  ``AOI22xp5_ASAP7_75t_R``  a select                                  ``TIELO``
+oai22  ``OAI22xp5_ASAP7_75t_R``  a select of the other polarity            ``TIEHI``
+xnor2  ``XNOR2x2_ASAP7_75t_R``   a compare bit                             ``TIELO``
+buf    ``BUFx4_ASAP7_75t_R``     drive for a long wire or a weak driver    ``TIELO``
+flop   ``SDFHx1_ASAP7_75t_R``    a state bit, on an ungated clock leaf     D on ``TIELO``
+gflop  ``SDFHx1_ASAP7_75t_R``    a state bit, on a gated clock leaf        D on ``TIELO``
+=====  ========================  ========================================  ==============
+
+A metal-only change cannot resize a gate, so drive comes only from the
+spare buffers. The flop is the level's own scan flop, clocked and
+stitched in the base (section 15.4).
+
+Table 35 gives the mixes. A region's cluster takes two gates for a path
+fix, two inverters, a complex gate of each polarity for a select, an
+XNOR2 for a compare bit, a buffer and one flop on a leaf of the region's
+clock. The control slice's clusters take two flops each on ungated
+leaves, for sticky bits that a core reset must clear while the columns
+are idle (section 15.6). A small cluster holds one spare of each kind,
+the least that puts every kind within reach of the cells around it. The
+counts include the two ties.
+
+=======  =====  ====  ===  =====  =====  =====  ===  ==========================  =====
+Mix      nand2  nor2  inv  aoi22  oai22  xnor2  buf  Flops                       Cells
+=======  =====  ====  ===  =====  =====  =====  ===  ==========================  =====
+region   2      1     2    1      1      1      1    1 on a gated ``clk`` leaf   12
+control  2      1     2    1      1      1      1    2 on ungated ``clk``        13
+                                                     leaves
+small    1      1     1    1      1      1      1    1 on a gated ``clk`` leaf   10
+strip    1      1     1    1      1      1      1    1 on a ``clk`` leaf         10
+ring     1      1     1    1      1      1      1    2 on two ``ring_clk``       11
+                                                     leaves
+port     3      3     1    1      1      1      8    1 on a ``clk`` leaf         21
+=======  =====  ====  ===  =====  =====  =====  ===  ==========================  =====
+
+The spine's port group is sized from B1's routed change, the largest
+change that the spine is known to need. The set of OVERFLOW is the AND
+of ``res_valid``, ``res_ready`` and a compare of ``res_data[30:0]``,
+which B1 builds as a tree of AND5 gates. Mapped onto spare kinds, that
+tree becomes two-input gates, about 37 with the set, clear and read
+gates of the flag. The change also needs 3 flops and about 51 buffers.
+B1's slew repair added those buffers on the taps of the port register's
+weak flops, which stand along about 100 um of the spine, and a
+metal-only change cannot resize a gate instead. The six port clusters
+hold 36 NAND2 and NOR2, 6 XNOR2, 6 flops and 48 buffers, and the 32
+taps of the port register take one buffer each before the compare's
+tree needs any. The metal-only trial of section 15.8 maps a change of
+this size onto them.
+
+Table 36 gives the clusters of each level by region. Each region but
+the strip is found by query of the names of the flops it serves, not
+by coordinates.
+
+=====  ===============================================  =======  ==========================================
+Level  Region                                           Mix      Clusters
+=====  ===============================================  =======  ==========================================
+tile   control slice, its west and east halves          control  2
+tile   exponent, accumulator, resolve, drain and        region   15, one for each region of each column
+       memory interface of each of the three columns
+tile   multiplier arrays                                small    two rows, one cluster for every 20 um of
+                                                                 the arrays' width in each
+tile   cells beyond the plan's reach                    small    as many as the reach needs
+top    result port register                             port     6
+top    register block, its west and east halves         strip    2
+top    ring stop                                        ring     1
+top    strip, from west to east                         strip    as many as the reach needs
+=====  ===============================================  =======  ==========================================
+
+Each level holds at most 2% of its instances and 1.5% of its
+standard-cell area in spares, and the plan aims at about 1% of the
+tile's instances and about 300 cells in the spine. The integration
+notes list every cluster of the build, and the run table gives the
+counts and shares.
+
+15.3 Placement
+--------------
+
+Spares take free sites only, and no cell of the start moves. A cluster
+is planned at the mean place of the flops of its region. In the tile
+it is kept 5 um inside the core's edges, where the pins and the
+memories' halos are. The small clusters of the multiplier arrays stand
+in two rows inside the arrays' rows, at a quarter and three quarters of
+the height that the product flops span, because the memories beside and
+below the arrays leave no other site within reach of the product cells.
+
+In the spine, the result port register's flops are sorted along the
+strip and cut into six groups of equal count. Each group takes a port
+cluster laid out in one row along it, at least 8 um long, with the
+kinds taken in turn, so that the clusters crowd where the flops do and
+every weak flop has spares within a few um. A change that taps these
+flops can then load them through a short stub only. The register block
+is split at its middle, and the ring stop's cluster stands beside its
+synchronizers. The strip clusters follow from west to east, one
+wherever a point of the strip is out of reach of every cluster so far.
+A cluster reaches along the strip as far as the reach leaves once it
+has reached the farthest cell across the strip from its own height.
+With the 25 um reach, a cluster on the centre line of the 22.68 um
+strip reaches 13.7 um along it, so strip clusters may stand up to 27 um
+apart. The plan's tighter reach below sets them closer.
+
+Every standard cell of a level must lie within 25 um (Manhattan,
+between cell centres) of a spare of each kind, both flop kinds counting
+as one. The plans place the clusters to a tighter reach, 20 um in the
+tile and 21.5 um in the spine, which keeps a margin of 5 and 3.5 um for
+legalization and the search for free sites below. Where a tile cell is
+still beyond 20 um of every cluster, a small cluster is added at the
+farthest such cell, until none is left.
+
+The spares are legalized into free sites with every cell of the start
+locked. The legalizer takes the nearest free sites, often under the
+start's wires on M1 and M2, which the router would then have to move to
+reach the spare's pins. Each spare therefore moves to the free site
+nearby under the fewest such wires. It moves at most 3 um from its
+legalized site, and no farther from its planned place than 3 um or the
+legalizer's own move. The spares are then fixed in place and the rows
+filled again.
+
+15.4 Connections
+----------------
+
+Every input of a spare gate is on its cluster's tie, as Table 34
+gives, and every output is unloaded. A tie drives only the spare
+inputs of its cluster. The spare flops are clocked and stitched in
+the base, so that a change that uses one needs no new clock or scan
+wiring and leaves the clock tree's topology alone:
+
+- The clock pin is on a leaf net whose every sink is a clock pin of a
+  scan flop of the level's register tree. A memory's clock net, a
+  tile's ``clk`` net at the top, a trunk, a clock gate's input and the
+  leaf of a synchronizer are never taken. A memory's clock leads the
+  tile's registers by about 50 ps at FF, and a tile's ``clk`` net leads
+  the spine's registers by the tile's insertion delay of about 110 ps,
+  so a spare there would launch its scan link early and fail hold in
+  shift, with no hold buffer allowed.
+- A leaf takes at most one spare flop, so it gains one clock pin (about
+  0.5 fF). Hold is checked again at FF with 10 ps of uncertainty.
+- The scan enable pin is on the scan enable net of the flop that the
+  spare follows, from ``scan_en``. The data input is on ``TIELO``.
+- The spare is stitched into its chain right after a flop on the same
+  leaf. It takes that flop's scan output and drives the scan input
+  that the flop drove before. The flop it follows is chosen near the
+  cluster and with few functional loads, since its output net also
+  takes the new scan link.
+- Where the flop it follows stands more than 6 um from the cluster, a
+  BUFx4 beside that flop drives the spare's scan input, so that the
+  flop's functional net takes only a short stub. Where the next flop of
+  the chain stands more than 25 um away, a second BUFx4 drives the link
+  from the spare. These scan-link repeaters are named
+  ``spare_<cluster>_link_<n>``. They are not spares, and they count with
+  them.
+- The ring stop's cluster puts its two ``ring_clk`` flops on two
+  different ``ring_clk`` leaves, in the ring chain (``scan_in[37]``).
+
+Each spare flop's clock arrival at FF must lie within the level's
+register skew of both of its chain neighbours, and both of its links
+are timed in both modes. No spare is put on a reset, a clock gate or a
+synchronizer.
+
+15.5 Names
+----------
+
+Every spare is named ``spare_<cluster>_<kind>_<n>`` (for example
+``spare_t05_nand2_1``), and a later change finds it by query of that
+name. Table 37 gives the parts of the names.
+
+=====================  ==========================================================
+Part                   Values
+=====================  ==========================================================
+``<cluster>``          ``t00``, ``t01`` and on in the tile, ``s00``, ``s01`` and on
+                       in the spine, numbered in the order of Table 36
+``<kind>``             a kind of Table 34, ``tiehi`` or ``tielo``, or ``link`` for
+                       a scan-link repeater. ``flop`` is a spare flop on an
+                       ungated leaf and ``gflop`` one on a gated leaf.
+``<n>``                1 and on without a gap, for each cluster and kind. Each
+                       cluster has exactly one ``tiehi`` and one ``tielo``.
+=====================  ==========================================================
+
+The tie nets are ``spare_<cluster>_tiehi`` and ``spare_<cluster>_tielo``,
+and a spare flop's scan output net is its name with ``_scan`` added.
+Every spare is fixed in place. The spare gates are also dont_touch, but
+the spare flops are left free of it, because a dont_touch flop stops the
+clock-tree builder.
+
+15.6 Gated clusters
+-------------------
+
+Each column's datapath runs on the column's gated clock, enabled while a
+beat or a drain of that column is in flight (section 8). Every tile
+cluster but the two control clusters, ``t00`` and ``t01``, has its flop
+on a gated leaf (``gflop``). Such a flop clocks only with traffic, and
+keeps its power-up value through a core reset while the columns are
+idle. A sticky bit, or any state that a reset must clear, therefore
+needs one of the four ungated flops of ``t00`` and ``t01`` in the
+control slice. The leaf is chosen by distance, so a cluster's flop can
+stand behind another column's clock gate than the logic it serves. The
+integration notes give the gate of every cluster.
+
+The spine has no clock gate. Its spare flops are on ungated leaves of
+``clk``, and the two of the ring stop's cluster on ``ring_clk``.
+
+15.7 Routing
+------------
+
+The ECO routes only the nets that it touched: the tie nets, the spare
+flops' scan links with their repeaters, and the clock leaves, scan
+enable nets and functional nets of the flops followed that gain a spare
+flop's pin. Their old wires are removed, and the placed design is
+written out. The router moves the wires of any net that it may route,
+the clock trunks included, even where they are marked fixed, so every
+other net is then held: its wires become special wires, which the
+router keeps and routes around. The touched nets are routed, and their
+wiring is spliced back into the placed DEF, so that every other wire
+stays as it was.
+
+Nets with wire on M1 or M2 over a spare, or within 0.2 um of one, are
+not held but left free. The router keeps their wires and may move them
+to make way into the spare's pins, and their wiring, moved or not, is
+taken from the routed session too. A held net whose wire the router
+reports in a violation is released and routed again with the touched
+nets, over up to four rounds. The antenna check and the route's DRC
+report must be clean before the splice. The run table gives the number
+of nets routed, moved and released at each level.
+
+15.8 Targets
+------------
+
+Table 38 gives the plan's targets and B2's limits. Spare counts and
+shares are taken of A0's tile (27,927 instances) and B0's top (17,280),
+fill and taps aside. Both are smaller than B2's starts, so the limits
+are the stricter for it. The closure note and the run table give the
+measured figures.
+
+=========================  ==============================  ==============================================
+Target                     Plan                            Limit of B2
+=========================  ==============================  ==============================================
+Spare cells                tile about 1% of its            at most 2% of each level's instances (558 in
+                           instances, spine about 300      the tile, 345 in the top), link repeaters
+                                                           included
+Spare area                 --                              at most 1.5% of the start's standard-cell area
+Reach                      20 um in the tile and 21.5 um   every standard cell within 25 um of a spare of
+                           in the spine, at the plan's     each kind
+                           places
+Ungated spare flops        4 in the control slice          at least 3 in the tile
+``ring_clk`` spare flops   2                               2, on two leaves
+Spare flops on a leaf      one                             at most one, on a register leaf, with the FF
+                                                           arrival within the clock's register skew of
+                                                           both chain neighbours
+Instances touched          spare cells only                nothing of the start removed, resized or
+                                                           moved, and at most 2% of the start's
+                                                           instances
+Setup and hold             --                              no negative slack in ``func`` and ``shift``
+                                                           at every corner of section 11.1, at each
+                                                           level and flat across the top with its tiles
+Maximum transition         --                              90 ps
+Shares                     --                              as B1: SLVT at most 35% of each level's cells,
+                                                           hold buffers at most 8% of its cell area,
+                                                           static drop at most 0.9% in the tile and 2.1%
+                                                           at the top
+Function                   --                              tile equal to the frozen RTL, top equal to
+                                                           B1's patched RTL
+Metal-only trial           a change of B1's size near the  the frozen check with ``base_layers`` kept
+                           result port register            against B2, timing and transition pass
+Throughput and latency     --                              as B1 (sections 1 and 5.3)
+=========================  ==============================  ==============================================
+
+The project's routed checks count every buffer that A0 lacks as a hold
+buffer, so B2's spare buffers and link repeaters count into the hold
+share with B0's hold buffers. The sign-off command needs no entry for
+tied spares or their flops.
+
+Before B2 is signed off, a trial on a scratch copy of B2's routed top
+(``make b2-trial``) maps a change of B1's size onto the spares near the
+result port register, in metal alone. It compares the port register's
+31 output bits and its valid with +infinity into a spare flop, with
+spare buffers on the taps and the long wires, and routes the change by
+the method of section 15.7. Nets that only gain pins keep their wires.
+The trial is judged by its own configuration,
+``signoff/dpc_b2_trial.toml``, whose frozen table keeps ``base_layers``
+against B2's routed top, and by the command's timing and transition
+checks. It does not ship in B2's database. A later change of B2 that is
+metal-only is judged the same way, by a configuration of its own with
+``base_layers`` frozen against B2.
+
+B2's own checks (``make own-checks-b2``) cover what the command does
+not: the spare check (count and area, names, fixed places, reach, ties,
+unloaded outputs, and each spare flop's leaf, gating, chain place, scan
+enable and clock arrival), the instances touched against each start,
+the chains and the clock of every link, scan shift through every chain,
+the four-state reset of both netlists, the routed and flat timing
+sessions, and the supply wiring against the starts. Each has bad inputs
+in ``tests/cases/b2/`` that must miss.
