@@ -37,7 +37,8 @@ both levels for a 1.000 ns clock under B0's rules, with A0's outline,
 pins (layer, shape, edge and order), bump sites and tile places. A
 floorplan, bump plan and routing made for A0 therefore hold for B0 and
 C0 alike, and C0 is placed in the same slot. Table 1 gives the rules of
-the three. Revision B1 adds an overflow flag to B0 (section 11).
+the three. Revision B1 adds an overflow flag to B0 (section 11), and
+revision B2 adds spare cells to B1 (section 12).
 
 ==========================  ======================  ======================  ======================
 Rule                        A0                      B0                      C0
@@ -274,11 +275,11 @@ and a chain of odd length inverts from its input to its output.
 ================
 
 ``make handoff`` writes the views into one folder for each revision and
-level (``build/handoff/a0``, ``b0``, ``c0`` and ``b1``), so that each
-revision delivers a tile folder and a top folder. Table 10 gives the
-views of one level. Every view of B0, C0 and B1 is delivered again,
-though their pins and outline are those of A0, and B1's tile folder
-holds B0's tile views.
+level (``build/handoff/a0``, ``b0``, ``c0``, ``b1`` and ``b2``), so that
+each revision delivers a tile folder and a top folder. Table 10 gives
+the views of one level. Every view of B0, C0, B1 and B2 is delivered
+again, though their pins and outline are those of A0, and B1's tile
+folder holds B0's tile views.
 
 =======  ================================  ====================================================
 View     File                              Content
@@ -374,3 +375,195 @@ Chain  Clock           B0 length  B1 length
 34     ``clk``         589        590
 37     ``ring_clk``    150        151
 =====  ==============  =========  =========
+
+
+12 Revision B2
+==============
+
+B2 is B1 with spare cells in the tile and in the spine, so that a fix
+found after B2's base layers are made can be done in metal alone, with
+the same cells in the same places. The spares add no function. Every
+spare input is tied and every spare output is unloaded, except a spare
+flop's output, which carries its scan link. The ports, pins, outline,
+bump sites, supply grid, constraints, timing budgets, registers,
+throughput and latency are B1's, and the chip sees B2 as B1 at every
+pin. Only the scan chains are longer. The Biggar-DPC specification,
+section 15, gives the rules of the spares.
+
+B2 has two levels, ``dpc_tile_b2`` (B0's routed tile with spares) and
+``dpc_b2`` (B1's routed top with spares in the spine, on eight B2
+tiles). ``make handoff`` writes both into ``build/handoff/b2``, the
+tile's views under the name ``dpc_tile`` and the top's under ``dpc``,
+with the views of Table 10. The B2 top must be used with the B2 tile's
+views, whose chains are longer than B0's and whose layout holds the
+tile's spares.
+
+Every spare flop stands on a chain of its clock, right after a flop
+on the same clock leaf, so that a change that uses one needs no new
+scan wiring. No scan port is added, the chain ports of Table 9 are
+unchanged, and every link still inverts, so a chain of odd length
+inverts from its input to its output. A tester must take B2's lengths.
+Table 13 gives them against the start, B0's tile (whose chains are
+A0's) and B1's top. A tile's chain k leaves the cluster on
+``scan_out[4t+k]`` of each tile t, so each tile chain of the table
+stands for eight chains of the cluster.
+
+=====  =====  ============  =====  ===  =====
+Chain  Level  Clock         Start  B2   Added
+=====  =====  ============  =====  ===  =====
+0      tile   ``clk``       633    642  9
+1      tile   ``clk``       634    639  5
+2      tile   ``clk``       633    643  10
+3      tile   ``clk``       634    642  8
+32     top    ``clk``       588    596  8
+33     top    ``clk``       589    589  0
+34     top    ``clk``       590    604  14
+35     top    ``clk``       588    590  2
+36     top    ``clk``       589    590  1
+37     top    ``ring_clk``  151    153  2
+=====  =====  ============  =====  ===  =====
+
+Table 14 lists the spare clusters, for the engineer who makes a later
+metal-only change. A place is the mean of the lower-left corners of the
+cluster's cells, in the level's own coordinates, which for the tile are
+those of an unmirrored tile of the lower row. The spares are counted by
+kind, and each cluster also holds one TIEHI and one TIELO. The clock and
+the clock gate are those of the cluster's spare flops, where
+``column N`` is the gated clock of the tile's column N. Links are the
+repeaters of a spare flop's scan link and are not free to use.
+
+=======  =====  =================  ======  ======  ================================  ============  ==========  =====
+Cluster  Level  Region             x (um)  y (um)  Spares                            Flop clock    Clock gate  Links
+=======  =====  =================  ======  ======  ================================  ============  ==========  =====
+t00      tile   control west       40.8    82.0    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       none        1
+                                                   oai22 1, xnor2 1, buf 1, flop 2
+t01      tile   control east       67.9    83.5    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 2
+t02      tile   column 0 exponent  20.1    27.5    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    1
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t03      tile   column 0           10.5    7.4     nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
+                accumulator                        oai22 1, xnor2 1, buf 1, gflop 1
+t04      tile   column 0 resolve   18.5    7.1     nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t05      tile   column 0 drain     25.2    36.9    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t06      tile   column 0 memory    53.0    34.7    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
+                interface                          oai22 1, xnor2 1, buf 1, gflop 1
+t07      tile   column 1 exponent  89.1    24.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    1
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t08      tile   column 1           97.8    7.9     nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    1
+                accumulator                        oai22 1, xnor2 1, buf 1, gflop 1
+t09      tile   column 1 resolve   93.3    11.4    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t10      tile   column 1 drain     83.5    38.3    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t11      tile   column 1 memory    84.1    28.0    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    1
+                interface                          oai22 1, xnor2 1, buf 1, gflop 1
+t12      tile   column 2 exponent  53.2    26.8    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t13      tile   column 2           50.9    34.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
+                accumulator                        oai22 1, xnor2 1, buf 1, gflop 1
+t14      tile   column 2 resolve   55.0    41.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t15      tile   column 2 drain     63.9    39.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t16      tile   column 2 memory    67.3    28.3    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
+                interface                          oai22 1, xnor2 1, buf 1, gflop 1
+t17      tile   array row at 0.25  20.3    59.7    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    1
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t18      tile   array row at 0.25  37.8    60.5    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    1
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t19      tile   array row at 0.25  57.7    60.2    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 2    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t20      tile   array row at 0.25  78.2    59.9    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t21      tile   array row at 0.75  20.5    80.7    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t22      tile   array row at 0.75  38.0    81.0    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t23      tile   array row at 0.75  58.4    80.4    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 2    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t24      tile   array row at 0.75  78.3    80.3    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t25      tile   reach              98.1    89.5    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    1
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t26      tile   reach              47.3    5.6     nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 2    1
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t27      tile   reach              88.1    70.1    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t28      tile   reach              27.9    85.3    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+t29      tile   reach              103.9   17.8    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
+                                                   oai22 1, xnor2 1, buf 1, gflop 1
+s00      top    result port        152.6   98.0    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+                register                           oai22 1, xnor2 1, buf 8, flop 1
+s01      top    result port        173.8   95.8    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+                register                           oai22 1, xnor2 1, buf 8, flop 1
+s02      top    result port        201.9   96.2    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+                register                           oai22 1, xnor2 1, buf 8, flop 1
+s03      top    result port        219.7   96.2    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+                register                           oai22 1, xnor2 1, buf 8, flop 1
+s04      top    result port        226.5   96.7    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+                register                           oai22 1, xnor2 1, buf 8, flop 1
+s05      top    result port        230.3   95.5    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+                register                           oai22 1, xnor2 1, buf 8, flop 1
+s06      top    register block     125.7   101.6   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                west                               oai22 1, xnor2 1, buf 1, flop 1
+s07      top    register block     134.4   99.6    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                east                               oai22 1, xnor2 1, buf 1, flop 1
+s08      top    ring stop          119.9   100.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``ring_clk``  none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 2
+s09      top    strip              12.2    103.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s10      top    strip              37.0    103.5   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s11      top    strip              62.3    104.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s12      top    strip              86.9    103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s13      top    strip              111.8   102.6   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s14      top    strip              154.4   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s15      top    strip              179.5   103.0   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s16      top    strip              203.7   102.7   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s17      top    strip              246.0   103.4   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s18      top    strip              271.6   102.3   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s19      top    strip              296.6   102.6   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s20      top    strip              321.3   102.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s21      top    strip              346.1   103.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s22      top    strip              371.3   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s23      top    strip              396.1   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s24      top    strip              420.9   103.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+s25      top    strip              444.2   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
+                                                   oai22 1, xnor2 1, buf 1, flop 1
+=======  =====  =================  ======  ======  ================================  ============  ==========  =====
+
+Both tables were printed by ``python3 eco/b2/tables.py`` from the B2
+build of commit 8dbe75a. It reads the spare report and chain file of
+each level, the chain files of the starts, and the spare instances and
+clock nets of each level's final DEF.
+
+A change that uses spares takes them by name, the nearest of each kind,
+and moves their inputs off the cluster's tie. A spare flop keeps its
+clock, scan enable and scan link, its data input comes off ``TIELO``,
+and a functional load joins its output with the link. It has no reset
+pin, so a bit that must reset takes the reset through a spare gate at
+its data input. A flop behind a column's clock gate clocks only while a
+beat or a drain of that column is in flight, and keeps its power-up
+value through a core reset while the columns are idle, so a sticky bit
+in the tile takes a flop of ``t00`` or ``t01``. Drive comes only from
+the spare buffers, since no gate can be resized. Such a change is
+judged by a sign-off configuration of its own with ``base_layers``
+frozen against B2, as ``signoff/dpc_b2_trial.toml`` is for the
+metal-only trial (specification, section 15.8).
