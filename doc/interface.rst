@@ -94,8 +94,8 @@ Requests can meet on a memory, a register, the result port or the ring
 stop. Table 3 gives the outcome of every such case, with the section of
 the specification that holds the rule. Where the order is free, a
 checker must accept any order. Here a is the accepting edge of a row's
-first beat and z that of a row's last beat. Cases 28 to 33 hold for B1
-only, whose ERROR register has bit 3, OVERFLOW (section 4).
+first beat and z that of a row's last beat. Cases 28 to 33 hold only
+for B1 and B2, whose ERROR register has bit 3, OVERFLOW (section 4).
 
 ===  ==============================  ====================================================  =============
 No.  Case                            Outcome                                               Section
@@ -230,7 +230,8 @@ The registers are read and written over the ring, and the
 specification, section 6.4, gives their addresses. ERROR (address 1)
 holds the cluster's error flags. Each bit is set by the hardware and
 cleared by a ring write with a 1 in that bit, and a 0 leaves a bit as
-it is. Table 4 gives the bits of ERROR.
+it is. Table 4 gives the bits of ERROR. B2's ports and registers are
+B1's, so every row that holds for B1 holds for B2 as well.
 
 =====  ========  ======  =====  =========  ==============================================
 Bits   Name      Access  Reset  Revisions  Set when
