@@ -219,7 +219,62 @@ B1-4  Frozen placement fails on a start cell that   low       Removed cells and 
 ====  ============================================  ========  ======================================  ========================================
 
 
-4 Coverage
+4 Revision B2
+=============
+
+The plan's section on revision B2, a base with spare cells, was checked
+the same way, against the requirements, the plan, B2's limits and the
+specification, integration notes, run records, configurations and
+scripts of the earlier revisions. The free area of both levels, the
+instance and area budgets, the leaf load against hold, the fanout of the
+ties, the chain ports and clock domains, fill against the frozen
+placement, the clock-tree and base-layer items of the frozen check, the
+sign-off command's handling of spares and the count of nine
+configurations were found consistent. Table 4 gives the faults, with the
+sections of the specification that fix them and the checks and runs
+that cover them.
+
+====  ============================================  ========  ======================================  ========================================
+No.   Failing case                                  Severity  Fix, with its section                   Test or run
+====  ============================================  ========  ======================================  ========================================
+B2-1  About 170 spine spares spread evenly along    high      The spine is sized from B1's routed     The metal-only trial (``make
+      446 um put about 5 clusters within reach of             change, with six port clusters laid     b2-trial``), a change of B1's size
+      the result port register, whose 31 flops                along the port register's flops and     judged by its own configuration with
+      stand at x = 150 to 230 um. B1's routed                 dense groups at the register block and  ``base_layers`` frozen against B2 and
+      change mapped onto spare kinds needs about              the ring stop, all found by query,      by the timing and transition checks.
+      37 two-input gates, 3 flops and about 51                within 2% of the instances and 1.5% of  The spare check's count and reach
+      buffers, because a metal-only change cannot             the area. A metal-only trial of a       items on both levels.
+      resize a gate, and it would not fit.                    change of that size runs on a scratch
+                                                              copy of B2 (15.2, 15.3, 15.8).
+B2-2  The nearest leaf net can be a memory's clock  high      A spare flop takes only a leaf whose    Sign-off hold in ``func`` and ``shift``
+      net, which leads the tile's registers by                every sink is a register clock pin of   at both levels. The spare check's
+      about 50 ps at FF, or a tile's ``clk`` net              the level's tree. Its FF arrival lies   leaves and skew items, with the bad
+      at the top, which leads the spine's by about            within the level's register skew of     case of a spare flop on a memory's
+      110 ps. The spare's new scan link then                  both chain neighbours, and both new     clock net
+      launches early, about -15 ps of hold in the             links are timed in both modes (15.4).   (``tests/cases/b2/spares/``).
+      tile and -75 ps at the top in shift, and no
+      hold buffer is allowed.
+B2-3  Four of the six tile regions named run on     medium    A spare flop's name says whether its    The spare check's ungated count (at
+      ``gated_clk``, enabled only while traffic is            leaf is gated (``gflop``) or not        least 3 in the tile) and gating item.
+      in flight. A spare flop there keeps its                 (``flop``). The control slice holds     The four-state reset run of B2's
+      power-up value through a core reset, so a               four ungated spare flops, and the       netlists.
+      sticky bit built on it misses a clear made              specification lists the gated clusters
+      while idle and reads X in the four-state                (15.2, 15.5, 15.6).
+      reset run.
+B2-4  With no cluster inside the multiplier         medium    Two rows of small clusters stand        The spare check's reach item on the
+      arrays, a product cell at (36.3, 66.4) um is            inside the arrays' rows, at a quarter   placed B2 tile, with the bad case of
+      21 um from either edge of the arrays' rows.             and three quarters of their height      the cluster removed on which most cells
+      The only sites within 25 um lie under the               (15.3).                                 rely, at both levels.
+      pin group, because the B memory and its
+      halo hold the rows below.
+B2-5  Two ``ring_clk`` spares on one leaf break     low       The ring stop's two spare flops stand   The spare check's one-per-leaf item,
+      the plan's rule of one spare per leaf.                  on two different ``ring_clk`` leaves    with the bad case of both ring spares
+                                                              (15.4).                                 on one leaf, and its ring item (two
+                                                                                                      ``ring_clk`` spares on two leaves).
+====  ============================================  ========  ======================================  ========================================
+
+
+5 Coverage
 ==========
 
 The reference model's self-test passes (6,031 checks, none failed), which
