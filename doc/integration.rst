@@ -386,8 +386,8 @@ the same cells in the same places. The spares add no function. Every
 spare input is tied and every spare output is unloaded, except a spare
 flop's output, which carries its scan link. The ports, pins, outline,
 bump sites, supply grid, constraints, timing budgets, registers,
-throughput and latency are B1's, and the chip sees B2 as B1 at every
-pin. Only the scan chains are longer. The Biggar-DPC specification,
+throughput and latency are B1's, and B2 behaves as B1 at every pin.
+Only the scan chains are longer. The Biggar-DPC specification,
 section 15, gives the rules of the spares.
 
 B2 has two levels, ``dpc_tile_b2`` (B0's routed tile with spares) and
