@@ -1570,8 +1570,8 @@ Rule                B1                            B2
 Levels              ``dpc_tile_b0``, ``dpc_b1``   ``dpc_tile_b2``, ``dpc_b2``
 Built from          B0's routed top               B0's routed tile, and B1's routed top with the
                                                   B2 tile's views
-RTL                 the frozen RTL with the       as B1: the tile's is the frozen RTL, the top's
-                    flag's patch                  the patched RTL
+RTL                 the frozen RTL with the       as B1, the frozen RTL in the tile and the
+                    flag's patch                  patched RTL at the top
 Ports, registers    B0's and ERROR[3] OVERFLOW    B1's
 ``clk`` period      1.111 ns                      1.111 ns
 Hold uncertainty    10 ps                         10 ps
@@ -1822,7 +1822,7 @@ enable nets and functional nets of the flops followed that gain a spare
 flop's pin. Their old wires are removed, and the placed design is
 written out. The router moves the wires of any net that it may route,
 the clock trunks included, even where they are marked fixed, so every
-other net is then held: its wires become special wires, which the
+other net is then held. Its wires become special wires, which the
 router keeps and routes around. The touched nets are routed, and their
 wiring is spliced back into the placed DEF, so that every other wire
 stays as it was.
@@ -1867,7 +1867,7 @@ Setup and hold             --                              no negative slack in 
                                                            at every corner of section 11.1, at each
                                                            level and flat across the top with its tiles
 Maximum transition         --                              90 ps
-Shares                     --                              as B1: SLVT at most 35% of each level's cells,
+Shares                     --                              as B1, SLVT at most 35% of each level's cells,
                                                            hold buffers at most 8% of its cell area,
                                                            static drop at most 0.9% in the tile and 2.1%
                                                            at the top
@@ -1897,10 +1897,10 @@ metal-only is judged the same way, by a configuration of its own with
 ``base_layers`` frozen against B2.
 
 B2's own checks (``make own-checks-b2``) cover what the command does
-not: the spare check (count and area, names, fixed places, reach, ties,
-unloaded outputs, and each spare flop's leaf, gating, chain place, scan
-enable and clock arrival), the instances touched against each start,
-the chains and the clock of every link, scan shift through every chain,
-the four-state reset of both netlists, the routed and flat timing
-sessions, and the supply wiring against the starts. Each has bad inputs
-in ``tests/cases/b2/`` that must miss.
+not. They are the spare check (count and area, names, fixed places,
+reach, ties, unloaded outputs, and each spare flop's leaf, gating, chain
+place, scan enable and clock arrival), the instances touched against
+each start, the chains and the clock of every link, scan shift through
+every chain, the four-state reset of both netlists, the routed and flat
+timing sessions, and the supply wiring against the starts. Each has bad
+inputs in ``tests/cases/b2/`` that must miss.
