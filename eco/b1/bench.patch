@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -149,6 +149,14 @@
+@@ -149,6 +149,15 @@
                              every row. One falls right after a row end of a last chunk,
                              with earlier results still in the collector, and a pass
                              follows.
@@ -8,14 +8,15 @@
 +                            clear by NaN and by 0x7F7FFFFF and 0xFF7FFFFF, cleared by a
 +                            write of one to bit 3 alone and by no other write, not set
 +                            by an infinite result held under ``res_ready`` low until it
-+                            is taken, a transfer one edge before, at and after the edge
-+                            where a write clears it, kept by a ring reset and cleared
++                            is taken, the edge where a write clears it equal to the edge
++                            of a SHAPE write, a transfer one edge before, at and after
++                            that edge, kept by a ring reset and cleared
 +                            by a core reset, and reads in the first ring cycles after
 +                            each reset.
  ==========================  ===============================================================
  
  4 Review findings
-@@ -266,9 +274,18 @@
+@@ -266,9 +275,30 @@
  or two ring edges after it went in. The bench measures the latency once
  and holds every packet to it.
  
@@ -29,11 +30,23 @@
 +more than a few picoseconds apart. The run measures that number once
 +with SHAPE, whose write takes effect at a pass that leaves IDLE after
 +the edge where it is applied, and sends every timed write at a ring
-+edge at least 60 ps away from any core edge. A transfer of an infinite
-+result is then placed one edge before, at and after the write that
-+clears OVERFLOW, and ERROR is held to the model each time. The same
-+case for CODE3, CHANGE and CUT is not reached, because their set edge
-+is not given at the ports.
++edge at least 60 ps away from any core edge.
++
++A write of ERROR is timed the same way. With OVERFLOW set and infinite
++results held on the port, a write that clears OVERFLOW is met by one
++transfer a chosen number of edges later, and a search over 2 to 64
++edges finds the first transfer that leaves OVERFLOW set. The stop has
++one write buffer and handshake for every register, so that edge must be
++SHAPE's, and the run fails where the two differ. A transfer of an
++infinite result is then placed one edge before, at and after the write
++that clears OVERFLOW, and ERROR is held to the model each time.
++
++A clear of ERROR shows at the ports only against a set of OVERFLOW, so
++the search cannot tell a clear applied one edge before SHAPE's write
++and winning over a set from one applied at SHAPE's edge and losing.
++The two give the same outcome at the ports for every timing of the
++transfer. The same case for CODE3, CHANGE and CUT is not reached,
++because their set edge is not given at the ports.
  
  The default arm of the sequencer's state case is not reached, because
  no input leads to an unused state code. It is the one line and branch
@@ -177,7 +190,7 @@
      error_expected = 32'd0;
  
      // Idle again
-@@ -1324,3 +1332,280 @@
+@@ -1324,3 +1332,361 @@
        random_row(2, 4, 0, 1'b0);
      wait_quiet();
    endtask
@@ -210,12 +223,16 @@
 +  // ERROR as it stands after every earlier transfer and write. A SHAPE
 +  // write read back through the mirror shows that the mirror was taken
 +  // after them, and ERROR comes from the same core cycle or a later one.
-+  task automatic error_settled(logic [31:0] value, string what);
-+    logic [31:0] data;
-+
++  task automatic error_read_settled(output logic [31:0] data);
 +    wait_cycles(2);
 +    shape_write(shape_current ^ 32'h0000_0100);
 +    ring_read(REGISTER_ERROR, data);
++  endtask
++
++  task automatic error_settled(logic [31:0] value, string what);
++    logic [31:0] data;
++
++    error_read_settled(data);
 +    if (data !== value)
 +      fail($sformatf("%s: ERROR reads %08h, expected %08h", what, data, value));
 +    error_expected = value;
@@ -325,6 +342,69 @@
 +    $display("%0.1f ns: a ring write is applied at edge E + %0d", $realtime, write_delay);
 +  endtask
 +
++  // One probe of a write to ERROR. With OVERFLOW set and an infinite
++  // result held on the port, a write that clears OVERFLOW enters the stop
++  // and the result is taken `distance` edges after the write's first clk
++  // edge. OVERFLOW is left set where the transfer comes at or after the
++  // edge where the clear is applied, and clear where it comes before.
++  task automatic clear_probe(int distance, output bit applied);
++    ring_response_t response;
++    logic [31:0]    data;
++    int             id;
++    int             first_edge;
++
++    if (res_valid !== 1'b1 || !result_overflows(res_data))
++      fail($sformatf("bench: no infinite result held on the port (res_valid %b, res_data %08h)", res_valid,
++                     res_data));
++    ring_send_timed(ring_packet(RING_WRITE, stop_number, REGISTER_ERROR, ERROR_OVERFLOW), id, first_edge);
++    ready_pulse(first_edge + distance);
++    ring_wait_for(id, response);
++    if (response.dropped || response.packet[47:46] != RING_ACKNOWLEDGE)
++      fail("clear timing: the write that clears OVERFLOW was refused");
++    error_read_settled(data);
++    if (data !== ERROR_OVERFLOW && data !== 32'd0)
++      fail($sformatf("clear timing: ERROR reads %08h after a transfer %0d edges after a clear, expected 0 or 8",
++                     data, distance));
++    applied        = data === ERROR_OVERFLOW;
++    error_expected = data;
++    if (!applied) begin
++      ready_pulse(cycle + 3);
++      error_settled(ERROR_OVERFLOW, "clear timing: OVERFLOW set again");
++    end
++  endtask
++
++  // The first distance at which OVERFLOW outlives the clear is the edge
++  // of ERROR's own write. The stop has one write buffer and handshake for
++  // every register, so that edge must be the one measured with SHAPE, on
++  // which the transfers against a clear are placed.
++  task automatic measure_clear_delay();
++    bit applied;
++    int low;
++    int high;
++    int middle;
++
++    low  = 2;
++    high = 64;
++    clear_probe(low, applied);
++    if (applied)
++      fail($sformatf("clear timing: a write to ERROR took effect within %0d edges", low));
++    clear_probe(high, applied);
++    if (!applied)
++      fail($sformatf("clear timing: a write to ERROR took no effect within %0d edges", high));
++    while (high - low > 1) begin
++      middle = (low + high) / 2;
++      clear_probe(middle, applied);
++      if (applied)
++        high = middle;
++      else
++        low = middle;
++    end
++    $display("%0.1f ns: a clear of ERROR is applied at edge E + %0d", $realtime, high);
++    if (high != write_delay)
++      fail($sformatf("clear timing: a clear of ERROR is applied at edge E + %0d, a write of SHAPE at E + %0d",
++                     high, write_delay));
++  endtask
++
 +  // With OVERFLOW set and an infinite result held on the port, a write
 +  // that clears OVERFLOW meets a transfer `offset` edges after its apply
 +  task automatic set_against_clear(int offset);
@@ -404,6 +484,20 @@
 +    error_settled(ERROR_OVERFLOW, "-infinity");
 +    ring_write(REGISTER_ERROR, ERROR_FIELDS);
 +    error_settled(32'd0, "OVERFLOW after writing ones");
++
++    // Edge of a clear of ERROR, from held infinities taken one at a time
++    ready_mode = READY_LOW;
++    overflow_pass("infinities held for the clear's edge", 1, 1'b0, 32'h7F80_0000);
++    wait_idle();
++    wait_cycles(100);
++    ready_pulse(cycle + 3);
++    error_settled(ERROR_OVERFLOW, "first held infinity taken");
++    measure_clear_delay();
++    ready_mode = READY_HIGH;
++    wait_quiet();
++    error_settled(ERROR_OVERFLOW, "held infinities of the clear's edge taken");
++    ring_write(REGISTER_ERROR, ERROR_OVERFLOW);
++    error_settled(32'd0, "OVERFLOW after the clear's edge");
 +
 +    // Held on the port with res_ready low, then taken one at a time
 +    ready_mode = READY_LOW;
