@@ -37,9 +37,11 @@ B1_DESIGN_FILES := rtl/dpc_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/tile/*.sv r
 B1_B1_RTL       := $(KIT_CELL_MODELS) $(addprefix $(B1_SRC)/,$(B1_DESIGN_FILES))
 
 # $(1) name, $(2) design files, $(3) their prerequisites, $(4) folder of
-# the bench's tb/ and model/, $(5) design description whose plusargs run
+# the bench's tb/ and model/, $(5) design description whose plusargs run,
+# $(6) a check before the build
 define b1_bench
 $(B1_BENCH)/$(1)/obj/bench: $(3) $(4)/tb/dpc_tb.sv $(4)/tb/dpc_tb_tests.svh $(4)/model/dpc_model_pkg.sv
+	$(or $(6),@true)
 	rm -rf $(B1_BENCH)/$(1) && mkdir -p $(B1_BENCH)/$(1)
 	$(B1_VERILATOR) --Mdir $(B1_BENCH)/$(1)/obj -I$(4)/tb $(2) $(wildcard sim/macros/*.sv) \
 	  $(4)/model/dpc_model_pkg.sv $(4)/tb/dpc_tb.sv > $(B1_BENCH)/$(1)/build.log 2>&1 \
@@ -147,6 +149,14 @@ B1_B0_EXPECT   ?= $(B1_CASES)/patched_on_b0.txt
 B1_B0_NETLISTS := $(BUILD)/dpc_b0/finish.v $(BUILD)/dpc_tile_b0/finish.v
 B1_CELLS       := $(B1_BENCH)/cells
 
+# The netlists are prerequisites through the keyed ECO stages that write
+# them, so a stage whose inputs changed is redone before the bench is
+# built. A netlist deleted under a current key is not written again,
+# because the key says the stage is done. The bench then stops, rather
+# than redo the stage behind views that were made from its database.
+b1_netlists_present = @$(foreach netlist,$(1),test -s $(netlist) || { echo "$(netlist) is missing while the \
+  key of its stage is current. Remove $(dir $(netlist))finish.key and run make again to redo that stage."; false; };)
+
 $(B1_CELLS)/liberty.v: $(KIT_TYPICAL_LIB)
 	rm -rf $(B1_CELLS) && mkdir -p $(B1_CELLS)/lib
 	for lib in $(KIT_TYPICAL_LIB); do \
@@ -166,7 +176,9 @@ $(B1_CELLS)/other.v: $(B1_CELLS)/liberty.v
 	! comm -12 <(grep -oh '^module [A-Za-z0-9_]*' $@ | sort) \
 	           <(grep -oh '^module [A-Za-z0-9_]*' $(B1_CELLS)/liberty.v | sort) | grep .
 
-$(eval $(call b1_bench,patched_on_b0,$(B1_CELLS)/liberty.v $(B1_CELLS)/other.v rtl/dpc_pkg.sv $(B1_B0_NETLISTS),$(B1_CELLS)/other.v $(B1_COPIES),$(B1_SRC),designs/dpc_b1.json))
+$(eval $(call b1_bench,patched_on_b0,$(B1_CELLS)/liberty.v $(B1_CELLS)/other.v rtl/dpc_pkg.sv $(B1_B0_NETLISTS),\
+  $(B1_CELLS)/other.v $(B1_COPIES) $(B1_B0_NETLISTS),$(B1_SRC),designs/dpc_b1.json,\
+  $(call b1_netlists_present,$(B1_B0_NETLISTS))))
 
 .PHONY: b1-bench-b0
 b1-bench-b0: $(B1_BENCH)/patched_on_b0/runs.done
