@@ -399,9 +399,9 @@
 +      else
 +        low = middle;
 +    end
-+    $display("%0.1f ns: a clear of ERROR is applied at edge E + %0d", $realtime, high);
++    $display("%0.1f ns: a clear of OVERFLOW is applied at edge E + %0d", $realtime, high);
 +    if (high != write_delay)
-+      fail($sformatf("clear timing: a clear of ERROR is applied at edge E + %0d, a write of SHAPE at E + %0d",
++      fail($sformatf("clear timing: a clear of OVERFLOW is applied at edge E + %0d, a write of SHAPE at E + %0d",
 +                     high, write_delay));
 +  endtask
 +
