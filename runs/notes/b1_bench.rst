@@ -56,6 +56,9 @@ Case                                     Expected ERROR
 Write of 0x8, 40 cycles with             0
 ``res_ready`` high and no result valid
 -infinity, then a write of 0xF           0x8, then 0
+Write of 0x8 met by one held infinity    0 where the transfer comes before the
+taken 2 to 64 edges after it (search)    clear, 0x8 from the clear's edge on, and
+                                         that edge the one of a SHAPE write
 Infinity held 100 cycles with            0, then 0x8 after one transfer
 ``res_ready`` low
 Transfer 1 edge before, at and 1 edge    The model edge by edge: 0, 0x8 and 0x8
@@ -82,9 +85,13 @@ write, with ``res_ready`` low. A pass that took the new SHAPE shows
 Every timed write is sent at a ring edge at least 60 ps away from a
 core edge, and ``res_ready`` is raised for exactly one edge.
 
-The run was checked once against a copy of B1's RTL where a clear wins
-over a set (``error <= (error | error_set) & ~error_clear``). It failed
-at that case alone::
+Since release 1.3 the run also finds the edge of a write to ERROR
+itself and fails where it is not SHAPE's (section 8.1). The
+set-and-clear case is then placed on the edge measured with SHAPE.
+
+In release 1.2 the run was checked once against a copy of B1's RTL
+where a clear wins over a set (``error <= (error | error_set) &
+~error_clear``). It failed at that case alone::
 
    4802.3 ns: a ring write is applied at edge E + 11
    7492.4 ns cycle 6744 ERROR transfer 0 edges after the clear of OVERFLOW: ERROR reads 00000000, expected 00000008
@@ -176,8 +183,9 @@ Some lines of the overflow run::
 ==================
 
 All twelve runs pass on B1's RTL (``make b1-bench``). The overflow run
-takes 7,446 cycles and 0.47 s, and the twelve runs together about 9.5 s
-of simulation.
+took 7,446 cycles and 0.47 s in release 1.2, and 9,651 cycles and
+0.58 s with the clear's edge of section 8.1. The twelve runs together
+take about 10 s of simulation.
 
 6 Sign-off of the bench
 =======================
@@ -219,8 +227,8 @@ Target                  Run
 ======================  ===========================================================
 ``b1-bench-locked``     Locked bench on B1's RTL, and its copy that prints every
                         failure, against ``locked_on_b1.txt``
-``b1-bench-b0``         B1's bench on B0's routed netlists against
-                        ``patched_on_b0.txt``
+``b1-bench-b0``         B1's bench on B0's routed netlists, after their keyed ECO
+                        stages, against ``patched_on_b0.txt``
 ``b1-bench-b0-rtl``     The same on B0's RTL
 ``b1-bench``            B1's bench on B1's RTL, every run passing
 ``b1-bench-cases``      Five bad expectations, each of which must be refused: every
@@ -231,13 +239,161 @@ Target                  Run
                         mutants
 ======================  ===========================================================
 
-The overflow run's set-and-clear case depends on the write path having
-the same delay for SHAPE and for ERROR, as the interface gives one write
-buffer and handshake for every register. Only OVERFLOW is tested in that
-case, because the set edges of CODE3, CHANGE and CUT are not given at
-the ports.
+The overflow run measures the edge of a write to ERROR as well as that
+of a write to SHAPE, and fails where they differ (section 8.1). Only
+OVERFLOW is tested in the set-and-clear case, because the set edges of
+CODE3, CHANGE and CUT are not given at the ports.
 
 B1's own netlist did not exist for these runs, so the bench has not
 run on it. The sign-off command's gatesim check will run every run of
 B1's bench on ``build/dpc_b1/finish.v``. The netlist runs here take
 their cells at zero delay, and no timing of B0's layout was simulated.
+
+8 Release 1.3
+=============
+
+B2 reuses B1's patched bench unchanged, so the two changes below hold
+for B2's bench as well.
+
+8.1 Edge of a write to ERROR
+----------------------------
+
+The set-and-clear case placed its transfers on the edge of a SHAPE
+write, on the assumption that a write to ERROR is applied at the same
+edge. The specification gives one write buffer and one handshake for
+every register (section 6.2), but the bench did not check that the two
+edges agree. A write to ERROR shows at the ports only through OVERFLOW.
+The run therefore sets OVERFLOW, holds infinite results on the port
+with ``res_ready`` low, and sends a write that clears OVERFLOW, with
+one result taken a chosen number of edges after the write's first clk
+edge. OVERFLOW is left set where the transfer comes at or after the
+edge of the clear. The search over 2 to 64 edges that measures SHAPE
+finds the first such transfer, and the run fails where that edge is not
+SHAPE's. The set-and-clear case keeps SHAPE's edge, because a case
+placed on the edge found from ERROR would pass by construction on a
+design where the clear wins.
+
+On B1's RTL both edges are E + 11 and all twelve runs pass
+(``make b1-bench``)::
+
+   4802.3 ns: a ring write is applied at edge E + 11
+   8822.4 ns: a clear of OVERFLOW is applied at edge E + 11
+   FIGURE cycles 9651
+   BENCH PASS
+
+The overflow run was also built on two mutated copies of B1's RTL in the
+build folder, with the Verilator options of ``eco/b1/bench.mk``. These
+runs used the patch of commit cb53566, which differs from the final
+patch only in the wording of two messages. Table 7 gives the outcome.
+
+=============  ==============================================  ============  ======================
+Copy           Change in ``dpc_registers.sv``                  Clear's edge  Outcome
+=============  ==============================================  ============  ======================
+B1's RTL       none                                            E + 11        pass
+Clear wins     ``error <= (error | error_set) & ~error_clear``  E + 12        fail, 2 errors
+Late clear     ``error_clear`` registered once, so a clear     E + 12        fail, 2 errors
+               lands one edge after a SHAPE write
+=============  ==============================================  ============  ======================
+
+Both copies fail at the same two checks, the clear's edge and the
+transfer at that edge. Some lines of the clear-wins copy::
+
+   4802.3 ns: a ring write is applied at edge E + 11
+   8822.4 ns cycle 7941 ERROR clear timing: a clear of ERROR is applied at edge E + 12, a write of SHAPE at E + 11
+   9912.4 ns cycle 8922 ERROR transfer 0 edges after the clear of OVERFLOW: ERROR reads 00000000, expected 00000008
+   BENCH FAIL 2 errors
+
+With the release 1.2 patch the late clear would have failed only at the
+transfer, as if the clear won. One kind of design passes both checks: a
+clear applied one edge before SHAPE's write that wins over a set. It
+gives the same outcome at the ports as a correct design for every
+timing of the transfer, so no test at the ports can separate the two. A
+clear one edge early that loses to a set fails the search (E + 10).
+That copy was not built.
+
+On B0's netlists the search never sees OVERFLOW set and ends at 64
+edges. Its five failing checks are added to the overflow run's lines in
+``patched_on_b0.txt`` and in the bad case ``early_transfer_fails``. The
+overflow run there now fails 23 times: the 11 checks of Table 4, the
+five of the search, and the set of OVERFLOW after each of its eight
+probes. The other runs fail as in Table 4. Some lines::
+
+   7542.4 ns cycle 6789 ERROR clear timing: a write to ERROR took no effect within 64 edges
+   9602.4 ns cycle 8643 ERROR clear timing: a clear of OVERFLOW is applied at edge E + 64, a write of SHAPE at E + 11
+   BENCH FAIL 23 errors
+
+Both bad cases of B0 were refused by the outcome check, each for its own
+line (``NOT SEEN`` for the early transfer, ``FAILED`` for the overflow
+run expected to pass).
+
+8.2 B0's netlists under make
+----------------------------
+
+The netlist bench read ``build/dpc_b0/finish.v`` and
+``build/dpc_tile_b0/finish.v`` without listing them as prerequisites,
+so ``make b1-bench-b0`` built on whatever files were there, missing or
+from an older ECO. They are now prerequisites through the hand-off rule
+that makes each netlist with its keyed ECO stage (``finish.odb``). A
+stage whose inputs changed is redone before the bench is built, and a
+current stage costs one hash. A netlist deleted under a current key is
+not written again, because the key says that the stage is done. The
+bench build then stops and names the key to remove. Redoing the stage
+at that point would leave the tile's views, whose keys still match,
+made from another run's database.
+
+The build folder of these runs holds copies of the A0 and B0 levels
+(``dpc_tile``, ``dpc``, ``dpc_tile_b0``, ``dpc_b0``, ``b0``) and the
+report and parasitics of A0's two sign-off runs. Every key on the path
+to the two netlists was worked out from the make recipes before any
+run. The 13 keys of the tile and of B0's tile matched as copied. The
+six keys of the A0 top and B0's top key differed, because the top's LEF
+of the tile enters them by its absolute path, which names the work
+tree. With the work tree's path replaced by the original one, all 20
+keys matched. The top's keys were then rewritten for this work tree,
+and make redid no stage. Table 8 gives the three outcomes. For the
+stale case the stored key of B0's tile ECO was overwritten, as a change
+of that stage's inputs would leave it.
+
+=========================================  ===============================================  ========
+Netlists                                   ``make b1-bench-b0``                             Time
+=========================================  ===============================================  ========
+``build/dpc_b0/finish.v`` moved away,      stops before the build                           5 s
+key current
+Both current                               no ECO stage redone, bench built on them         13.6 min
+Key of ``dpc_tile_b0``'s ECO changed       that ECO redone (about 20 s), then the bench     14.7 min
+                                           built on its new netlist
+=========================================  ===============================================  ========
+
+The second row is the run with the final patch. The run with the patch
+of commit cb53566 gave the same outcome in 14.7 min. The refusal
+reads::
+
+   build/dpc_b0/finish.v is missing while the key of its stage is current. Remove build/dpc_b0/finish.key and run make again to redo that stage.
+
+In the stale case only the tile's ECO ran again. It wrote the same
+key as before and a database, DEF and netlist equal byte for byte to
+the copied ones, so the keys of the tile's views and of B0's top still
+matched and those stages were not redone. All three builds that ran
+gave the outcome of section 8.1 against ``patched_on_b0.txt``.
+
+8.3 Sign-off of the bench
+-------------------------
+
+``make bench-check-b1`` ran on the final patch (11 minutes) and kept
+the bars of release 1.2 (section 6)::
+
+   PASS  bench        16 of 16 items passed, 166 s
+   PASS  coverage     3 of 3 items passed, 247 s
+   PASS  mutants      2 of 2 items passed, 643 s
+   SIGNOFF PARTIAL dpc_b1 (not signed off): 5 passed; not run: gatesim, ...
+
+Lines are 641 of 643 (99.7%), branches 236 of 237 (99.6%), mutants 27
+of 30 (90%) and control mutants 16 of 20 (80%), with the same
+survivors as before.
+
+The locked bench (``make b1-bench-locked``), the bench on B0's RTL
+(``make b1-bench-b0-rtl``) and the locked half of ``make
+b1-bench-cases`` were not run again. The patch does not reach the
+locked bench, and the bench on B0's RTL gave the netlist's failures line
+for line in release 1.2. The B0 half of the bad cases was run by hand
+(section 8.1).
