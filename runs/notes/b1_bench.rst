@@ -282,9 +282,10 @@ On B1's RTL both edges are E + 11 and all twelve runs pass
    BENCH PASS
 
 The overflow run was also built on two mutated copies of B1's RTL in the
-build folder, with the Verilator options of ``eco/b1/bench.mk``. These
-runs used the patch of commit cb53566, which differs from the final
-patch only in the wording of two messages. Table 7 gives the outcome.
+build folder, with the Verilator options of ``eco/b1/bench.mk``. The
+late clear ran with the patch of commit cb53566, which differs from the
+final patch only in the wording of two messages, and the clear-wins copy
+ran with both. Table 7 gives the outcome.
 
 =============  ==============================================  ============  ======================
 Copy           Change in ``dpc_registers.sv``                  Clear's edge  Outcome
@@ -296,10 +297,11 @@ Late clear     ``error_clear`` registered once, so a clear     E + 12        fai
 =============  ==============================================  ============  ======================
 
 Both copies fail at the same two checks, the clear's edge and the
-transfer at that edge. Some lines of the clear-wins copy::
+transfer at that edge. Some lines of the clear-wins copy on the final
+patch::
 
    4802.3 ns: a ring write is applied at edge E + 11
-   8822.4 ns cycle 7941 ERROR clear timing: a clear of ERROR is applied at edge E + 12, a write of SHAPE at E + 11
+   8822.4 ns cycle 7941 ERROR clear timing: a clear of OVERFLOW is applied at edge E + 12, a write of SHAPE at E + 11
    9912.4 ns cycle 8922 ERROR transfer 0 edges after the clear of OVERFLOW: ERROR reads 00000000, expected 00000008
    BENCH FAIL 2 errors
 
@@ -391,9 +393,9 @@ Lines are 641 of 643 (99.7%), branches 236 of 237 (99.6%), mutants 27
 of 30 (90%) and control mutants 16 of 20 (80%), with the same
 survivors as before.
 
-The locked bench (``make b1-bench-locked``), the bench on B0's RTL
-(``make b1-bench-b0-rtl``) and the locked half of ``make
-b1-bench-cases`` were not run again. The patch does not reach the
-locked bench, and the bench on B0's RTL gave the netlist's failures line
-for line in release 1.2. The B0 half of the bad cases was run by hand
+The bench on B0's RTL (``make b1-bench-b0-rtl``) gave the netlist's
+failures line for line in every run, as in release 1.2. The locked
+bench (``make b1-bench-locked``) and the locked half of ``make
+b1-bench-cases`` were not run again, because the patch does not reach
+the locked bench. The B0 half of the bad cases was run by hand
 (section 8.1).
