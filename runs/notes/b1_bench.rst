@@ -287,14 +287,14 @@ late clear ran with the patch of commit cb53566, which differs from the
 final patch only in the wording of two messages, and the clear-wins copy
 ran with both. Table 7 gives the outcome.
 
-=============  ==============================================  ============  ======================
-Copy           Change in ``dpc_registers.sv``                  Clear's edge  Outcome
-=============  ==============================================  ============  ======================
-B1's RTL       none                                            E + 11        pass
-Clear wins     ``error <= (error | error_set) & ~error_clear``  E + 12        fail, 2 errors
-Late clear     ``error_clear`` registered once, so a clear     E + 12        fail, 2 errors
+=============  ==================================================  ============  ==============
+Copy           Change in ``dpc_registers.sv``                      Clear's edge  Outcome
+=============  ==================================================  ============  ==============
+B1's RTL       none                                                E + 11        pass
+Clear wins     ``error <= (error | error_set) & ~error_clear``     E + 12        fail, 2 errors
+Late clear     ``error_clear`` registered once, so that a clear    E + 12        fail, 2 errors
                lands one edge after a SHAPE write
-=============  ==============================================  ============  ======================
+=============  ==================================================  ============  ==============
 
 Both copies fail at the same two checks, the clear's edge and the
 transfer at that edge. Some lines of the clear-wins copy on the final
@@ -305,8 +305,9 @@ patch::
    9912.4 ns cycle 8922 ERROR transfer 0 edges after the clear of OVERFLOW: ERROR reads 00000000, expected 00000008
    BENCH FAIL 2 errors
 
-With the release 1.2 patch the late clear would have failed only at the
-transfer, as if the clear won. One kind of design passes both checks: a
+The release 1.2 patch, which has no search, was not run on these
+copies. It would fail the late clear only at the transfer, as if the
+clear won. One kind of design passes both checks: a
 clear applied one edge before SHAPE's write that wins over a set. It
 gives the same outcome at the ports as a correct design for every
 timing of the transfer, so no test at the ports can separate the two. A
@@ -316,9 +317,9 @@ That copy was not built.
 On B0's netlists the search never sees OVERFLOW set and ends at 64
 edges. Its five failing checks are added to the overflow run's lines in
 ``patched_on_b0.txt`` and in the bad case ``early_transfer_fails``. The
-overflow run there now fails 23 times: the 11 checks of Table 4, the
-five of the search, and the set of OVERFLOW after each of its eight
-probes. The other runs fail as in Table 4. Some lines::
+overflow run there now fails 23 times: the 11 checks of Table 4, four
+checks of the search, and the set of OVERFLOW again after each of its
+eight probes. The other runs fail as in Table 4. Some lines::
 
    7542.4 ns cycle 6789 ERROR clear timing: a write to ERROR took no effect within 64 edges
    9602.4 ns cycle 8643 ERROR clear timing: a clear of OVERFLOW is applied at edge E + 64, a write of SHAPE at E + 11
