@@ -27,7 +27,7 @@ if {![dict size $boxes]} {
 
 # The marks are drawn as wire of a net of their own on the top layer,
 # which carries only supply straps, hidden here
-set margin [expr {[$block getDbUnitsPerMicron] * $::env(PICTURE_MARGIN)}]
+set margin [expr {round([$block getDbUnitsPerMicron] * $::env(PICTURE_MARGIN))}]
 set marks  [odb::dbSWire_create [odb::dbNet_create $block cluster_marks] ROUTED]
 set layer  [[ord::get_db_tech] findLayer M9]
 dict for {cluster box} $boxes {
