@@ -1613,18 +1613,20 @@ Kind   Cell                      Change it serves                          Input
 =====  ========================  ========================================  ==============
 nand2  ``NAND2x1_ASAP7_75t_R``   a gate added in a path                    ``TIELO``
 nor2   ``NOR2x1_ASAP7_75t_R``    a gate added in a path                    ``TIEHI``
-inv    ``INVx2_ASAP7_75t_R``     an inverter                               ``TIELO``
+inv    ``INVx1_ASAP7_75t_R``     an inverter                               ``TIELO``
 aoi22  ``AOI22xp5_ASAP7_75t_R``  a select                                  ``TIELO``
 oai22  ``OAI22xp5_ASAP7_75t_R``  a select of the other polarity            ``TIEHI``
-xnor2  ``XNOR2x2_ASAP7_75t_R``   a compare bit                             ``TIELO``
+xnor2  ``XNOR2xp5_ASAP7_75t_R``  a compare bit                             ``TIELO``
 buf    ``BUFx4_ASAP7_75t_R``     drive for a long wire or a weak driver    ``TIELO``
 flop   ``SDFHx1_ASAP7_75t_R``    a state bit, on an ungated clock leaf     D on ``TIELO``
 gflop  ``SDFHx1_ASAP7_75t_R``    a state bit, on a gated clock leaf        D on ``TIELO``
 =====  ========================  ========================================  ==============
 
 A metal-only change cannot resize a gate, so drive comes only from the
-spare buffers. The flop is the level's own scan flop, clocked and
-stitched in the base (section 15.4).
+spare buffers. The inverter and the XNOR2 are the smallest of their
+kind in the kit, because the spine's spares come close to its bound of
+1.5% of standard-cell area. The flop is the level's own scan flop,
+clocked and stitched in the base (section 15.4).
 
 Table 35 gives the mixes. A region's cluster takes two gates for a path
 fix, two inverters, a complex gate of each polarity for a select, an

@@ -165,10 +165,10 @@ puts "spares: [dict size $leaves] leaf nets may take a spare flop"
 set spare_masters {
     nand2 NAND2x1_ASAP7_75t_R
     nor2  NOR2x1_ASAP7_75t_R
-    inv   INVx2_ASAP7_75t_R
+    inv   INVx1_ASAP7_75t_R
     aoi22 AOI22xp5_ASAP7_75t_R
     oai22 OAI22xp5_ASAP7_75t_R
-    xnor2 XNOR2x2_ASAP7_75t_R
+    xnor2 XNOR2xp5_ASAP7_75t_R
     buf   BUFx4_ASAP7_75t_R
     flop  SDFHx1_ASAP7_75t_R
     tiehi TIEHIx1_ASAP7_75t_R
@@ -427,6 +427,28 @@ foreach inst $added {
 puts "spares: [llength $added] cells in [llength $clusters] clusters, [llength $linked] flops stitched"
 if {[llength $added] > $spare_limit} {
     fail "spares: [llength $added] cells, more than the limit of $spare_limit"
+}
+
+# Their area against the start's standard cells, fill and taps aside
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+set start_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+    if {[lsearch -exact $added $inst] >= 0} continue
+    set start_area [expr {$start_area + [cell_area $inst]}]
+}
+set spare_area 0.0
+foreach inst $added {
+    set spare_area [expr {$spare_area + [cell_area $inst]}]
+}
+set area_share [expr {100.0 * $spare_area / $start_area}]
+puts [format "spares: %.1f um2, %.2f%% of the start's standard-cell area" [expr {$spare_area / $micron / $micron}] $area_share]
+if {$area_share > $spare_area_limit} {
+    fail [format "spares: %.2f%% of the start's standard-cell area, more than %.1f%%" $area_share $spare_area_limit]
 }
 
 # ----------------------------------------------------------------------

@@ -5,6 +5,9 @@
 # The ECO stops above this count, 2% of B1's 17,280 instances
 set spare_limit 345
 
+# and above this share of the start's standard-cell area
+set spare_area_limit 1.5
+
 # ----------------------------------------------------------------------
 # Mixes
 # ----------------------------------------------------------------------
@@ -13,9 +16,10 @@ set spare_limit 345
 # at the result port register together hold B1's routed change mapped
 # onto spare kinds: the compare's AND tree as about 37 two-input gates,
 # three flops and about 51 buffers, since a metal-only change cannot
-# resize a gate for drive. They hold 36, 6 and 48, since the taps of the
-# port register take 32 buffers before the tree needs any. The ring
-# stop's cluster takes its two flops on two different ring_clk leaves.
+# resize a gate for drive. They hold 36 NAND2 and NOR2, 6 flops and 48
+# buffers, and the spine's 1.5% of standard-cell area bounds them. The
+# ring stop's cluster takes its two flops on two different ring_clk
+# leaves.
 set strip_mix {nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 clk:any 1}
 set port_mix  {nand2 3 nor2 3 inv 1 aoi22 1 oai22 1 xnor2 1 buf 8 clk:any 1}
 set ring_mix  {nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xnor2 1 buf 1 ring_clk:any 2}

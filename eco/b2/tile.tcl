@@ -5,6 +5,9 @@
 # The ECO stops above this count, 2% of B0's 27,927 instances
 set spare_limit 558
 
+# and above this share of the start's standard-cell area
+set spare_area_limit 1.5
+
 # ----------------------------------------------------------------------
 # Mixes
 # ----------------------------------------------------------------------

@@ -58,10 +58,10 @@ if {[string match dpc_tile* $level]} {
 set masters {
     nand2  NAND2x1_ASAP7_75t_R
     nor2   NOR2x1_ASAP7_75t_R
-    inv    INVx2_ASAP7_75t_R
+    inv    INVx1_ASAP7_75t_R
     aoi22  AOI22xp5_ASAP7_75t_R
     oai22  OAI22xp5_ASAP7_75t_R
-    xnor2  XNOR2x2_ASAP7_75t_R
+    xnor2  XNOR2xp5_ASAP7_75t_R
     buf    BUFx4_ASAP7_75t_R
     flop   SDFHx1_ASAP7_75t_R
     gflop  SDFHx1_ASAP7_75t_R
