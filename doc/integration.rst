@@ -437,65 +437,65 @@ Cluster  Level  Region             x (um)  y (um)  Spares                       
 =======  =====  =================  ======  ======  ================================  ============  ==========  =====
 t00      tile   control west       40.8    82.0    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       none        1
                                                    oai22 1, xnor2 1, buf 1, flop 2
-t01      tile   control east       67.9    83.5    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       none        0
+t01      tile   control east       67.9    83.7    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 2
-t02      tile   column 0 exponent  20.1    27.5    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    1
+t02      tile   column 0 exponent  20.1    27.4    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    1
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t03      tile   column 0           10.5    7.4     nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
+t03      tile   column 0           10.4    7.2     nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
                 accumulator                        oai22 1, xnor2 1, buf 1, gflop 1
-t04      tile   column 0 resolve   18.5    7.1     nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
+t04      tile   column 0 resolve   18.6    7.2     nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t05      tile   column 0 drain     25.2    36.9    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
+t05      tile   column 0 drain     25.1    36.6    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t06      tile   column 0 memory    53.0    34.7    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
+t06      tile   column 0 memory    52.9    34.7    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
                 interface                          oai22 1, xnor2 1, buf 1, gflop 1
-t07      tile   column 1 exponent  89.1    24.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    1
+t07      tile   column 1 exponent  89.2    24.3    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    1
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t08      tile   column 1           97.8    7.9     nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    1
+t08      tile   column 1           97.8    8.1     nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    1
                 accumulator                        oai22 1, xnor2 1, buf 1, gflop 1
-t09      tile   column 1 resolve   93.3    11.4    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    0
+t09      tile   column 1 resolve   93.3    11.3    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t10      tile   column 1 drain     83.5    38.3    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    0
+t10      tile   column 1 drain     83.5    38.4    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t11      tile   column 1 memory    84.1    28.0    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    1
+t11      tile   column 1 memory    83.9    27.9    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 1    1
                 interface                          oai22 1, xnor2 1, buf 1, gflop 1
 t12      tile   column 2 exponent  53.2    26.8    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
 t13      tile   column 2           50.9    34.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 0    0
                 accumulator                        oai22 1, xnor2 1, buf 1, gflop 1
-t14      tile   column 2 resolve   55.0    41.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
+t14      tile   column 2 resolve   54.9    41.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t15      tile   column 2 drain     63.9    39.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
+t15      tile   column 2 drain     64.0    39.1    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t16      tile   column 2 memory    67.3    28.3    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
+t16      tile   column 2 memory    67.2    28.2    nand2 2, nor2 1, inv 2, aoi22 1,  ``clk``       column 2    0
                 interface                          oai22 1, xnor2 1, buf 1, gflop 1
-t17      tile   array row at 0.25  20.3    59.7    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    1
+t17      tile   array row at 0.25  20.2    59.8    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    1
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t18      tile   array row at 0.25  37.8    60.5    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    1
+t18      tile   array row at 0.25  38.2    60.7    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    1
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t19      tile   array row at 0.25  57.7    60.2    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 2    0
+t19      tile   array row at 0.25  58.1    60.1    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 2    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
 t20      tile   array row at 0.25  78.2    59.9    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t21      tile   array row at 0.75  20.5    80.7    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    0
+t21      tile   array row at 0.75  20.4    80.7    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t22      tile   array row at 0.75  38.0    81.0    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    0
+t22      tile   array row at 0.75  37.6    81.1    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t23      tile   array row at 0.75  58.4    80.4    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 2    0
+t23      tile   array row at 0.75  58.1    80.0    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 2    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t24      tile   array row at 0.75  78.3    80.3    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
+t24      tile   array row at 0.75  78.6    80.3    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t25      tile   reach              98.1    89.5    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    1
+t25      tile   reach              97.8    89.4    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    1
                                                    oai22 1, xnor2 1, buf 1, gflop 1
 t26      tile   reach              47.3    5.6     nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 2    1
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t27      tile   reach              88.1    70.1    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
+t27      tile   reach              88.0    70.2    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t28      tile   reach              27.9    85.3    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    0
+t28      tile   reach              27.8    85.1    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 0    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-t29      tile   reach              103.9   17.8    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
+t29      tile   reach              103.8   17.6    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-s00      top    result port        152.6   98.0    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s00      top    result port        152.7   98.0    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
 s01      top    result port        173.8   95.8    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
@@ -505,52 +505,52 @@ s03      top    result port        219.7   96.2    nand2 3, nor2 3, inv 1, aoi22
                 register                           oai22 1, xnor2 1, buf 8, flop 1
 s04      top    result port        226.5   96.7    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s05      top    result port        230.3   95.5    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s05      top    result port        230.6   95.5    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s06      top    register block     125.7   101.6   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s06      top    register block     125.6   101.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                 west                               oai22 1, xnor2 1, buf 1, flop 1
-s07      top    register block     134.4   99.6    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s07      top    register block     134.4   99.5    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                 east                               oai22 1, xnor2 1, buf 1, flop 1
-s08      top    ring stop          119.9   100.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``ring_clk``  none        0
+s08      top    ring stop          119.7   100.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``ring_clk``  none        0
                                                    oai22 1, xnor2 1, buf 1, flop 2
-s09      top    strip              12.2    103.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s09      top    strip              12.1    103.7   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s10      top    strip              37.0    103.5   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s10      top    strip              36.9    103.3   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s11      top    strip              62.3    104.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s11      top    strip              62.2    104.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s12      top    strip              86.9    103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s12      top    strip              86.8    103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
 s13      top    strip              111.8   102.6   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s14      top    strip              154.4   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s14      top    strip              153.9   103.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
 s15      top    strip              179.5   103.0   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
 s16      top    strip              203.7   102.7   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s17      top    strip              246.0   103.4   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s17      top    strip              245.9   103.5   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
 s18      top    strip              271.6   102.3   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
 s19      top    strip              296.6   102.6   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s20      top    strip              321.3   102.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s20      top    strip              321.2   102.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
 s21      top    strip              346.1   103.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s22      top    strip              371.3   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s22      top    strip              371.2   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s23      top    strip              396.1   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s23      top    strip              396.0   103.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s24      top    strip              420.9   103.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
+s24      top    strip              420.8   103.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
                                                    oai22 1, xnor2 1, buf 1, flop 1
 s25      top    strip              444.2   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
                                                    oai22 1, xnor2 1, buf 1, flop 1
 =======  =====  =================  ======  ======  ================================  ============  ==========  =====
 
 Both tables were printed by ``python3 eco/b2/tables.py`` from the B2
-build of commit 8dbe75a. It reads the spare report and chain file of
+build of commit b27df3e. It reads the spare report and chain file of
 each level, the chain files of the starts, and the spare instances and
 clock nets of each level's final DEF.
 
