@@ -162,6 +162,26 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 78     dpc_b1    3      sign-off,      +106.2    0          +10.65    --        0         0     2,396.2      closure
                         release 1.2
 79     dpc_b1    3      --release      +106.2    0          +10.65    --        0         0     2,396.2      closure
+80     dpc_tile  3      GDS            +167.1    0          +10.2     --        0         0     --           b2_spares
+       _b2
+81     dpc_b2    3      GDS            +103.3    0          +12.0     --        0         0     --           b2_spares
+82     dpc_b2    3      detailed       --        --         --        --        --        --    --           b2_spares
+                        route
+83     dpc_b2    3      GDS            +101.5    0          +11.9     --        0         0     --           b2_spares
+84     dpc_b2    3      GDS            +103.9    0          +11.2     --        0         0     --           b2_spares
+85     dpc_tile  3      sign-off       met       0          +9.02     --        0         0     3,586.9      b2_spares
+       _b2
+86     dpc_b2    3      sign-off,      met       0          met       --        --        --    --           b2_trial
+       _trial           trial
+87     dpc_b2    3      sign-off,      met       0          met       --        --        --    --           b2_trial
+       _trial           trial
+88     dpc_b2    3      sign-off,      +108.5    0          +11.2     --        --        --    --           b2_trial
+       _trial           trial
+89     dpc_tile  3      sign-off       +171.2    0          +9.29     --        0         0     3,587.2      b2_spares
+       _b2
+90     dpc_b2    3      sign-off       +108.9    0          +11.05    --        0         0     2,431.6      b2_spares
+91     dpc_b2    3      sign-off,      +109.2    0          +11.05    --        --        --    --           b2_trial
+       _trial           trial
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -303,3 +323,24 @@ Notes on the rows:
   C0 wrote the figures of release 1.1 to ``runs/signoff.csv`` unchanged,
   and their DEF, netlist, GDS, parasitics and views are those of the
   release 1.1 build byte for byte.
+- Runs 80 to 84 are B2's spare ECO on B0's routed tile and B1's routed
+  top, timed by the router's extraction (hold at FF with 10 ps). Run 80
+  (commit 57e0fae) and run 81 used the router's own incremental route,
+  which moved the wires of 24 and 263 nets that the ECO had not touched.
+  Run 82 (commit 57dc77d) held every other net as fixed wire, and the top
+  stopped in detailed routing with 103 spare pins shut in. Runs 83 and 84
+  left the nets over the spares free and moved the spares to the free
+  sites under the fewest start nets.
+- Run 85 is the sign-off run of the tile of commit 57dc77d. It passed
+  every check but ``record``, since it ran without ``--record``.
+- Runs 86 to 88 are the metal-only trial's own sign-off runs (frozen with
+  the base layers kept, parasitics, slack, electrical) on copies of B2's
+  top. Run 86 failed on transition at B1's ``eco_b1_12/C`` and at a spare
+  flop's scan link of B2 itself, run 87 by 0.03 ps at a port register
+  flop, and run 88 passed.
+- Runs 89 to 91 are on the final B2 levels of commit b27df3e. Run 89 is
+  the tile's whole sign-off run with ``--record``, ``SIGNOFF PASS``. Run
+  90 is the top's whole run, which passed every check but ``power``,
+  ``ir``, ``levels`` and ``record``, because run 89 emptied the tile's
+  report folder while it ran, and it had no ``--record``. Run 91 is the
+  trial on the final top, which passed.
