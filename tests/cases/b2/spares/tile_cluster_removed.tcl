@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     if {[regexp {^spare_([a-z]\d\d)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster kind]} {
-        if {$kind in {tiehi tielo}} continue
+        if {$kind in {tiehi tielo link}} continue
         if {$kind eq "gflop"} {
             set kind flop
         }
