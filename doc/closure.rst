@@ -1,34 +1,41 @@
 ..
    ======================================================================
-   closure.rst    closure note of revisions A0, B0, C0 and B1
+   closure.rst    closure note of revisions A0, B0, C0, B1 and B2
    ======================================================================
 
-######################################
-Closure note, A0, B0, C0 and B1
-######################################
+###########################################
+Closure note, A0, B0, C0, B1 and B2
+###########################################
 
 1 Verdicts
 ==========
 
-The three revisions of the cluster, its 1.0 GHz grade and the B1 top
-are signed off. Table 1 gives the verdict of each sign-off configuration
-in the three release runs, each ``make signoff`` from a fresh clone with
-an empty build folder followed by ``signoff run --release``: release 1.0
-from commit dccdfef, release 1.1 from commit 244e159, which added C0,
-and release 1.2 from commit 0131975, which added B1. Each later release
-ran the earlier configurations again.
+The three revisions of the cluster, its 1.0 GHz grade, the B1 top and
+the B2 base with spare cells are signed off. Table 1 gives the verdict of
+each sign-off configuration in the four release runs, each ``make
+signoff`` from a fresh clone with an empty build folder followed by
+``signoff run --release``: release 1.0 from commit dccdfef, release 1.1
+from commit 244e159, which added C0, release 1.2 from commit 0131975,
+which added B1, and release 1.3 from commit 8aa8bad, which added B2.
+Each later release ran the earlier configurations again.
 
-==============  ==================  ==============  ==============  ==============  ==============
-Revision        Level               Verdict         Runs, 1.0       Runs, 1.1       Runs, 1.2
-==============  ==================  ==============  ==============  ==============  ==============
-A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57              72
-A0              ``dpc``             SIGNOFF PASS    35, 39          58              73
-B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61              76
-B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62              77
-C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63          74
-C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64          75
-B1              ``dpc_b1``          SIGNOFF PASS    --              --              78, 79
-==============  ==================  ==============  ==============  ==============  ==============
+==============  ==================  ==============  ==============  ==============  ==============  ==============
+Revision        Level               Verdict         Runs, 1.0       Runs, 1.1       Runs, 1.2       Runs, 1.3
+==============  ==================  ==============  ==============  ==============  ==============  ==============
+A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57              72              92
+A0              ``dpc``             SIGNOFF PASS    35, 39          58              73              93
+B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61              76              96
+B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62              77              97
+C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63          74              94
+C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64          75              95
+B1              ``dpc_b1``          SIGNOFF PASS    --              --              78, 79          98
+B2              ``dpc_tile_b2``     SIGNOFF PASS    --              --              --              99, 101
+B2              ``dpc_b2``          SIGNOFF PASS    --              --              --              100, 102
+==============  ==================  ==============  ==============  ==============  ==============  ==============
+
+In release 1.3, A0, B0, C0 and B1 wrote the figures of release 1.2 to
+the run record unchanged, and their DEF, netlist, GDS, parasitics and
+views came out byte for byte as those of the release 1.2 build.
 
 In release 1.2, A0, B0 and C0 wrote the figures of release 1.1 to the
 run record unchanged, and their DEF, netlist, GDS, parasitics and views
@@ -245,7 +252,84 @@ bench"). The patched bench passes all 12 runs on B1, and coverage and
 mutants meet A0's bars, with both drawn mutants of the new logic
 killed.
 
-8 What failed or went unchecked
+8 Revision B2
+=============
+
+B2 is the base of the next stepping: B1's function with spare cells in
+the tile and the spine, so that a fix found after the base layers are
+made can be done in metal alone (specification, section 15). It is an
+ECO on B0's routed tile and B1's routed top, and its verdict is SIGNOFF
+PASS at both levels. Table 8 gives its figures beside its starts', from
+the release run (``make signoff`` from a fresh clone of commit 8aa8bad)
+and ``signoff run --release`` on both B2 levels in the same clone.
+
+==================================  ==============  ==============  ==============  ==============  ==============
+Figure                              Limit           B0 tile         B2 tile         B1 top          B2 top
+==================================  ==============  ==============  ==============  ==============  ==============
+Verdict, runs                       SIGNOFF PASS    PASS, 96        PASS, 99, 101   PASS, 98        PASS, 100, 102
+Setup at SS                         not negative    +171.8 ps       +171.2 ps       +106.2 ps       +108.9 ps
+Flat setup, top with tiles          not negative    --              --              +102.6 ps       +100.5 ps
+Hold at FF, 10 ps uncertainty       not negative    +9.95 ps        +9.29 ps        +10.65 ps       +11.05 ps
+Flat hold, top with tiles           not negative    --              --              +11.8 ps        +10.7 ps
+Worst transition at SS              90 ps           84.0 ps         85.4 ps         87.4 ps         88.1 ps
+Clock pin slew at SS                80 ps           40.3 ps         45.4 ps         50.7 ps         56.3 ps
+                                                                                    (flat 56.0)     (flat 61.0)
+Static drop, worse rail             0.9%, 2.1%      0.77%           0.77%           2.03% (VSS)     TOPDROP
+Power in the workload               --              44.4 mW         44.5 mW         361.5 mW        TOPPOWER
+Hold buffers, share of cell area    at most 8%      1.03%           1.13%           2.82%           3.08%
+SLVT cells, share of cells          at most 35%     0.79%           0.78%           1.41%           1.39%
+Spare cells, share of instances     at most 2%      --              345, 1.24%      --              333, 1.93%
+Spare area, share of cell area      at most 1.5%    --              1.02%           --              1.48%
+Farthest cell from a spare kind     25 um           --              24.5 um (flop)  --              24.3 um (flop)
+Ungated spare flops                 at least 3      --              4               --              27
+==================================  ==============  ==============  ==============  ==============  ==============
+
+The flat, clock slew, share, spare and reach figures are the project's
+own checks, the rest the sign-off command's. Both levels hold every
+spare kind within 25 um of every standard cell. The tile holds 30
+clusters (two over the control slice with the four ungated flops, fifteen
+over the columns' exponent, accumulator, resolve, drain and memory
+interface, eight in two rows inside the multiplier arrays and five where
+cells were still out of reach) and the spine 26 (six in rows along the
+result port register, two at the register block, one at the ring stop
+with the two ``ring_clk`` flops, and seventeen along the strip). Nine
+spare flops of the tile and four of the spine follow a flop farther
+than 6 um away and take scan-link repeaters, counted with the spares.
+No cell of either start was moved, resized or removed, and the spare
+check found every spare input on its cluster's tie, every output
+unloaded but the flops' scan links, and every spare flop on a register
+leaf of its own, within its clock's register skew of both chain
+neighbours at FF (widest 1.1 ps in the tile, 5.0 ps in the spine).
+
+The ECO routed only the nets it touched (196 in the tile, 186 at the
+top), with every other wire held as fixed wire. Nets over a spare were
+left free to move, and the router moved 24 of them in the tile and 146
+at the top, and released 20 more at the top whose held wire crossed a
+spare. Every other wire of the two starts is in the B2 DEFs as it was
+(run record "B2, the spare ECO on B0 and B1"). The sign-off command's
+frozen check held the ports, pins, pin order, outline, clock tree with
+the spare flops as new sinks, and placement of each start, and the
+top's M8 to M9 mesh. The project's grid comparison found every supply
+shape of the tile, and of the top below M8, equal to the start's.
+
+The metal-only trial mapped a compare of the result port register's
+outputs with +infinity into a spare flop on a copy of the B2 top: 69
+spares near the port register (31 NAND2 and NOR2, 36 buffers, an
+inverter and the flop), no cell added or moved. Its own sign-off run
+kept the base layers and passed timing and transition: setup +109.2 ps,
+hold +11.05 ps and worst transition 88.2 ps at B1's own ``eco_b1_12/C``
+(run 91, run record "B2, the metal-only trial"). It needed the port
+clusters laid in rows along the flops, since a tap farther than about
+2 um from one of those weak flops breaks its transition limit.
+
+The sign-off command proved the B2 tile equal to the frozen RTL and the
+B2 top to B1's patched RTL (``equiv``, ``rtl``), and B1's bench passes
+on B2 with B1's coverage and mutant figures. The chains grew by the
+spare flops (integration notes, section 12), and the scan shift passed
+through all 4 tile and 38 cluster chains. The four-state reset of both
+B2 levels left no control output unknown.
+
+9 What failed or went unchecked
 ===============================
 
 - In the release 1.0 run, the own checks of B0 stopped at the scan shift,
@@ -292,11 +376,43 @@ killed.
   the copies must be made before a run. ``make signoff`` makes them in
   the B1 build step, ahead of the run.
 - B1's overflow run meets a set and a clear in one cycle by timing a
-  ring write from the ports. It rests on the SHAPE and ERROR writes
-  taking the same path, which the interface states but no test checks.
+  ring write from the ports. Since release 1.3 it also finds the edge at
+  which an ERROR write applies and fails where that differs from SHAPE's
+  (run record "B1 bench", section 8). A clear applied one edge early that
+  also wins over a set behaves at the ports exactly as a correct design,
+  so no test of the ports can catch it.
+- ``make b1-bench-b0`` now rebuilds B0's netlists through their own
+  stages, or stops with the key to remove where a netlist is missing
+  while its key is current.
 - The routed checks of B1 reuse B0's sessions and print B0's wording
   (buffers "new in B0", the touched count against A0 and 4%). B1's 1%
   count is its own touched check. Changed fill is reported there and
   not counted.
+- B2's first routing held every other net as fixed wire and left the
+  top's spare pins with no way in (103 pins, run 82). Nets over a spare
+  are now free to move, so the ECO changed the wires of 24 other nets
+  in the tile and 166 at the top, where the plan asks that
+  only the new nets be routed. Every other wire is held.
+- The first trial runs missed the 90 ps transition, first on a 40 um
+  copy net of B1's repair (98.65 ps) and on a spare's own scan link of B2
+  (93.0 ps), then by 0.03 ps. The port clusters now lie in rows along
+  the port register, a change may load one of its flops only within
+  2 um, and a spare more than 6 um from the flop it follows takes a
+  scan-link repeater (run record "B2, the metal-only trial").
+- The spine's spares first came to 1.53% of its standard-cell area
+  against 1.5%. The inverter and the XNOR2 are now the smallest of their
+  kind, and the spine holds 1.48%. The spine holds 333 spare cells where
+  the plan expected about 300, because the strip's reach and the port
+  register's group both need more clusters.
+- The farthest cell from a spare flop is 24.5 um in the tile and 24.3 um
+  in the spine, against 25 um.
+- The trial covers one change at the result port register. A change at
+  a place of the spine with only strip clusters, a change in the tile,
+  and one that needs more than the port group's 48 buffers are untried.
+- The routed and flat checks of B2 reuse B0's and B1's sessions and
+  print their wording. They count B2's spare buffers and link repeaters
+  as hold buffers, which overstates that share. The spares' dont_touch
+  is kept in the ECO's database and not in the DEF, so the checks do not
+  see it.
 - Every timing, power and drop figure rests on the memories' typical
   views and is an estimate.
