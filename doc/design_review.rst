@@ -243,8 +243,8 @@ B2-1  About 170 spine spares spread evenly along    high      The spine is sized
       stand at x = 150 to 230 um. B1's routed                 dense groups at the register block and  ``base_layers`` frozen against B2 and
       change mapped onto spare kinds needs about              the ring stop, all found by query,      by the timing and transition checks.
       37 two-input gates, 3 flops and about 51                within 2% of the instances and 1.5% of  The spare check's count and reach
-      buffers, because a metal-only change cannot             the area. A metal-only trial of a       items on both levels.
-      resize a gate, and it would not fit.                    change of that size runs on a scratch
+      buffers, because a metal-only change cannot             the area. A metal-only trial of a       items on both levels. Runs 86 to 88
+      resize a gate, and it would not fit.                    change of that size runs on a scratch   and 91; run 91 passed on the final B2.
                                                               copy of B2 (15.2, 15.3, 15.8).
 B2-2  The nearest leaf net can be a memory's clock  high      A spare flop takes only a leaf whose    Sign-off hold in ``func`` and ``shift``
       net, which leads the tile's registers by                every sink is a register clock pin of   at both levels. The spare check's
