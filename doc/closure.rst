@@ -274,8 +274,8 @@ Flat hold, top with tiles           not negative    --              --          
 Worst transition at SS              90 ps           84.0 ps         85.4 ps         87.4 ps         88.1 ps
 Clock pin slew at SS                80 ps           40.3 ps         45.4 ps         50.7 ps         56.3 ps
                                                                                     (flat 56.0)     (flat 61.0)
-Static drop, worse rail             0.9%, 2.1%      0.77%           0.77%           2.03% (VSS)     TOPDROP
-Power in the workload               --              44.4 mW         44.5 mW         361.5 mW        TOPPOWER
+Static drop, worse rail             0.9%, 2.1%      0.77%           0.77%           2.03% (VSS)     2.03%
+Power in the workload               --              44.4 mW         44.5 mW         361.5 mW        362.0 mW
 Hold buffers, share of cell area    at most 8%      1.03%           1.13%           2.82%           3.08%
 SLVT cells, share of cells          at most 35%     0.79%           0.78%           1.41%           1.39%
 Spare cells, share of instances     at most 2%      --              345, 1.24%      --              333, 1.93%

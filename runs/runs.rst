@@ -182,6 +182,27 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 90     dpc_b2    3      sign-off       +108.9    0          +11.05    --        0         0     2,431.6      b2_spares
 91     dpc_b2    3      sign-off,      +109.2    0          +11.05    --        --        --    --           b2_trial
        _trial           trial
+92     dpc_tile  3      sign-off,      +171.8    0          +7.5      +255.4    0         0     3,538.2      closure
+                        release 1.3
+93     dpc       3      sign-off,      +148.2    0          +11.4     --        0         0     2,389.1      closure
+                        release 1.3
+94     dpc_tile  3      sign-off,      +50.4     0          +6.1      +139.1    0         0     3,624.3      closure
+       _c0              release 1.3
+95     dpc_c0    3      sign-off,      +88.7     0          +9.4      --        0         0     2,611.0      closure
+                        release 1.3
+96     dpc_tile  3      sign-off,      +171.8    0          +9.95     +255.4    0         0     3,550.9      closure
+       _b0              release 1.3
+97     dpc_b0    3      sign-off,      +148.2    0          +10.4     --        0         0     2,389.4      closure
+                        release 1.3
+98     dpc_b1    3      sign-off,      +106.2    0          +10.65    --        0         0     2,396.2      closure
+                        release 1.3
+99     dpc_tile  3      sign-off,      +171.2    0          +9.29     +254.5    0         0     3,587.2      closure
+       _b2              release 1.3
+100    dpc_b2    3      sign-off,      +108.9    0          +11.05    --        0         0     2,431.6      closure
+                        release 1.3
+101    dpc_tile  3      --release      +171.2    0          +9.29     +254.5    0         0     3,587.2      closure
+       _b2
+102    dpc_b2    3      --release      +108.9    0          +11.05    --        0         0     2,431.6      closure
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -344,3 +365,15 @@ Notes on the rows:
   ``ir``, ``levels`` and ``record``, because run 89 emptied the tile's
   report folder while it ran, and it had no ``--record``. Run 91 is the
   trial on the final top, which passed.
+- Runs 92 to 100 are the sign-off runs of ``make signoff`` with
+  ``--record`` for release 1.3, run once, whole, in a fresh clone of
+  commit 8aa8bad with an empty build folder. Runs 101 and 102 are
+  ``signoff run --release`` on the two B2 configurations in the same
+  clone, each into a folder of its own. A0, B0, C0 and B1 wrote the
+  figures of release 1.2 to ``runs/signoff.csv`` unchanged, and their
+  DEF, netlist, GDS, parasitics and views are those of the release 1.2
+  build byte for byte. The B2 levels of the release are those of runs
+  89 and 90 byte for byte. A first release run from commit 7423bf0 was
+  stopped in its third stage, because a bad case of the spare check
+  (a removed cluster) picked its cluster by the scan-link repeaters, so
+  its step would have failed; the case was fixed in commit 8aa8bad.

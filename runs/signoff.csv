@@ -74,6 +74,31 @@ dpc_b1,setup_slack_ns,0.106225
 dpc_b1,synth_cells,9758
 dpc_b1,timed_endpoints,15549
 dpc_b1,wire_length_um,284168
+dpc_b2,bench_cycles,12461
+dpc_b2,bench_latency_mxint2,6
+dpc_b2,bench_latency_mxint4,7
+dpc_b2,bench_latency_mxint8,9
+dpc_b2,bench_macs_per_cycle_mxint2,768
+dpc_b2,bench_macs_per_cycle_mxint4,384
+dpc_b2,bench_macs_per_cycle_mxint8,192
+dpc_b2,bench_short_row_cycles_mxint2,24
+dpc_b2,bench_short_row_cycles_mxint4,24
+dpc_b2,bench_short_row_cycles_mxint8,24
+dpc_b2,bench_workload_from_ns,4661
+dpc_b2,bench_workload_to_ns,13805
+dpc_b2,cell_area_um2,2431.61
+dpc_b2,core_area_um2,8202.18
+dpc_b2,die_area_um2,92395.2
+dpc_b2,excepted_endpoints,804
+dpc_b2,exceptions,24
+dpc_b2,hold_slack_ns,0.01105
+dpc_b2,max_delays_ns,11.111
+dpc_b2,period_ns,1.111
+dpc_b2,power_mw,361.956
+dpc_b2,setup_slack_ns,0.10892
+dpc_b2,synth_cells,9758
+dpc_b2,timed_endpoints,15603
+dpc_b2,wire_length_um,285362
 dpc_c0,bench_cycles,12471
 dpc_c0,bench_latency_mxint2,6
 dpc_c0,bench_latency_mxint4,7
@@ -147,6 +172,30 @@ dpc_tile_b0,setup_slack_ns,0.171826
 dpc_tile_b0,synth_cells,26647
 dpc_tile_b0,timed_endpoints,13819
 dpc_tile_b0,wire_length_um,115775
+dpc_tile_b2,bench_cycles,12461
+dpc_tile_b2,bench_latency_mxint2,6
+dpc_tile_b2,bench_latency_mxint4,7
+dpc_tile_b2,bench_latency_mxint8,9
+dpc_tile_b2,bench_macs_per_cycle_mxint2,768
+dpc_tile_b2,bench_macs_per_cycle_mxint4,384
+dpc_tile_b2,bench_macs_per_cycle_mxint8,192
+dpc_tile_b2,bench_short_row_cycles_mxint2,24
+dpc_tile_b2,bench_short_row_cycles_mxint4,24
+dpc_tile_b2,bench_short_row_cycles_mxint8,24
+dpc_tile_b2,bench_workload_from_ns,4661
+dpc_tile_b2,bench_workload_to_ns,13805
+dpc_tile_b2,cell_area_um2,3587.18
+dpc_tile_b2,core_area_um2,9676.29
+dpc_tile_b2,die_area_um2,10107.6
+dpc_tile_b2,excepted_endpoints,0
+dpc_tile_b2,exceptions,1
+dpc_tile_b2,hold_slack_ns,0.009294
+dpc_tile_b2,period_ns,1.111
+dpc_tile_b2,power_mw,44.4607
+dpc_tile_b2,setup_slack_ns,0.171218
+dpc_tile_b2,synth_cells,26647
+dpc_tile_b2,timed_endpoints,13915
+dpc_tile_b2,wire_length_um,116623
 dpc_tile_c0,bench_cycles,12471
 dpc_tile_c0,bench_latency_mxint2,6
 dpc_tile_c0,bench_latency_mxint4,7
