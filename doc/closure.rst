@@ -16,26 +16,36 @@ each sign-off configuration in the four release runs, each ``make
 signoff`` from a fresh clone with an empty build folder followed by
 ``signoff run --release``: release 1.0 from commit dccdfef, release 1.1
 from commit 244e159, which added C0, release 1.2 from commit 0131975,
-which added B1, and release 1.3 from commit 8aa8bad, which added B2.
+which added B1, and release 1.3 from commit 61a7c4c, which added B2.
 Each later release ran the earlier configurations again.
 
 ==============  ==================  ==============  ==============  ==============  ==============  ==============
 Revision        Level               Verdict         Runs, 1.0       Runs, 1.1       Runs, 1.2       Runs, 1.3
 ==============  ==================  ==============  ==============  ==============  ==============  ==============
-A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57              72              92
-A0              ``dpc``             SIGNOFF PASS    35, 39          58              73              93
-B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61              76              96
-B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62              77              97
-C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63          74              94
-C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64          75              95
-B1              ``dpc_b1``          SIGNOFF PASS    --              --              78, 79          98
-B2              ``dpc_tile_b2``     SIGNOFF PASS    --              --              --              99, 101
-B2              ``dpc_b2``          SIGNOFF PASS    --              --              --              100, 102
+A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57              72              103
+A0              ``dpc``             SIGNOFF PASS    35, 39          58              73              104
+B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61              76              107
+B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62              77              108
+C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63          74              105
+C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64          75              106
+B1              ``dpc_b1``          SIGNOFF PASS    --              --              78, 79          109
+B2              ``dpc_tile_b2``     SIGNOFF PASS    --              --              --              110, 112
+B2              ``dpc_b2``          SIGNOFF PASS    --              --              --              111, 113
 ==============  ==================  ==============  ==============  ==============  ==============  ==============
 
 In release 1.3, A0, B0, C0 and B1 wrote the figures of release 1.2 to
-the run record unchanged, and their DEF, netlist, GDS, parasitics and
-views came out byte for byte as those of the release 1.2 build.
+the run record unchanged, and B2 those of its ECO runs (89 and 90). The
+release commit 61a7c4c holds the build inputs of commit 8aa8bad, whose
+first release run (runs 92 to 102) gave A0, B0, C0 and B1 in DEF,
+netlist, GDS, parasitics and views byte for byte as the release 1.2
+build. That run passed all nine configurations and ``--release`` on the
+B2 tile (run 101); its ``--release`` run on ``dpc_b2`` (run 102) was cut
+off by a machine shutdown with no verdict. The release run of 61a7c4c
+was not compared byte for byte with either earlier build, whose files
+are gone; its hand-off manifests, with the size and SHA-256 of every
+view, stand in ``runs/manifests/release-1.3/`` for the next release to
+compare against. A second clone of the same commit, built by CI, gave
+the A0 tile's routed DEF and netlist byte for byte as the release run.
 
 In release 1.2, A0, B0 and C0 wrote the figures of release 1.1 to the
 run record unchanged, and their DEF, netlist, GDS, parasitics and views
@@ -260,13 +270,13 @@ the tile and the spine, so that a fix found after the base layers are
 made can be done in metal alone (specification, section 15). It is an
 ECO on B0's routed tile and B1's routed top, and its verdict is SIGNOFF
 PASS at both levels. Table 8 gives its figures beside its starts', from
-the release run (``make signoff`` from a fresh clone of commit 8aa8bad)
+the release run (``make signoff`` from a fresh clone of commit 61a7c4c)
 and ``signoff run --release`` on both B2 levels in the same clone.
 
 ==================================  ==============  ==============  ==============  ==============  ==============
 Figure                              Limit           B0 tile         B2 tile         B1 top          B2 top
 ==================================  ==============  ==============  ==============  ==============  ==============
-Verdict, runs                       SIGNOFF PASS    PASS, 96        PASS, 99, 101   PASS, 98        PASS, 100, 102
+Verdict, runs                       SIGNOFF PASS    PASS, 107       PASS, 110, 112  PASS, 109       PASS, 111, 113
 Setup at SS                         not negative    +171.8 ps       +171.2 ps       +106.2 ps       +108.9 ps
 Flat setup, top with tiles          not negative    --              --              +102.6 ps       +100.5 ps
 Hold at FF, 10 ps uncertainty       not negative    +9.95 ps        +9.29 ps        +10.65 ps       +11.05 ps

@@ -202,7 +202,29 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
                         release 1.3
 101    dpc_tile  3      --release      +171.2    0          +9.29     +254.5    0         0     3,587.2      closure
        _b2
-102    dpc_b2    3      --release      +108.9    0          +11.05    --        0         0     2,431.6      closure
+102    dpc_b2    3      --release,     --        --         --        --        --        --    --           closure
+                        cut off
+103    dpc_tile  3      sign-off,      +171.8    0          +7.5      +255.4    0         0     3,538.2      closure
+                        release 1.3
+104    dpc       3      sign-off,      +148.2    0          +11.4     --        0         0     2,389.1      closure
+                        release 1.3
+105    dpc_tile  3      sign-off,      +50.4     0          +6.1      +139.1    0         0     3,624.3      closure
+       _c0              release 1.3
+106    dpc_c0    3      sign-off,      +88.7     0          +9.4      --        0         0     2,611.0      closure
+                        release 1.3
+107    dpc_tile  3      sign-off,      +171.8    0          +9.95     +255.4    0         0     3,550.9      closure
+       _b0              release 1.3
+108    dpc_b0    3      sign-off,      +148.2    0          +10.4     --        0         0     2,389.4      closure
+                        release 1.3
+109    dpc_b1    3      sign-off,      +106.2    0          +10.65    --        0         0     2,396.2      closure
+                        release 1.3
+110    dpc_tile  3      sign-off,      +171.2    0          +9.29     +254.5    0         0     3,587.2      closure
+       _b2              release 1.3
+111    dpc_b2    3      sign-off,      +108.9    0          +11.05    --        0         0     2,431.6      closure
+                        release 1.3
+112    dpc_tile  3      --release      +171.2    0          +9.29     +254.5    0         0     3,587.2      closure
+       _b2
+113    dpc_b2    3      --release      +108.9    0          +11.05    --        0         0     2,431.6      closure
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -366,14 +388,30 @@ Notes on the rows:
   report folder while it ran, and it had no ``--record``. Run 91 is the
   trial on the final top, which passed.
 - Runs 92 to 100 are the sign-off runs of ``make signoff`` with
-  ``--record`` for release 1.3, run once, whole, in a fresh clone of
-  commit 8aa8bad with an empty build folder. Runs 101 and 102 are
-  ``signoff run --release`` on the two B2 configurations in the same
-  clone, each into a folder of its own. A0, B0, C0 and B1 wrote the
-  figures of release 1.2 to ``runs/signoff.csv`` unchanged, and their
-  DEF, netlist, GDS, parasitics and views are those of the release 1.2
-  build byte for byte. The B2 levels of the release are those of runs
-  89 and 90 byte for byte. A first release run from commit 7423bf0 was
-  stopped in its third stage, because a bad case of the spare check
-  (a removed cluster) picked its cluster by the scan-link repeaters, so
-  its step would have failed; the case was fixed in commit 8aa8bad.
+  ``--record`` of a first release run of release 1.3, run once, whole,
+  in a fresh clone of commit 8aa8bad with an empty build folder; every
+  step passed in 221 minutes. Run 101 is ``signoff run --release`` on
+  ``dpc_tile_b2`` in the same clone, which passed. A0, B0, C0 and B1
+  wrote the figures of release 1.2 to ``runs/signoff.csv`` unchanged,
+  and their DEF, netlist, GDS, parasitics and views are those of the
+  release 1.2 build byte for byte. The B2 levels of that run are those
+  of runs 89 and 90 byte for byte. Run 102, ``--release`` on
+  ``dpc_b2``, was cut off by a machine shutdown and gave no verdict, and
+  the build folder was lost with it. An earlier attempt from commit
+  7423bf0 was stopped in its third stage, because a bad case of the
+  spare check (a removed cluster) picked its cluster by the scan-link
+  repeaters, so its step would have failed; the case was fixed in
+  commit 8aa8bad.
+- Runs 103 to 111 are the release run of release 1.3: ``make signoff
+  THREADS=8 SIGNOFF_FLAGS=--record`` once, whole, in a fresh clone of
+  commit 61a7c4c, which holds the build inputs of 8aa8bad and differs
+  only in documents and run records, with an empty build folder, on a
+  machine of 15 cores. Its 20 steps passed in 102 minutes. Runs 112 and
+  113 are ``signoff run --release`` on ``dpc_tile_b2`` and ``dpc_b2`` in
+  the same clone, side by side, each into a folder of its own; both gave
+  ``SIGNOFF PASS`` with the record check passed (26 and 27 items). No
+  figure in ``runs/signoff.csv`` changed. The hand-off manifests of the
+  run stand in ``runs/manifests/release-1.3/``. The run was not
+  compared byte for byte with earlier builds, whose files were lost; a
+  CI build of the same commit in a second clone gave the A0 tile's
+  routed DEF and netlist byte for byte as this run.
