@@ -58,6 +58,7 @@ include eco/eco.mk
 include c0/c0.mk
 include eco/b1/b1.mk
 include eco/b2/b2.mk
+include eco/b3/b3.mk
 
 # A prerequisite that never exists, so that keys are always worked out. It
 # must not be phony: make takes every target behind a phony one as new.
@@ -264,6 +265,7 @@ dpc_b0_TILE_RUN := dpc_tile_b0
 dpc_c0_TILE_RUN := dpc_tile_c0
 dpc_b1_TILE_RUN := dpc_tile_b0
 dpc_b2_TILE_RUN := dpc_tile_b2
+dpc_b3_TILE_RUN := dpc_tile_b2
 
 SIGNOFF_FLAGS :=
 

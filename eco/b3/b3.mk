@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------
+# b3.mk    revision B3, the NaN flag in metal only on B2's top
+# ----------------------------------------------------------------------
+
+# B3 adds ERROR[4] NAN to B2's routed top by rewiring spare cells of the
+# spine. The RTL, model and bench changes are patches on B1's patched
+# copies, applied to copies in build/b3/src. The tiles are B2's.
+
+# ----------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------
+
+B3_SRC     := $(BUILD)/b3/src
+B3_PATCHES := eco/b3/rtl.patch $(wildcard eco/b3/model.patch eco/b3/bench.patch)
+B3_RTL     := $(addprefix $(B3_SRC)/,$(dpc_RTL))
+B3_COPIES  := $(B3_RTL) $(B3_SRC)/model/dpc_model_pkg.sv $(B3_SRC)/tb/dpc_tb.sv $(B3_SRC)/tb/dpc_tb_tests.svh
+
+$(B3_COPIES) &: $(B1_COPIES) $(B3_PATCHES)
+	rm -rf $(B3_SRC) && mkdir -p $(B3_SRC)
+	cp -r $(B1_SRC)/rtl $(B1_SRC)/model $(B1_SRC)/tb $(B3_SRC)/
+	for patch in $(B3_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(B3_SRC) < $$patch || exit 1; \
+	done
+
+.PHONY: b3-sources
+b3-sources: $(B3_COPIES)
+
+# ----------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------
+
+# Synthesis of the patched RTL on the B2 tile's views is the reference
+# of the equivalence proof. The layout is never synthesized again.
+dpc_b3_BLOCK     := dpc
+dpc_b3_TOP       := $(dpc_TOP)
+dpc_b3_RTL       := $(B3_RTL)
+dpc_b3_MACROS    := $(dpc_MACROS)
+dpc_b3_LEF       := $(dpc_b2_LEF)
+dpc_b3_LIB       := $(dpc_b2_LIB)
+dpc_b3_GDS       := $(dpc_b2_GDS)
+dpc_b3_SDC       := $(dpc_b2_SDC)
+dpc_b3_SYNTH_SDC := $(dpc_b2_SDC)
+dpc_b3_SDC_MODES := $(dpc_b2_SDC_MODES)
+dpc_b3_DONT_USE  := $(dpc_DONT_USE)
+dpc_b3_DEPENDS   := $(dpc_b3_LIB)
+dpc_b3_DESIGN    := designs/dpc_b3.json
+
+$(BUILD)/dpc_b3/synth.v: | b2-tile-views
+
+# ----------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------
+
+# B3's metal must fit the B2 base that release 1.3 shipped, so the
+# rebuilt B2 top's GDS and netlist are held to that release's manifest
+# before anything is mapped
+B3_START_MANIFEST := runs/manifests/release-1.3/b2_dpc.txt
+
+$(BUILD)/dpc_b3/start.pass: $(BUILD)/dpc_b2/finish.gds $(BUILD)/dpc_b2/finish.v $(B3_START_MANIFEST) eco/b3/start.sh
+	mkdir -p $(@D)
+	eco/b3/start.sh $(B3_START_MANIFEST) dpc.gds=$(BUILD)/dpc_b2/finish.gds dpc.v=$(BUILD)/dpc_b2/finish.v
+	touch $@
+
+# Bad case: a copy of B2's GDS with one cell moved by one site
+B3_START_CASES := $(BUILD)/checks_b3/start
+
+.PHONY: check-start-b3-case
+check-start-b3-case: $(BUILD)/dpc_b2/finish.gds $(BUILD)/dpc_b2/finish.v
+	mkdir -p $(B3_START_CASES)
+	$(PYTHON_EXE) tests/cases/b3/start/cell_moved.py $(BUILD)/dpc_b2/finish.gds $(B3_START_CASES)/cell_moved.gds
+	if eco/b3/start.sh $(B3_START_MANIFEST) dpc.gds=$(B3_START_CASES)/cell_moved.gds dpc.v=$(BUILD)/dpc_b2/finish.v \
+	     > $(B3_START_CASES)/cell_moved.log 2>&1; then \
+	  cat $(B3_START_CASES)/cell_moved.log; echo "start check passed a B2 copy with one cell moved"; exit 1; \
+	fi
+	grep -q 'refused' $(B3_START_CASES)/cell_moved.log
+	cat $(B3_START_CASES)/cell_moved.log
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# The spares of B2's top taken by name and rewired, the changed nets
+# routed with every other wire held, then B2's finish stage
+$(BUILD)/dpc_b3/finish.odb: $(BUILD)/dpc_b2/finish.odb $(BUILD)/dpc_b3/start.pass $(dpc_b3_SDC_MODES) FORCE | b2-tile-views
+	$(call keyed,$(BUILD)/dpc_b3/finish.key,$(BUILD)/dpc_b2/finish.key $(BUILD)/dpc_b3/start.pass eco/b3/eco.tcl \
+	  eco/b3/mapping.tcl eco/b2/route.tcl eco/b2/splice.py eco/b2/finish.tcl $(sort $(wildcard flow/lib/*.tcl)) \
+	  flow/dpc/setup.tcl $(dpc_b3_SDC_MODES) $(dpc_b3_LEF) $(dpc_b3_LIB) tools/tools.mk tools/b2.mk tools/hooks.tcl,\
+	  $(dpc_b3_TOP) $(dpc_b3_MACROS) $(LAYOUT_VERSION),\
+	  echo "metal-only eco of dpc_b3" && { $(call b2_session,dpc_b3,$(BUILD)/dpc_b2/finish.def,eco/b3/eco.tcl,eco); } && \
+	  $(call b2_finish,dpc_b3) && cp $(BUILD)/dpc_b2/scan_chains.txt $(BUILD)/dpc_b3/scan_chains.txt)
+$(BUILD)/dpc_b3/finish.def $(BUILD)/dpc_b3/scan_chains.txt $(BUILD)/dpc_b3/eco.changes: $(BUILD)/dpc_b3/finish.odb ;
+$(BUILD)/dpc_b3/finish.gds: | $(BUILD)/dpc_tile_b2/finish.gds
+
+$(eval $(call top_views_rule,dpc_b3))
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+.PHONY: b3 b3-top b3-top-views
+b3: b3-top b3-top-views
+b3-top: $(BUILD)/dpc_b3/finish.gds
+b3-top-views: $(call level_views,dpc_b3,dpc)

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# dpc_b3.toml    B3 sign-off configuration of the cluster top
+# ----------------------------------------------------------------------
+
+# B3 is B2's routed top with the NaN flag rewired onto spine spares, on
+# B2's tiles. The bump sites, constraints and crossings are B0's.
+include = ["signoff/dpc_b3.limits.toml", "signoff/dpc.bumps.toml"]
+design  = "designs/dpc_b3.json"
+
+# The reference is B3's patched RTL, synthesized
+[files]
+synth = "build/dpc_b3/synth.v"
+def   = "build/dpc_b3/finish.def"
+gds   = "build/dpc_b3/finish.gds"
+
+# ----------------------------------------------------------------------
+# Frozen from B2
+# ----------------------------------------------------------------------
+
+# A metal-only change: every cell of B2's top, fill included, stays as it
+# is, and only wires and vias of the changed nets differ. The mesh on M8
+# and M9 carries no signal and stays too. The grid below M8 shares its
+# layers with signal wires, so the project's own comparison holds it.
+[frozen]
+start  = "build/dpc_b2/finish.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["M8", "V8", "M9"]
+reason = "B3 rewires spare cells of B2's routed top in metal only: base layers, pins, outline, clock tree and mesh stay"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["build/b0/constraints/dpc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/b0/constraints/dpc.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Tiles and memories
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "dpc_tile"
+lef  = "build/dpc_tile_b2/views/dpc_tile.lef"
+gds  = "build/dpc_tile_b2/finish.gds"
+lib  = { slow = "build/dpc_tile_b2/views/dpc_tile_SS.lib", typical = "build/dpc_tile_b2/views/dpc_tile_TT.lib", fast = "build/dpc_tile_b2/views/dpc_tile_FF.lib" }
+report = "build/signoff/dpc_tile_b2/report.json"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_stop.ring_held*", "u_ring_stop.write_request*", "u_ring_stop.mirror_acknowledge*"]
+reason = "the ring domain's held indicator and the toggles of the write request and the refresh acknowledge, each into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.core_held*", "u_registers.write_acknowledge*", "u_registers.mirror_request*"]
+reason = "the core domain's held indicator and the toggles of the write acknowledge and the refresh request, each into a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_stop.write_register*", "u_ring_stop.write_fields*"]
+reason = "write data held from the request toggle until its acknowledge, taken on clk when the synchronized request changes; the clear of ERROR[4] reaches its spare flop spare_s06_flop_1 by the same select"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.mirror_shape*", "u_registers.mirror_error*", "u_registers.mirror_status*", "spare_s07_flop_1"]
+reason = "refresh data held from the request toggle until its acknowledge, taken on ring_clk when the synchronized request changes; spare_s07_flop_1 holds ERROR[4]'s refresh copy and is taken into the mirror bit spare_s08_flop_1 by the same select"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in scan test, so the tester drives the internal resets from the pins"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "chain inputs move data only while scan_en is 1, which the functional mode holds at 0, so only their hold is timed there"
+
+[[crossing]]
+scheme = "static"
+from   = ["ring_id"]
+reason = "strap that holds the cluster's stop number and never changes while the ring runs"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the spine's flops take their scan twins after the floorplan and are chained after the first placement"
