@@ -208,22 +208,24 @@ ci-own:
 # about 21 GB and a tile run at 10 GB, and two top runs with a tile run
 # would not fit the machine's 47 GB. The A0 top runs beside the C0 tile,
 # the C0 top beside the B0 tile, the B0 top beside the own checks of B0,
-# the B1 top beside the B2 tile and the own checks of B1, and last the B2
-# top beside the own checks of B2 and the hand-off.
+# the B1 top beside the B2 tile and the own checks of B1, the B2 top
+# beside the own checks of B2, and last the B3 top beside the own checks
+# of B3 and the hand-off.
 # The B0 tile's ECO reads the A0 tile's sign-off parasitics and the B0
 # top's ECO the A0 top's, so each is built a stage after the run it reads
 # and a stage ahead of its own run. B1's ECO extracts B0's routed top
-# itself and is built right after it, and B2's ECOs after that. A top's
+# itself and is built right after it, B2's ECOs after that, and B3's
+# metal-only change on B2's top last. A top's
 # run needs its tile's passed run and power. Only SIGNOFF PASS passes a
 # level, and SIGNOFF_FLAGS reaches every run of the command. The steps of
 # one stage never build the same files, so the runs of the command build
 # nothing.
-# The own checks of C0, B1 and B2 are defined in c0/checks.mk,
-# eco/b1/checks.mk and eco/b2/checks.mk, and a run without them stops
+# The own checks of C0, B1, B2 and B3 are defined in c0/checks.mk and
+# eco/b1/, eco/b2/ and eco/b3/checks.mk, and a run without them stops
 # before the first stage.
 .PHONY: signoff layouts own-checks own-checks-b0 b0-top-and-views
 signoff:
-	@for target in own-checks-c0 own-checks-b1 own-checks-b2; do \
+	@for target in own-checks-c0 own-checks-b1 own-checks-b2 own-checks-b3; do \
 	  undefined=$$($(MAKE) --no-print-directory -q $$target 2>&1 || true); \
 	  if grep -q "No rule to make target '$$target'" <<< "$$undefined"; then \
 	    echo "signoff: no target $$target"; exit 1; \
@@ -232,15 +234,23 @@ signoff:
 	tests/run_ci.sh layouts c0 -- signoff-dpc_tile own-checks c0-top-views -- \
 	  signoff-dpc signoff-dpc_tile_c0 b0-tile own-checks-c0 -- signoff-dpc_c0 signoff-dpc_tile_b0 b0-top-and-views -- \
 	  signoff-dpc_b0 own-checks-b0 -- signoff-dpc_b1 signoff-dpc_tile_b2 own-checks-b1 -- \
-	  signoff-dpc_b2 own-checks-b2 handoff
+	  signoff-dpc_b2 own-checks-b2 -- signoff-dpc_b3 own-checks-b3 handoff-release
 
 # B1's ECO reads B0's routed top, so it follows it in the same step, and
-# B2's ECOs read B0's tile and B1's top, so they follow in turn. One step
-# walks the stage keys of all three, since two steps that walk the same
-# keys at once can both redo a stage.
+# B2's ECOs read B0's tile and B1's top, and B3's reads B2's top, so they
+# follow in turn. One step walks the stage keys of all four, since two
+# steps that walk the same keys at once can both redo a stage.
 b0-top-and-views: b0-top top-views b0-top-views
 	$(MAKE) --no-print-directory b1-top b1-top-views
 	$(MAKE) --no-print-directory b2-tile b2-top b2-top-views
+	$(MAKE) --no-print-directory b3-top b3-top-views
+
+# The hand-off views of every revision, then every revision that release
+# 1.3 shipped held to its manifests, and the bad case of that comparison
+.PHONY: handoff-release
+handoff-release: handoff
+	$(MAKE) --no-print-directory handoff-unchanged
+	$(MAKE) --no-print-directory handoff-unchanged-case
 
 layouts: tile top top-picture tile-picture
 

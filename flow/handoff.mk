@@ -42,7 +42,7 @@ b0-top-views: $(call level_views,dpc_b0,dpc)
 # its folder out.
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_MODES  := func shift
-HANDOFF_LEVELS := dpc_tile dpc dpc_tile_b0 dpc_b0 dpc_tile_c0 dpc_c0 dpc_b1 dpc_tile_b2 dpc_b2
+HANDOFF_LEVELS := dpc_tile dpc dpc_tile_b0 dpc_b0 dpc_tile_c0 dpc_c0 dpc_b1 dpc_tile_b2 dpc_b2 dpc_b3
 
 # The final stage writes the netlist beside its database
 $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/finish.v): %/finish.v: %/finish.odb ;
@@ -71,6 +71,8 @@ $(eval $(call handoff_rule,b1,dpc_tile,dpc_tile_b0))
 $(eval $(call handoff_rule,b1,dpc,dpc_b1))
 $(eval $(call handoff_rule,b2,dpc_tile,dpc_tile_b2))
 $(eval $(call handoff_rule,b2,dpc,dpc_b2))
+$(eval $(call handoff_rule,b3,dpc_tile,dpc_tile_b2))
+$(eval $(call handoff_rule,b3,dpc,dpc_b3))
 
 handoff-undefined-%:
 	@echo "handoff: level $* has no top, no constraints by mode or no views"
@@ -78,3 +80,41 @@ handoff-undefined-%:
 
 .PHONY: handoff
 handoff: $(HANDOFF_MANIFESTS)
+
+# ----------------------------------------------------------------------
+# Shipped revisions unchanged
+# ----------------------------------------------------------------------
+
+# Every revision that an earlier release shipped must build byte for
+# byte as it did. Each manifest of this build is compared line by line
+# with the one that release committed. No view carries a write date, so
+# no line is left out: the GDS time fields are zero and the parasitics'
+# *DATE is empty.
+HANDOFF_RELEASE := runs/manifests/release-1.3
+HANDOFF_SHIPPED := a0 b0 c0 b1 b2
+
+# $(call handoff_same,RELEASED,BUILT)
+handoff_same = { test -s $(1) && test -s $(2) && cmp -s $(1) $(2) && echo "same   $(2)"; } \
+  || { echo "DIFFERS $(2) from $(1)"; diff $(1) $(2) | head -n 6; false; }
+
+.PHONY: handoff-unchanged handoff-unchanged-case
+handoff-unchanged:
+	@failed=0; \
+	for revision in $(HANDOFF_SHIPPED); do \
+	  for level in dpc_tile dpc; do \
+	    $(call handoff_same,$(HANDOFF_RELEASE)/$${revision}_$$level.txt,$(HANDOFF)/$$revision/$$level/manifest.txt) \
+	      || failed=$$((failed+1)); \
+	  done; \
+	done; \
+	echo "$(words $(HANDOFF_SHIPPED)) revisions against $(HANDOFF_RELEASE), $$failed manifests differ"; \
+	test $$failed -eq 0
+
+# Bad case: B2's top manifest with one hash changed must differ
+handoff-unchanged-case:
+	@mkdir -p $(HANDOFF)/cases
+	sed '0,/dpc.gds/s/\(dpc.gds  *[0-9]*  *\)./\10/' $(HANDOFF)/b2/dpc/manifest.txt > $(HANDOFF)/cases/b2_dpc.txt
+	! cmp -s $(HANDOFF)/cases/b2_dpc.txt $(HANDOFF)/b2/dpc/manifest.txt
+	@if $(call handoff_same,$(HANDOFF_RELEASE)/b2_dpc.txt,$(HANDOFF)/cases/b2_dpc.txt); then \
+	  echo "a manifest with a changed hash was taken as unchanged"; exit 1; \
+	fi
+	@echo "the changed manifest differs, as it must"

@@ -101,3 +101,21 @@ $(eval $(call top_views_rule,dpc_b3))
 b3: b3-top b3-top-views
 b3-top: $(BUILD)/dpc_b3/finish.gds
 b3-top-views: $(call level_views,dpc_b3,dpc)
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+# Layout picture of B3's top with the spares it uses and its wires
+# marked, for the documents
+$(BUILD)/dpc_b3/change.png: $(BUILD)/dpc_b3/finish.def $(BUILD)/dpc_b3/eco.changes eco/b3/picture.tcl
+	PICTURE_LEF='$(dpc_b3_LEF)' PICTURE_DEF=$< PICTURE_CHANGES=$(BUILD)/dpc_b3/eco.changes PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_FILE=$@ PICTURE_MARGIN=1.0 PICTURE_WIRE=0.25 PICTURE_AREA='55 80 240 120' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash eco/b3/picture.tcl > $(BUILD)/dpc_b3/change.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/dpc_b3/change.log; false; }
+	test $$(stat -c %s $@) -lt $(PICTURE_LIMIT) || { echo "$@ is over $(PICTURE_LIMIT) bytes"; rm $@; false; }
+
+.PHONY: b3-picture
+b3-picture: doc/dpc_b3.png
+doc/dpc_b3.png: $(BUILD)/dpc_b3/change.png
+	cp $< $@
