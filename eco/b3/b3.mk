@@ -119,3 +119,27 @@ $(BUILD)/dpc_b3/change.png: $(BUILD)/dpc_b3/finish.def $(BUILD)/dpc_b3/eco.chang
 b3-picture: doc/dpc_b3.png
 doc/dpc_b3.png: $(BUILD)/dpc_b3/change.png
 	cp $< $@
+
+# ----------------------------------------------------------------------
+# Tapped nets
+# ----------------------------------------------------------------------
+
+# Load, transition at SS and the load that each tapped net could still
+# take within 90 ps, in B2 before the change and in B3 after it, both
+# on the layout's own extraction
+B3_TAPPED_NETS := net7777 net7778 net7780 net7779 net3251 net7735 net7774 net3700 net7782 _10059_ \
+                  _09985_ _09986_ _09934_ _09836_ _09843_ _09866_ \
+                  spare_s06_flop_1_scan spare_s07_flop_1_scan spare_s08_flop_1_scan
+
+# $(call b3_tapped,LEVEL,REPORT)
+b3_tapped = TAPPED_LIB='$(dpc_b3_LIB)' TAPPED_NETLIST=$(BUILD)/$(1)/finish.v TAPPED_SPEF=$(BUILD)/$(1)/finish.spef \
+  TAPPED_SDC=$(dpc_b3_SDC) TAPPED_NETS='$(B3_TAPPED_NETS)' TAPPED_REPORT=$(2) \
+  sta -exit -no_splash eco/b3/tapped.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; false; }
+
+.PHONY: b3-tapped
+b3-tapped: $(BUILD)/dpc_b3/finish.odb $(BUILD)/dpc_b2/finish.odb
+	$(call b3_tapped,dpc_b2,$(BUILD)/dpc_b3/tapped.b2.txt)
+	$(call b3_tapped,dpc_b3,$(BUILD)/dpc_b3/tapped.b3.txt)
+	paste $(BUILD)/dpc_b3/tapped.b2.txt $(BUILD)/dpc_b3/tapped.b3.txt | \
+	  awk 'NR == 1 { printf "%-22s %7s %7s %8s %7s %7s\n", "net", "B2 fF", "B2 ps", "bound fF", "B3 fF", "B3 ps"; next } \
+	       { printf "%-22s %7s %7s %8s %7s %7s\n", $$1, $$4, $$5, $$6, $$10, $$11 }'

@@ -19,7 +19,7 @@
 #   net7782          ERROR write applied (clear select of every bit)
 #   _10059_          write_fields[4]
 #   _09985_ _09986_  mirror_take and its complement
-#   _09934_ _09935_  mirror_copy and its complement
+#   _09934_          mirror_copy
 #   _09836_          ring packet addressed to this stop
 #   _09843_          not a valid read of ERROR (B1's read select, inverted)
 #   _09866_          ring_out_data[4] as B2 computes it
@@ -51,9 +51,11 @@ spare spare_s07_nor2_1   A  b3_transfer_n   B  b3_nan_value_far_n  Y  b3_nan_tak
 # west end: a spare buffer of s11 takes a copy beside B1's ERROR gate
 spare spare_s11_buf_1    A  net7774         Y  b3_port_reset_n
 
-# ERROR[4] = no core reset AND (held and not cleared, OR set)
+# ERROR[4] = no core reset AND (held and not cleared, OR set). Its QN
+# also carries the scan link, so a spare buffer takes its other loads.
 spare spare_s06_nand2_1  A  net7782         B  _10059_         Y  b3_error_keep
-spare spare_s06_inv_1    A  spare_s06_flop_1_scan  Y  b3_error
+spare spare_s06_buf_1    A  spare_s06_flop_1_scan  Y  b3_error_n
+spare spare_s06_inv_1    A  b3_error_n      Y  b3_error
 spare spare_s06_aoi22_1  A1 b3_error        A2 b3_error_keep \
                          B1 b3_port_reset_n B2 b3_nan_taken    Y  b3_error_next_n
 spare spare_s06_nor2_1   A  net3700         B  b3_error_next_n Y  b3_error_next
@@ -67,12 +69,14 @@ spare spare_s06_flop_1   D  b3_error_next
 # The refresh copy's QN also carries its scan link, so a spare buffer
 # takes its two functional loads.
 spare spare_s07_buf_1    A  spare_s07_flop_1_scan  Y  b3_mirror_n
-spare spare_s07_aoi22_1  A1 _09985_  A2 spare_s06_flop_1_scan \
+spare spare_s07_aoi22_1  A1 _09985_  A2 b3_error_n \
                          B1 _09986_  B2 b3_mirror_n            Y  b3_mirror_next
 spare spare_s07_flop_1   D  b3_mirror_next
 
+# mirror_copy's complement stands 14 um away, so s08 makes its own
+spare spare_s08_inv_1    A  _09934_  Y  b3_copy_n
 spare spare_s08_aoi22_1  A1 _09934_  A2 b3_mirror_n \
-                         B1 _09935_  B2 spare_s08_flop_1_scan  Y  b3_copy_next
+                         B1 b3_copy_n  B2 spare_s08_flop_1_scan  Y  b3_copy_next
 spare spare_s08_flop_1   D  b3_copy_next
 
 # ----------------------------------------------------------------------
