@@ -59,6 +59,7 @@ include c0/c0.mk
 include eco/b1/b1.mk
 include eco/b2/b2.mk
 include eco/b3/b3.mk
+include eco/b3/bench.mk
 
 # A prerequisite that never exists, so that keys are always worked out. It
 # must not be phony: make takes every target behind a phony one as new.
