@@ -99,6 +99,31 @@ dpc_b2,setup_slack_ns,0.10892
 dpc_b2,synth_cells,9758
 dpc_b2,timed_endpoints,15603
 dpc_b2,wire_length_um,285362
+dpc_b3,bench_cycles,12461
+dpc_b3,bench_latency_mxint2,6
+dpc_b3,bench_latency_mxint4,7
+dpc_b3,bench_latency_mxint8,9
+dpc_b3,bench_macs_per_cycle_mxint2,768
+dpc_b3,bench_macs_per_cycle_mxint4,384
+dpc_b3,bench_macs_per_cycle_mxint8,192
+dpc_b3,bench_short_row_cycles_mxint2,24
+dpc_b3,bench_short_row_cycles_mxint4,24
+dpc_b3,bench_short_row_cycles_mxint8,24
+dpc_b3,bench_workload_from_ns,4661
+dpc_b3,bench_workload_to_ns,13805
+dpc_b3,cell_area_um2,2431.61
+dpc_b3,core_area_um2,8202.18
+dpc_b3,die_area_um2,92395.2
+dpc_b3,excepted_endpoints,816
+dpc_b3,exceptions,24
+dpc_b3,hold_slack_ns,0.011049
+dpc_b3,max_delays_ns,11.111
+dpc_b3,period_ns,1.111
+dpc_b3,power_mw,361.956
+dpc_b3,setup_slack_ns,0.10491
+dpc_b3,synth_cells,9790
+dpc_b3,timed_endpoints,15609
+dpc_b3,wire_length_um,285569
 dpc_c0,bench_cycles,12471
 dpc_c0,bench_latency_mxint2,6
 dpc_c0,bench_latency_mxint4,7
