@@ -60,6 +60,7 @@ include eco/b1/b1.mk
 include eco/b2/b2.mk
 include eco/b3/b3.mk
 include eco/b3/bench.mk
+include eco/b3/checks.mk
 
 # A prerequisite that never exists, so that keys are always worked out. It
 # must not be phony: make takes every target behind a phony one as new.

@@ -4,7 +4,7 @@
 
 # B3's runs are built and run by B1's bench macros, so that their
 # folders stand beside B1's in $(B1_BENCH).
-B3_CASES := tests/cases/b3/bench
+B3_BENCH_CASES := tests/cases/b3/bench
 
 # ----------------------------------------------------------------------
 # Sign-off of the design description, bench, coverage and mutants
@@ -32,7 +32,7 @@ b3-bench: $(B1_BENCH)/b3_on_b3/runs.done
 
 # B1's bench and model on B3's RTL. It must fail exactly at the reads of
 # ERROR after a NaN result, which find bit 4 set.
-B3_B1_EXPECT ?= $(B3_CASES)/b1_on_b3.txt
+B3_B1_EXPECT ?= $(B3_BENCH_CASES)/b1_on_b3.txt
 
 $(eval $(call b1_bench,b1_on_b3,$(B3_B3_RTL),$(B3_COPIES) $(B1_COPIES),$(B1_SRC),designs/dpc_b1.json))
 
@@ -62,7 +62,7 @@ b3-bench-b1: $(B1_BENCH)/b1_on_b3/runs.done $(B1_BENCH)/b1_on_b3_listed/runs.don
 # B3's bench on B2's routed top and tile netlists, which have no NAN. The
 # flags run and every check that expects NAN must fail there. The cells'
 # models are B1's.
-B3_B2_EXPECT   ?= $(B3_CASES)/b3_on_b2.txt
+B3_B2_EXPECT   ?= $(B3_BENCH_CASES)/b3_on_b2.txt
 B3_B2_NETLISTS := $(BUILD)/dpc_b2/finish.v $(BUILD)/dpc_tile_b2/finish.v
 
 $(eval $(call b1_bench,b3_on_b2,$(B1_CELLS)/liberty.v $(B1_CELLS)/other.v rtl/dpc_pkg.sv $(B3_B2_NETLISTS),\
@@ -87,8 +87,8 @@ b3-bench-b2-rtl: $(B1_BENCH)/b3_on_b2_rtl/runs.done
 # Each must make the outcome check of its run fail. The bad cases of the
 # run on B2 are held to the RTL run, which takes the same expectation
 # file and needs no layout.
-B3_BAD_B1 := $(wildcard $(B3_CASES)/b1_on_b3.*.txt)
-B3_BAD_B2 := $(wildcard $(B3_CASES)/b3_on_b2.*.txt)
+B3_BAD_B1 := $(wildcard $(B3_BENCH_CASES)/b1_on_b3.*.txt)
+B3_BAD_B2 := $(wildcard $(B3_BENCH_CASES)/b3_on_b2.*.txt)
 
 .PHONY: b3-bench-cases
 b3-bench-cases: $(B1_BENCH)/b1_on_b3/runs.done $(B1_BENCH)/b1_on_b3_listed/runs.done \

@@ -249,6 +249,25 @@ foreach cluster $clusters {
 judge names [expr {[llength $wrong] || ![llength $clusters]}] \
     "[llength $clusters] clusters, [llength $wrong] faults[first $wrong]"
 
+# Spares that a metal-only change has taken (CHECK_USED, their names).
+# Their inputs leave the ties and their outputs take loads, so the tie
+# item holds them only to no floating input, and the output item passes
+# them by. Without the option every spare is held to both items.
+set used {}
+if {[info exists env(CHECK_USED)]} {
+    set used $env(CHECK_USED)
+    set wrong_used {}
+    foreach name $used {
+        if {![dict exists $kind_of $name]} {
+            lappend wrong_used "$name is no spare of the level"
+        } elseif {[lindex [dict get $kind_of $name] 1] ni [concat $gate_kinds $flop_kinds]} {
+            lappend wrong_used "$name is a [lindex [dict get $kind_of $name] 1], not a spare that can be taken"
+        }
+    }
+    judge used [llength $wrong_used] \
+        "[llength $used] spares taken by the change, held to no floating input only[first $wrong_used]"
+}
+
 set loose {}
 foreach inst $spares {
     if {![$inst isFixed]} {
@@ -373,6 +392,7 @@ set tied     0
 foreach inst $spares {
     if {![dict exists $kind_of [$inst getName]]} continue
     lassign [dict get $kind_of [$inst getName]] cluster kind
+    set taken [expr {[$inst getName] in $used}]
     foreach iterm [$inst getITerms] {
         if {![is_signal $iterm] || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
         set pin [[$iterm getMTerm] getName]
@@ -382,7 +402,7 @@ foreach inst $spares {
             lappend floating [pin_name $iterm]
             continue
         }
-        if {$kind in $link_kinds} continue
+        if {$kind in $link_kinds || $taken} continue
         set source [driver $net]
         if {$source eq "NULL" || [[$source getInst] getName] ni [list spare_${cluster}_tiehi_1 spare_${cluster}_tielo_1]} {
             lappend untied "[pin_name $iterm] on [$net getName]"
@@ -399,7 +419,7 @@ judge ties [expr {[llength $floating] || [llength $untied]}] \
 set loaded {}
 set outputs 0
 foreach inst $spares {
-    if {![dict exists $kind_of [$inst getName]]} continue
+    if {![dict exists $kind_of [$inst getName]] || [$inst getName] in $used} continue
     lassign [dict get $kind_of [$inst getName]] cluster kind
     if {$kind in $flop_kinds || $kind in $link_kinds} continue
     foreach iterm [$inst getITerms] {
@@ -482,6 +502,34 @@ proc scan_target {net} {
         set net [output_net $inst]
     }
     return ""
+}
+
+# A taken flop's output also drives logic, so of its loads exactly one
+# must go on along the chain
+proc used_scan_target {net} {
+    set found {}
+    foreach load [loads $net] {
+        lassign $load type term
+        if {$type eq "port"} {
+            if {[string match scan_out* [$term getName]]} {
+                lappend found [list port [$term getName]]
+            }
+            continue
+        }
+        set inst [$term getInst]
+        set pin  [[$term getMTerm] getName]
+        if {[is_scan_flop [$inst getMaster]] && $pin eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+            lappend found [list tile $inst]
+        } elseif {[regexp {^spare_[a-z]\d\d_link_\d+$} [$inst getName]]} {
+            set target [scan_target [output_net $inst]]
+            if {$target ne ""} {
+                lappend found $target
+            }
+        }
+    }
+    expr {[llength $found] == 1 ? [lindex $found 0] : ""}
 }
 
 # The input port behind a net, through repeaters
@@ -588,7 +636,13 @@ foreach inst $flops {
         lappend chain_faults "$name follows [$before getName] of another leaf"
     }
     set qn_net [[$inst findITerm QN] getNet]
-    set after  [expr {$qn_net eq "NULL" ? "" : [scan_target $qn_net]}]
+    if {$qn_net eq "NULL"} {
+        set after ""
+    } elseif {$name in $used} {
+        set after [used_scan_target $qn_net]
+    } else {
+        set after [scan_target $qn_net]
+    }
     if {$after eq ""} {
         lappend chain_faults "$name QN feeds no single scan input"
     }
