@@ -243,7 +243,7 @@
  
      // Either infinity sets it; a write of one to bit 3 alone clears it
      overflow_pass("positive infinity", 1, 1'b0, 32'h7F80_0000);
-@@ -1690,3 +1699,335 @@
+@@ -1690,3 +1699,337 @@
        fail($sformatf("ERROR reads %08h after a core reset, expected 0", data));
      error_settled(32'd0, "after a core reset");
    endtask
@@ -344,7 +344,9 @@
 +    int             seen;
 +    ring_response_t response;
 +
-+    watchdog_cycles = 30000;
++    // The limit counts from here, since the flags run comes here after the
++    // overflow test
++    watchdog_cycles = cycle + 30000;
 +    ready_mode      = READY_HIGH;
 +
 +    // Every B word +1, B scales 254, scale word 21 NaN in the last column
