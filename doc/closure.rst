@@ -1,10 +1,10 @@
 ..
    ======================================================================
-   closure.rst    closure note of revisions A0, B0, C0, B1 and B2
+   closure.rst    closure note of revisions A0 to B3
    ======================================================================
 
 ###########################################
-Closure note, A0, B0, C0, B1 and B2
+Closure note, A0, B0, C0, B1, B2 and B3
 ###########################################
 
 1 Verdicts
@@ -339,8 +339,61 @@ spare flops (integration notes, section 12), and the scan shift passed
 through all 4 tile and 38 cluster chains. The four-state reset of both
 B2 levels left no control output unknown.
 
-9 What failed or went unchecked
-===============================
+9 Revision B3
+=============
+
+B3 adds ERROR[4] NAN to B2's routed top in metal alone, on the spine's
+spare cells (specification, section 16). Every cell of B2, fill
+included, keeps its master, place and orientation, so the change costs
+only the masks of the layers whose shapes it changes. Table 9 gives its
+figures beside B2's.
+
+==================================  ==============  ==============  ==============
+Figure                              Limit           B2 top          B3 top
+==================================  ==============  ==============  ==============
+Verdict, runs                       SIGNOFF PASS    PASS, 111, 113  PASS, 116
+Setup at SS                         not negative    +108.9 ps       +104.9 ps
+Hold at FF, 10 ps uncertainty       not negative    +11.05 ps       +11.05 ps
+Hold at SS                          not negative    --              +37.1 ps
+Flat setup, top with tiles          not negative    +100.5 ps       +97.4 ps
+Flat hold, top with tiles           not negative    +10.7 ps        +10.7 ps
+Worst transition at SS              90 ps           88.1 ps         88.1 ps
+Worst tapped net at SS              90 ps           --              72.4 ps
+Clock pin slew at SS                80 ps           56.3 ps         56.3 ps
+                                                    (flat 61.0)     (flat 61.0)
+Hold buffers, share of cell area    at most 8%      3.08%           3.08%
+SLVT cells, share of cells          at most 35%     1.39%           1.39%
+Static drop, worse rail             2.1%            2.03%           2.03%
+Power in the workload               --              362.0 mW        362.0 mW
+Cells added, removed, resized,      none            --              0, 0, 0, 0
+moved
+Spares used                         --              --              25 of 333
+Pins of B2 reconnected              --              --              1
+==================================  ==============  ==============  ==============
+
+The flat, clock slew and share figures are the project's own checks,
+the rest the sign-off command's. The project's layer comparison of B3's
+GDS with B2's found every cell and every instance of a base cell equal,
+and shapes changed on M1 to M7 and the vias between them, V7 to M9
+unchanged. A metal-only change of this kind therefore costs 13 masks.
+
+The change takes 25 spares of five clusters: the compare and a buffer at
+``s00``, ERROR[4] and its next state at ``s06``, the transfer, the set,
+the refresh copy and the OR into the answer register at ``s07``, the
+mirror bit and the read at ``s08``, and a buffer at ``s11`` that brings
+the port reset from the west end. It reconnects one pin of B2, the D pin
+of bit 4 of the ring stop's answer register. The compare took 4 NAND2,
+1 NOR2 and a buffer where the plan budgeted about 24 two-input gates,
+because B1's compare holds three nodes that are exactly terms of the
+NaN compare, on buffered copies that pass ``s00``. Setup lost 4.0 ps and
+hold nothing. The sign-off command's frozen check held ports, pins, pin
+order, outline, clock tree, placement and ``base_layers`` against B2's
+routed top with no exception, and M8, V8 and M9. It proved the routed
+top equal to B3's patched RTL (``equiv``, ``rtl``), and the crossings of
+the two used spare flops fall under the existing qualified entries.
+
+10 What failed or went unchecked
+================================
 
 - In the release 1.0 run, the own checks of B0 stopped at the scan shift,
   which found no chain file in B0's folders. It now reads A0's chain

@@ -274,7 +274,57 @@ B2-5  Two ``ring_clk`` spares on one leaf break     low       The ring stop's tw
 ====  ============================================  ========  ======================================  ========================================
 
 
-5 Coverage
+5 Revision B3
+=============
+
+The plan's section on revision B3, the NaN flag in metal only, was
+checked the same way, against the requirements, the plan, and the
+landed design's spare cluster table, places of the result port
+register, B2 figures, spine register and ring stop RTL, crossing entries
+and the frozen and equivalence rules of the sign-off command. The gate
+count outside the compare, the compare path's setup, the resets, the
+mirror snapshot, the crossing entries, the frozen and equivalence checks
+and the count of ten configurations were found consistent. Table 5 gives
+the faults, with the sections of the specification that fix them and the
+checks and runs that cover them.
+
+====  ============================================  ========  ======================================  ========================================
+No.   Failing case                                  Severity  Fix, with its section                   Test or run
+====  ============================================  ========  ======================================  ========================================
+B3-1  B3's frozen check and layer comparison would  medium    B3's build compares the rebuilt B2      The start comparison of B3's build
+      be made against B2 as rebuilt in the same               top's GDS and netlist with release      against release 1.3's manifests, with
+      run. A rebuild that differs from the                    1.3's committed manifest and refuses    the bad case of a B2 copy with one cell
+      released B2, for example by one cell that a             to start on a mismatch. A dated line    moved, which must be refused. The
+      tool change moves, passes against itself,               would be taken out before hashing. The  release run's comparison of A0, B0, C0,
+      while B3's metal no longer fits the base                specification states that no view       B1 and B2 with the same manifests.
+      already made. A view that carries a write               carries one (16.1).
+      date would differ on every build and make a
+      byte-for-byte comparison meaningless.
+B3-2  A flop of the port register at x = 188 um is  medium    Every tapped net is listed before       The tapped-net table of the
+      14 um from both s01 and s02. Its tap adds a             mapping with its B2 transition and      specification (16.4). The sign-off
+      14 um branch and a gate pin, about 3 fF, to             load, the branch added and a bound on   transition of B3 at SS, with each tapped
+      a net that already carries B1's compare and             the added load. B1's exponent-all-ones  net beside its B2 figure in the run
+      whose flop cannot be resized. B2's worst                and transfer nodes are tapped where     record "B3, the metal-only ECO on B2".
+      transition is 88.1 ps against 90 ps, and a              they exist, and a net near the limit
+      spare buffer at the far end of the branch               is tapped once, through a buffer at
+      does not unload the tapped net.                         its flop's cluster (16.2, 16.4).
+B3-3  The plan's figure of about 31 two-input       low       The compare is budgeted by kind. It     The ECO's printed list of spares by
+      gates undercounted the compare. From NAND2              taps B1's nodes where they exist        cluster and kind, checked against the
+      and NOR2 alone, the 23-input OR of the                  (about 16 NOR2 and 8 NAND2), keeps      cluster table. The spares used and left,
+      fraction takes 15 NOR2 and 7 NAND2, and the             AOI22 and OAI22 with paired inputs as   by cluster, in the Biggar-DPC
+      11-input AND 3 NOR2 and 7 NAND2. That is 18             the reserve of NOR2 and NAND2, and      integration notes, section 13.
+      NOR2, every NOR2 of s00 to s05, while about             puts each first-level gate in the
+      10 fraction flops stand nearest s01, which              cluster nearest its flops (16.3).
+      holds three.
+B3-4  The plan gave changed and cut rows as the     low       The reason is the NaN scale. NAN        The bench's NaN runs from each cause
+      reason for the bit, but CHANGE and CUT                  repeats CODE3, CHANGE and CUT for the   (16.5), expecting NAN alone after a NaN
+      already flag those rows. Only a row made NaN            rows that set them, when the row's      scale, and NAN with CODE3, CHANGE or CUT
+      by a NaN scale (0xFF on A or B) set no ERROR            result is taken (16.1, 16.2).           where the row sets them.
+      bit.
+====  ============================================  ========  ======================================  ========================================
+
+
+6 Coverage
 ==========
 
 The reference model's self-test passes (6,031 checks, none failed), which

@@ -567,3 +567,67 @@ the spare buffers, since no gate can be resized. Such a change is
 judged by a sign-off configuration of its own with ``base_layers``
 frozen against B2, as ``signoff/dpc_b2_trial.toml`` is for the
 metal-only trial (specification, section 15.8).
+
+13 Revision B3
+==============
+
+B3 is B2 with one more error flag. ERROR gains bit 4, NAN, which is set
+when a NaN result is taken from the results port. A row gives NaN when
+a block of it has a NaN scale (an E8M0 scale of 0xFF on A or B), a
+reserved format code, a change of format code within a block, or more
+than 256 beats. The last three also set CODE3, CHANGE or CUT, but a NaN
+scale sets no other bit, so before B3 software had to test every result
+to find it. The bit is cleared by a ring write to ERROR with bit 4 at 1
+and by a core reset, and a ring reset alone keeps it, as for OVERFLOW.
+A ring read returns the mirror with all five bits from one core cycle.
+In A0 to B2 the bit reads 0 and a write of it has no effect. The
+Biggar-DPC interface, section 4, gives the bit in full.
+
+B3 is made from B2's routed top in metal alone. Every cell of B2 keeps
+its master, place and orientation, fill included, so B3 is built on the
+base layers that were made for B2, and only the wires and vias of the
+changed nets differ. Ports, pins, outline, bump sites, supply grid,
+constraints, timing budgets, chains and their lengths, throughput and
+latency are B2's, and so are the tiles. ``make handoff`` writes B3 into
+``build/handoff/b3``, with B2's tile views under ``dpc_tile`` and B3's
+top under ``dpc``. The B3 top must be used with the B2 tile's views.
+
+Table 15 gives the spares of the spine that B3 uses and those left, by
+cluster. Clusters that B3 does not touch keep every spare of Table 14.
+B2's spares already take 1.48% of the top's cell area against the 1.5%
+that the specification allows, so a later base cannot hold a larger
+spine mix in the same area without a new budget.
+
+=======  ===================================  ===============================================
+Cluster  Used by B3                           Left
+=======  ===================================  ===============================================
+s00      nand2 3, nor2 1, buf 1               nor2 2, inv 1, aoi22 1, oai22 1, xnor2 1,
+                                              buf 7, flop 1
+s06      flop 1, buf 1, inv 1, nand2 1,       oai22 1, xnor2 1
+         aoi22 1, nor2 1
+s07      flop 1, buf 1, inv 1, nand2 1,       xnor2 1
+         nor2 1, aoi22 1, oai22 1
+s08      flop 1, buf 1, inv 1, nand2 1,       oai22 1, xnor2 1, flop 1 (``ring_clk``)
+         nor2 1, aoi22 1
+s11      buf 1                                nand2 1, nor2 1, inv 1, aoi22 1, oai22 1,
+                                              xnor2 1, flop 1
+=======  ===================================  ===============================================
+
+After B3 the result port register's clusters ``s01`` to ``s05`` are
+whole, with 15 NAND2, 15 NOR2 and 40 buffers among them, and the
+register block and ring stop are left with three XNOR2 and two OAI22, one
+``ring_clk`` flop and no ``clk`` flop. A later change of the register
+block takes its gates from ``s13`` and the strip clusters beside it.
+
+B3 changes the shapes of M1 to M7 and of the vias V1 to V6, and no
+base layer, no cell and no shape of V7, M8, V8 or M9 (the project's
+layer comparison of the two GDS files). A mask shop therefore remakes 13
+masks of B2's set for B3.
+Table 14 shows the spare flops of ``t06`` (column 0's memory interface)
+on column 2's clock gate and of ``t13`` (column 2's accumulator) on
+column 0's. The tile's control enables every column's clock gate from
+one signal (``column_enable`` is ``in_flight`` copied to each column),
+so the gates open and close on the same edges, and a spare flop on
+another column's gated clock clocks exactly when the logic around it
+does. Such a flop serves the logic around it, with its clock from
+another leaf of the same tree.

@@ -94,8 +94,9 @@ Requests can meet on a memory, a register, the result port or the ring
 stop. Table 3 gives the outcome of every such case, with the section of
 the specification that holds the rule. Where the order is free, a
 checker must accept any order. Here a is the accepting edge of a row's
-first beat and z that of a row's last beat. Cases 28 to 33 hold only
-for B1 and B2, whose ERROR register has bit 3, OVERFLOW (section 4).
+first beat and z that of a row's last beat. Cases 28 to 33 hold for
+B1, B2 and B3, whose ERROR register has bit 3, OVERFLOW, and cases 34 to
+41 only for B3, whose ERROR register also has bit 4, NAN (section 4).
 
 ===  ==============================  ====================================================  =============
 No.  Case                            Outcome                                               Section
@@ -215,6 +216,42 @@ No.  Case                            Outcome                                    
                                      OVERFLOW as the core domain kept it: 1 where it was
                                      set before the reset and not cleared since, or set
                                      by a transfer after it.
+34   NaN result transferred at the   NAN stays set. The set wins over the clear, as for    6.4, 16.2
+     edge where a ring write that    every ERROR bit (case 9).
+     clears NAN is applied
+35   NaN result held on the results  NAN is set at the edge where ``res_ready`` is 1 and   16.2
+     port with ``res_ready`` at 0    the result is transferred, and not before. A clear
+                                     applied while the result waits leaves the bit at 0
+                                     until that edge.
+36   Core reset alone while NAN is   NAN is cleared with the rest of ERROR. A NaN result   7.2, 16.2
+     set, or while a NaN row is in   waiting on the port, in the collector or in a tile
+     flight                          is lost without setting it, because ``res_valid``
+                                     falls at the assertion of ``rst_n``. A NaN flag
+                                     already saved in a partial-sum memory is kept, and
+                                     sets NAN when a later pass restores it and its
+                                     result is transferred.
+37   Ring reset alone while NAN is   NAN is kept with the rest of ERROR, and a pass in     7.2, 16.2
+     set                             progress can still set it.
+38   Read of ERROR in the first      Refused until the first refresh after the reset, as   6.3, 7.2, 16.2
+     ring cycle after a core reset   in case 15. The first acknowledged read returns NAN
+                                     at 0, unless a NaN result has been transferred since
+                                     the reset ended.
+39   Read of ERROR in the first      Refused until the first refresh after the reset, as   6.3, 7.2, 16.2
+     ring cycle after a ring reset   in case 27. The first acknowledged read returns NAN
+                                     as the core domain kept it: 1 where it was set
+                                     before the reset and not cleared since, or set by a
+                                     transfer after it.
+40   Read of ERROR after a row that  CODE3, CHANGE or CUT can read 1 while NAN reads 0.    4.1, 4.2, 16.2
+     sets CODE3, CHANGE or CUT,      Those bits are set from the faulty beat, and NAN
+     before the row's result is      only by the transfer of the row's NaN result. In a
+     transferred                     chunk that is not the last, the row saves its NaN
+                                     flag, and NAN is set by the result of its last
+                                     chunk.
+41   Ring read while a NaN result    Returns the mirror as it stands at that ring edge.    6.3, 16.2
+     is transferred                  NAN reads 1 once a refresh that began after the
+                                     transfer has reached the ring stop, and whether a
+                                     read before that returns 0 or 1 is free. Bits 0 to 4
+                                     are always from one core cycle, as in case 13.
 ===  ==============================  ====================================================  =============
 
 In a chunk that is neither the first nor the last, the rule of case 21
@@ -231,7 +268,8 @@ specification, section 6.4, gives their addresses. ERROR (address 1)
 holds the cluster's error flags. Each bit is set by the hardware and
 cleared by a ring write with a 1 in that bit, and a 0 leaves a bit as
 it is. Table 4 gives the bits of ERROR. B2's ports and registers are
-B1's, so every row that holds for B1 holds for B2 as well.
+B1's, and B3's are B1's with bit 4 of ERROR added, so every row that
+holds for B1 holds for B2 and B3 as well.
 
 =====  ========  ======  =====  =========  ==============================================
 Bits   Name      Access  Reset  Revisions  Set when
@@ -244,7 +282,10 @@ Bits   Name      Access  Reset  Revisions  Set when
 3      OVERFLOW  RW1C    0      B1         a result of +infinity or -infinity
                                            (0x7F800000 or 0xFF800000) is transferred on
                                            the results port
-31:4   --        RO      0      all        never
+4      NAN       RW1C    0      B3         a NaN result (exponent 0xFF and fraction
+                                           non-zero, either sign) is transferred on the
+                                           results port
+31:5   --        RO      0      all        never
 =====  ========  ======  =====  =========  ==============================================
 
 OVERFLOW is set at the rising edge of ``clk`` where ``res_valid`` and
@@ -263,3 +304,31 @@ through the mirror, so a change of the bit, a set or a clear, shows in a
 ring read only once a refresh that began after the change has reached
 the ring stop, a few ring cycles later. Whether a read in between
 returns the old or the new value is free.
+
+NAN is set at the rising edge of ``clk`` where ``res_valid`` and
+``res_ready`` are both 1 and ``res_data`` holds a NaN: an exponent field
+``res_data[30:23]`` of 0xFF and a fraction ``res_data[22:0]`` that is not
+zero, with either sign. A result that waits on the port with
+``res_ready`` at 0 does not set it. The cluster gives NaN only as
+0x7FC00000 (specification, section 3.7), and a testbench must treat any
+other NaN pattern on the port as an error. Infinities and finite results
+never set NAN, and neither does a partial-sum save, which never reaches
+the port, even where it carries a NaN flag.
+
+A row gives NaN where one of its beats carries an A or B scale of 0xFF
+(specification, section 2.3), and where it sets CODE3, CHANGE or CUT
+(sections 4.1 and 4.2). A NaN scale sets no other ERROR bit, so NAN is
+the only flag that it raises. A row that sets CODE3, CHANGE or CUT sets
+NAN as well when its result is transferred, which comes later than the
+beat that set the other bit (case 40). In a chunk that is not the last,
+the NaN flag is saved with the row's partial sum, and NAN is set when
+the result of the row's last chunk is transferred.
+
+NAN follows the rules of the other ERROR bits, as OVERFLOW does. A set
+and a clear in one cycle leave it set. A core reset clears it, and a
+ring reset alone keeps it. The ring reads it through the mirror in the
+same refresh as bits 0 to 3, so one read returns all five bits from one
+core cycle, and a set or a clear of NAN shows in a read only once a
+refresh that began after it has reached the ring stop. In B3 bits 31:5
+read 0. In every earlier revision bit 4 reads 0 as well, so bits 31:4
+read 0 there, and a write of bit 4 has no effect.

@@ -451,7 +451,8 @@ Address  Name    Access  Reset        Fields
 0        SHAPE   RW      0x00030000   [7:0] BLOCKS (0 = 256), [14:8] ROWS
                                       (0 = 128), [16] FIRST, [17] LAST
 1        ERROR   RW1C    0x00000000   [0] CODE3, [1] CHANGE, [2] CUT,
-                                      [3] OVERFLOW (B1 and B2, section 14.2)
+                                      [3] OVERFLOW (B1 to B3, section
+                                      14.2), [4] NAN (B3, section 16.2)
 2        STATUS  RO      --           [0] pass active (START, PASS or
                                       DRAIN), [1] B load open (IDLE),
                                       [2] a result is waiting,
@@ -1906,3 +1907,346 @@ each start, the chains and the clock of every link, scan shift through
 every chain, the four-state reset of both netlists, the routed and flat
 timing sessions, and the supply wiring against the starts. Each has bad
 inputs in ``tests/cases/b2/`` that must miss.
+
+16 Revision B3, the NaN flag in metal only
+==========================================
+
+16.1 Rules
+----------
+
+B3 adds bit 4, NAN, to ERROR. A row made NaN by a NaN scale (an E8M0
+scale of 0xFF on A or B) sets no other ERROR bit, so before B3 software
+could find it only by testing every result. For rows that set CODE3,
+CHANGE or CUT the new bit repeats what those bits say. The change came
+after B2's base layers were made, so it is done in metal alone on B2's
+routed top. Every cell keeps its master, place and orientation, fill
+included, and only wires and vias change. The change uses the spine's
+spare cells (section 15) and is the first fix that they carry. The tiles
+are B2's (``dpc_tile_b2``) with their views and sign-off report, and B3
+is pin- and outline-compatible with A0 to B2. Table 39 compares B3 with
+B2.
+
+==================  ============================  ==============================================
+Rule                B2                            B3
+==================  ============================  ==============================================
+Levels              ``dpc_tile_b2``, ``dpc_b2``   ``dpc_tile_b2``, ``dpc_b3``
+Built from          B0's routed tile, and B1's    B2's routed top with the B2 tile's views
+                    routed top with the B2
+                    tile's views
+RTL                 as B1, the frozen RTL in the  B1's patched RTL with B3's patch applied to a
+                    tile and the patched RTL at   copy at the top, the frozen RTL in the tile
+                    the top
+Ports, registers    B1's                          B1's and ERROR[4] NAN
+``clk`` period      1.111 ns                      1.111 ns
+Hold uncertainty    10 ps                         10 ps
+Maximum transition  90 ps                         90 ps
+Cells               spare cells added in free     none added, removed, resized or moved, and
+                    sites                         spine spares rewired (section 16.3)
+Frozen              ports, pins, pin order,       ports, pins, pin order, outline, clock tree,
+                    outline, clock tree with the  placement, ``base_layers``, M8, V8 and M9 of
+                    spare flops excepted,         B2's routed top, nothing excepted, and the
+                    placement, the top's M8 to    supply wiring below M8
+                    M9 mesh, and the supply
+                    wiring of the tile and of
+                    the top below M8
+Start check         --                            the rebuilt B2 top's views against release
+                                                  1.3's manifests
+Equivalence         tile to the frozen RTL, top   to B3's patched RTL
+                    to B1's patched RTL
+Limits              B0's of the tile, B1's of     B2's of the top
+                    the top
+==================  ============================  ==============================================
+
+The sign-off configuration ``signoff/dpc_b3.toml`` reads
+``dpc_b3.limits.toml``, which holds B2's limits of the top: a 1.111 ns
+``clk``, 10 ps of hold uncertainty, 90 ps of maximum transition, a 2.1%
+static drop and A0's port budgets. Its frozen table names B2's routed
+top and keeps ``base_layers``, M8, V8 and M9 with no exception, because
+no cell is added, removed, resized or moved. The grid below M8 shares its
+layers with signal wires, so the project's own comparison holds it equal
+to B2's. Constraints, chains and their lengths, every other register and
+result, the throughput of section 1 and the latency of section 5.3 are
+B2's. A0, B0, C0, B1 and B2 still build from the same commit, and
+``make signoff`` covers ten configurations.
+
+B3's metal must fit the base that was made for B2, not a B2 rebuilt in
+the same run, which a changed tool could alter. Before the ECO starts,
+the build therefore compares the rebuilt B2 top's GDS and netlist with
+their hashes in release 1.3's committed manifest, and refuses to start
+on any mismatch (``eco/b3/start.sh``). The GDS holds the
+master, place and orientation of every cell, fill included, so a match
+shows that the base is the one that was made. A0, B0, C0, B1 and B2 are
+compared with the same manifests view by view (``make
+handoff-unchanged``). A view that carried a write date would be
+compared with that line taken out, but no view carries one. The stream writes zero time fields into
+the GDS, the netlist has no date line, and the parasitics' ``*DATE`` is
+empty, so every view is compared whole, and no line is taken out.
+
+16.2 Flag
+---------
+
+NAN is taken at the results port, as OVERFLOW is (section 14.2). Its
+set is the AND of ``res_valid``, ``res_ready``, a compare of
+``res_data[30:23]`` with all ones and an OR of ``res_data[22:0]``. The
+sign bit is not read, so a NaN of either sign matches. The cluster gives
+NaN only as 0x7FC00000 (section 3.7), and the testbench asserts that no
+other NaN pattern leaves the port. Infinities, finite results and
+partial-sum saves never set the bit. ``res_valid`` and ``res_data`` are
+the outputs of the result port register (edge 12 of section 5.3), and
+``res_ready`` is the port's input. Nothing is taken from the register's
+input side, the collector's entry multiplexer, for the reasons given in
+section 14.2. Table 40 gives the causes of a NaN row and the ERROR bits
+that each sets.
+
+========================================  ========  ===============  =================
+Cause                                     Section   Set by the beat  Set by the result
+========================================  ========  ===============  =================
+A scale of 0xFF on a beat                 2.3       --               NAN
+B scale of 0xFF for a block               2.3       --               NAN
+block that opens with code 3              4.1       CODE3            NAN
+later beat of a block with another code   4.1       CHANGE           NAN
+beat beyond the 256th of its row          4.2       CUT              NAN
+========================================  ========  ===============  =================
+
+The bits set by the beat are set within a few edges of its acceptance,
+and NAN only when the row's result is transferred, so a read in between
+can show CODE3, CHANGE or CUT without NAN. In a chunk that is not the
+last, the row's NaN flag is saved with its partial sum (section 3.6),
+and NAN is set by the result of its last. The new compare taps B1's overflow compare only where a node is
+exactly a term that it needs, and section 16.4 names every tapped net.
+
+ERROR[4] is a spare flop of the register block, and a spare flop has
+neither a reset pin nor an enable. The synchronous core reset therefore
+goes through a spare gate at its data input, which forces the next state
+to 0 while the synchronized core reset is asserted, as the reset of bits
+0 to 3 does. The register block's spare flops (``s06``, ``s07``) are on
+ungated ``clk`` leaves, so the bit clocks at every edge, and a clear
+made while the cluster is idle takes effect at once.
+
+The held refresh copy of bit 4 is the register block's other spare flop,
+loaded by ``mirror_take`` with bits 0 to 3. The ring-side mirror bit is
+one of the two ``ring_clk`` spare flops of the ring stop (``s08``),
+loaded by ``mirror_copy`` with the rest of the mirror. A read therefore
+returns all five bits from one core cycle. Like bits 0 to 3, neither copy
+has a reset. The refresh copy changes only at ``mirror_take``, and a
+reset of either domain marks the mirror invalid until the first refresh
+after it (section 6.3). Each load is a select at the flop's data input,
+built from spare gates.
+
+The ring's clear of bit 4 takes the existing write path. The write
+buffer already carries ``write_fields[4]`` (bit 4 of the written data,
+which is also a bit of SHAPE.BLOCKS), and the ERROR write decode
+(``write_apply`` with register address 1) that clears bits 0 to 3 gates
+it as well. A write of 1 to bit 4 of ERROR clears NAN, and a set in the
+same cycle wins.
+
+The ring stop's answer to an acknowledged read of address 1 takes bit 4
+from the mirror bit. Bit 4 of the read value is already driven by SHAPE
+(BLOCKS[4]) and STATUS (COLUMNS[0]) and reads 0 for ERROR in B2. The
+mirror bit, ANDed with B1's decode of an acknowledged read of address 1
+and with the stop's own address match, is ORed into the next state of
+bit 4 of the answer register. Reads of SHAPE and STATUS, refusals and
+forwarded packets are unchanged.
+
+The new crossings belong to the existing schemes. The held refresh bit
+enters the ring-side mirror bit qualified by the synchronized mirror
+request (``mirror_copy``), and the write data enters ERROR[4] qualified
+by the synchronized write request (``write_apply``). Neither adds a
+synchronizer. The configuration adds the names of the used spare flops
+to the patterns of those two crossing entries, each with its reason. No
+scan wire changes. A used spare flop keeps its clock, scan enable and
+scan link, and only its data input leaves the tie.
+
+16.3 Mapping onto the spares
+----------------------------
+
+No tool computes a functional patch, so the change is mapped by hand
+from the patched RTL's next-state functions onto spares of B2's top,
+taken by name. The script (``eco/b3/mapping.tcl``) gives every pin of
+every spare that it takes, and the ECO prints the list and writes it
+beside the layout. Every input of a used spare leaves its tie. A spare
+NAND2 or NOR2 with both inputs joined serves as an inverter, and an
+OAI22 with its inputs joined in pairs as a NAND2. Drive comes only from
+spare buffers. Table 41 gives the mapping.
+
+========  ==================  ===========================================================
+Cluster   Spares              Function
+========  ==================  ===========================================================
+``s00``   nand2 1, nor2 1,    fraction zero from B1's three compare copies, then "bit 23
+          nand2 2, nand2 3,   one and fraction non-zero" (low active), and a buffer that
+          buf 4               carries it 20 um west
+``s07``   nand2 1, nor2 1     transfer (B1's copies of ``res_ready`` and of "exponent bits
+                              30:24 all ones with the output valid"), and the set of NAN
+``s11``   buf 1               a copy of the port reset from beside B1's ERROR gate, since
+                              ``res_valid`` is the output valid ANDed with it
+``s06``   flop 1, buf 1,      ERROR[4] and its next state: no core reset, and held and
+          inv 1, nand2 1,     not cleared or set
+          aoi22 1, nor2 1
+``s07``   flop 1, buf 1,      held refresh copy, loaded by ``mirror_take``
+          aoi22 1
+``s08``   flop 1, inv 1,      ring-side mirror bit, loaded by ``mirror_copy``, whose
+          aoi22 1             complement is made here
+``s08``   nor2 1, nand2 1,    bit 4 of a read of ERROR, and a buffer that carries it
+          buf 1               17 um east
+``s07``   inv 1, oai22 1      bit 4 of the answer register's next state, ORed with B2's
+========  ==================  ===========================================================
+
+The change takes 25 spares of five clusters and reconnects one pin of
+B2: the D pin of ``u_ring_stop.ring_out_data[4]``, which moves from B2's
+next-state net to the OR of Table 41. Every other connection of B2 is
+kept. The used spare flops keep their clock, scan enable and scan link,
+so no chain changes. The compare needs far fewer gates than planned,
+because B1's compare already holds, on buffered copies that run past
+``s00``, three nodes that are exactly terms of the NaN compare: the
+fraction bits 7:0 zero, bits 15:8 zero, and bits 22:16 zero with bit 23
+one. With bit 23 one the last is exactly "bits 22:16 zero", so NAN's
+set is the transfer, bit 23 and the NAND of the three copies. The
+compare takes 4 NAND2, 1 NOR2 and a buffer of ``s00`` to ``s05``,
+against 18 NAND2, 18 NOR2 and 48 buffers there, and leaves the AOI22 and
+OAI22 of those clusters in reserve.
+
+The new paths keep to the budgets of the paths that B1 added. The set
+of ERROR[4] starts at ``res_ready``, which arrives within its 555 ps
+input budget, and at the port register's outputs, and passes four spare
+gates and one buffer to the flop at ``s06``. The clear starts at the
+ring stop's write registers, held since the request toggled. The
+refresh copy and the mirror bit take one select each, and the read
+joins the answer register in the ring domain at 10 ns. Table 42 of
+section 16.4 bounds every tapped net. The sign-off run gave these
+slacks on B3's new paths (run 116, ``func`` mode):
+
+===================================  ==========================  ==========  ========
+Path end                             Worst start                 Setup, SS   Hold, FF
+===================================  ==========================  ==========  ========
+ERROR[4], ``spare_s06_flop_1``       ``res_ready``               +208.8 ps   +44.4 ps
+refresh copy, ``spare_s07_flop_1``   core reset synchronizer     +308.1 ps   +55.5 ps
+mirror bit, ``spare_s08_flop_1``     refresh copy (crossing)     +882.4 ps   +40.8 ps
+answer bit 4,                        ``packet[38]``              +9.04 ns    +75.6 ps
+``ring_out_data[4]``
+===================================  ==========================  ==========  ========
+
+The changed nets are routed with every other wire of B2 held in place.
+One net of B2, the tie of ``s07``, keeps no load and loses its wire. The
+ECO's list of changes is the reference of the touched check
+(section 16.5). Integration notes, section 13, give the spares used and
+left by cluster.
+
+16.4 Tapped nets
+----------------
+
+A tap adds a branch and a gate pin to a net of B2, whose driver cannot
+be resized. The nets were read from B2's routed top before the mapping
+was fixed, with their transition at SS on the layout's own extraction
+and the wire load that each could still take before its transition
+reaches 90 ps. A first mapping tapped B1's compare nodes at their AND5
+outputs and the flops' outputs directly, and read up to 106 ps there,
+so the compare moved to the buffered copies and every used flop's output
+takes a spare buffer beside it. Table 42 gives each tapped net in B2,
+its bound, and the same net in B3. The sign-off transitions of B3 are in
+the run record of the ECO.
+
+=========================  ====================================  ======  =====  ========  =====  =====
+Net                        Content                               B2 fF   B2 ps  Bound fF  B3 fF  B3 ps
+=========================  ====================================  ======  =====  ========  =====  =====
+``net7777``                fraction bits 7:0 zero, copy          0.34    56.2   11.25     0.98   68.9
+``net7778``                fraction bits 15:8 zero, copy         0.38    58.8   17.00     0.88   64.5
+``net7780``                bits 22:16 zero, bit 23 one, copy     0.33    63.1   11.50     0.83   70.9
+``net7779``                exponent 30:24 ones, output valid     0.32    44.1   11.25     0.83   59.5
+``net3251``                ``res_data[23]``, copy                0.37    42.1   27.75     0.87   45.8
+``net7735``                ``res_ready``, copy                   0.29    48.7   23.25     0.93   55.6
+``net7774``                port reset, copy                      0.35    49.2   11.25     0.71   62.8
+``net3700``                core reset                            3.88    61.4   11.75     4.55   66.5
+``net7782``                ERROR write applied                   1.58    62.7   9.75      2.22   71.3
+``_10059_``                ``write_fields[4]``                   0.95    36.4   4.50      1.46   73.2
+``_09985_``                ``mirror_take``                       2.76    68.5   7.00      3.18   73.2
+``_09986_``                ``mirror_take`` inverted              4.04    61.7   12.25     4.43   66.7
+``_09934_``                ``mirror_copy``                       2.81    65.5   6.50      3.65   76.4
+``_09836_``                packet addressed to this stop         2.64    52.2   7.50      3.14   66.5
+``_09843_``                not a read of ERROR                   0.42    21.6   5.25      0.95   51.9
+``spare_s06_flop_1_scan``  ERROR[4] inverted, scan link          0.42    33.2   4.50      0.79   43.8
+``spare_s07_flop_1_scan``  refresh copy inverted, scan link      0.42    40.4   4.50      0.79   48.1
+``spare_s08_flop_1_scan``  mirror bit inverted, scan link        0.42    44.6   4.50      1.42   69.4
+=========================  ====================================  ======  =====  ========  =====  =====
+
+The load columns hold the pins' capacitance; the wire's shows in the
+transition. The bound is the wire load, in steps of 0.25 fF, that could
+be added to the B2 net before its worst transition passes 90 ps. Every
+tapped net stays under 77 ps, and no net of the port register's flops
+is tapped. ``make b3-tapped`` writes the table from both routed levels.
+
+16.5 Verification
+-----------------
+
+B3's bench is B1's patched bench with a patch of its own in the ECO's
+folder, applied to a copy. It changes only what NAN changes. The
+reference model sets NAN for every NaN result that it expects on the
+port, and the ERROR expectations and clears take in bit 4. The patch
+adds these runs:
+
+- A NaN row from each cause of Table 40, in a last chunk and across a
+  saved chunk. NAN is expected alone after a NaN scale, and with CODE3,
+  CHANGE or CUT where the row sets them.
+- A NaN result transferred at the edge where a ring clear of NAN is
+  applied, which leaves NAN set, and a NaN result held with
+  ``res_ready`` at 0 across a clear.
+- Each reset alone in mid-traffic, with NAN set and a NaN row in flight,
+  and a ring read of ERROR in the first ring cycle after the reset ends,
+  repeated until it is acknowledged (Biggar-DPC interface, section 3,
+  cases 34 to 41).
+- An assertion on every transfer that a result with exponent 0xFF and a
+  non-zero fraction is exactly 0x7FC00000.
+
+Two further runs are recorded, and each must fail. B3's bench on B2's
+netlist fails at the NAN checks, because bit 4 reads 0 there. B1's bench
+on B3's RTL fails exactly at the ERROR reads that follow a NaN result,
+because bit 4 then reads 1 and B1's clears (0xF) leave it set.
+
+B3's bench passes all twelve runs on B3's RTL, and B1's bench on B3's
+RTL and B3's bench on B2's routed netlists and on its RTL fail exactly
+at their expected checks (``make b3-bench``, ``b3-bench-b1``,
+``b3-bench-b2``, ``b3-bench-b2-rtl``, each held to its expectation file
+in ``tests/cases/b3/bench/``, with bad expectation files that must
+fail).
+
+The equivalence proof takes the patched RTL synthesized as its
+reference (``equiv``), and its RTL check (``rtl``) compares that netlist
+with the patched RTL. The project's own comparison of B3's GDS with
+B2's, layer by layer, lists the layers whose shapes differ, which are
+the masks that the change costs, and fails where a base layer differs.
+It and the start comparison of section 16.1 each have the bad case of a
+B2 copy with one cell moved, which must fail.
+
+The comparison found every cell below the top and every instance of a
+base cell equal to B2's, and shapes changed on 13 layers, M1 to M7 and
+V1 to V6.
+
+16.6 Targets
+------------
+
+Table 43 gives B3's targets, from B2's limits of the top and the plan.
+
+====================  ======================================================================
+Target                B3
+====================  ======================================================================
+Setup                 no negative slack in ``func`` and ``shift`` at SS with 33 ps of
+                      uncertainty, at the top and flat across the top with its tiles
+Hold                  no negative slack in ``func`` and ``shift`` at SS and FF with 10 ps of
+                      uncertainty, at the top and flat across the top with its tiles
+Maximum transition    90 ps at SS, with every tapped net of Table 42 given beside its B2
+                      figure
+Clock transition      at most 80 ps at SS, on B2's unchanged trees
+Hold buffers          at most 8% of the top's cell area
+SLVT                  at most 35% of the top's cells
+Static drop           at most 2.1% per rail at the top
+Layout change         metal only: every cell of B2's routed top in its place, no base layer
+                      different from B2's, and M8, V8 and M9 unchanged
+Start                 the rebuilt B2 top's views equal to release 1.3's committed manifests
+Function              the routed netlist equal to B3's patched RTL synthesized (``equiv``),
+                      and that reference equal to the patched RTL (``rtl``)
+Throughput            192, 384 and 768 MACs a cycle in MXINT8, MXINT4 and MXINT2
+Latency               at most 10 edges (section 5.3)
+Earlier revisions     A0, B0, C0, B1 and B2 unchanged byte for byte against release 1.3's
+                      manifests
+====================  ======================================================================
+
+The closure note, section 9, gives the measured figures.

@@ -225,6 +225,12 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 112    dpc_tile  3      --release      +171.2    0          +9.29     +254.5    0         0     3,587.2      closure
        _b2
 113    dpc_b2    3      --release      +108.9    0          +11.05    --        0         0     2,431.6      closure
+114    dpc_b3    3      sign-off,      --        --         --        --        --        --    --           b3_eco
+                        four checks
+115    dpc_b3    3      sign-off,      +104.9    0          +11.05    --        0         0     2,431.6      b3_eco
+                        two failed
+116    dpc_b3    3      sign-off,      +104.9    0          +11.05    --        0         0     2,431.6      b3_eco
+                        --record
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -415,3 +421,12 @@ Notes on the rows:
   compared byte for byte with earlier builds, whose files were lost; a
   CI build of the same commit in a second clone gave the A0 tile's
   routed DEF and netlist byte for byte as this run.
+- Runs 114 to 116 are the sign-off runs of B3 in the build folder of its
+  development, on B2 rebuilt from the sources and held to release 1.3's
+  manifest. Run 114 ran ``equiv``, ``rtl``, ``frozen`` and
+  ``crossings`` on the first routed mapping, which all passed. Run 115
+  ran every check on the final mapping and failed only the design check
+  (13 bench runs, at most 12) and the record check (no row yet). Run 116,
+  after the bench moved its NaN tests into the overflow run
+  (``+test=flags``), passed with ``--record`` and wrote B3's row to
+  ``runs/signoff.csv`` (run record "B3, the metal-only ECO on B2").
