@@ -549,6 +549,11 @@ s25      top    strip              444.2   103.1   nand2 1, nor2 1, inv 1, aoi22
                                                    oai22 1, xnor2 1, buf 1, flop 1
 =======  =====  =================  ======  ======  ================================  ============  ==========  =====
 
+The spine's spares of Table 14 take 1.48% of the top's standard-cell
+area, against the 1.5% that the specification allows. That bounds a
+later base: a larger mix in the spine needs a new area budget, or fewer
+clusters elsewhere.
+
 Both tables were printed by ``python3 eco/b2/tables.py`` from the B2
 build of commit b27df3e. It reads the spare report and chain file of
 each level, the chain files of the starts, and the spare instances and
