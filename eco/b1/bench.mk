@@ -90,7 +90,7 @@ define b1_outcome
 	      echo "UNEXPECTED   $$name:"; echo "$$unexpected" | sort -u | sed 's/^/    /'; status=1; \
 	    fi; \
 	    while [ -n "$(4)" ] && read -r pattern; do \
-	      if ! echo "$$failures" | grep -q -E -e "$$pattern"; then \
+	      if ! grep -q -E -e "$$pattern" <<< "$$failures"; then \
 	        echo "NOT SEEN     $$name: $$pattern"; status=1; \
 	      fi; \
 	    done <<< "$$patterns"; \
