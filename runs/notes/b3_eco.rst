@@ -159,3 +159,17 @@ figures (90% and 80%) on B3's sources (``make bench-check-b3``).
 - The taps read the router's extraction before mapping and the sign-off
   command's after it. B2's tapped nets were not read on a sign-off
   extraction of B2 in this build.
+- The cluster gives NaN only as 0x7FC00000, so the bench never drives
+  the compare with a negative NaN or another fraction. Those inputs rest
+  on the equivalence proof.
+- A set against a clear of NAN is checked at three edges around the
+  clear's apply edge, found with SHAPE as in B1's bench. The snapshot
+  check reads on every ring cycle, so a split between ERROR's bits that
+  lasts less than a ring cycle could fall between two reads.
+- B3's recorded bench runs stand in B1's bench folder, and the bad
+  cases of B3's bench on B2 are held to the run on B2's RTL, which takes
+  the same expectation file.
+- The bench outcome check could report a printed failure as not seen
+  under load (``grep -q`` ending an ``echo`` under ``pipefail``). It
+  was seen once, and the check now reads a here-string. The release run
+  of this release was started before that fix.
