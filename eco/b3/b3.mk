@@ -97,9 +97,11 @@ $(eval $(call top_views_rule,dpc_b3))
 # Targets
 # ----------------------------------------------------------------------
 
+# The patched sources and their synthesis are what B3's sign-off run
+# reads as its design and reference, so the level's build makes them
 .PHONY: b3 b3-top b3-top-views
 b3: b3-top b3-top-views
-b3-top: $(BUILD)/dpc_b3/finish.gds
+b3-top: $(BUILD)/dpc_b3/finish.gds $(BUILD)/dpc_b3/synth.v $(B3_COPIES)
 b3-top-views: $(call level_views,dpc_b3,dpc)
 
 # ----------------------------------------------------------------------
