@@ -10,28 +10,44 @@ Closure note, A0, B0, C0, B1, B2 and B3
 1 Verdicts
 ==========
 
-The three revisions of the cluster, its 1.0 GHz grade, the B1 top and
-the B2 base with spare cells are signed off. Table 1 gives the verdict of
-each sign-off configuration in the four release runs, each ``make
-signoff`` from a fresh clone with an empty build folder followed by
-``signoff run --release``: release 1.0 from commit dccdfef, release 1.1
-from commit 244e159, which added C0, release 1.2 from commit 0131975,
-which added B1, and release 1.3 from commit 61a7c4c, which added B2.
-Each later release ran the earlier configurations again.
+The three revisions of the cluster, its 1.0 GHz grade, the B1 top, the
+B2 base with spare cells and the B3 top, made on that base in metal
+alone, are signed off. Table 1 gives the verdict of each sign-off
+configuration in the five release runs, each ``make signoff`` from a
+fresh clone with an empty build folder followed by ``signoff run
+--release``: release 1.0 from commit dccdfef, release 1.1 from commit
+244e159, which added C0, release 1.2 from commit 0131975, which added
+B1, release 1.3 from commit 61a7c4c, which added B2, and release 1.4
+from commit fad28cb, which added B3. Each later release ran the earlier
+configurations again.
 
-==============  ==================  ==============  ==============  ==============  ==============  ==============
-Revision        Level               Verdict         Runs, 1.0       Runs, 1.1       Runs, 1.2       Runs, 1.3
-==============  ==================  ==============  ==============  ==============  ==============  ==============
-A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57              72              103
-A0              ``dpc``             SIGNOFF PASS    35, 39          58              73              104
-B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61              76              107
-B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62              77              108
-C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63          74              105
-C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64          75              106
-B1              ``dpc_b1``          SIGNOFF PASS    --              --              78, 79          109
-B2              ``dpc_tile_b2``     SIGNOFF PASS    --              --              --              110, 112
-B2              ``dpc_b2``          SIGNOFF PASS    --              --              --              111, 113
-==============  ==================  ==============  ==============  ==============  ==============  ==============
+==============  ==================  ==============  ==============  ==============  ==============  ==============  ==============
+Revision        Level               Verdict         Runs, 1.0       Runs, 1.1       Runs, 1.2       Runs, 1.3       Runs, 1.4
+==============  ==================  ==============  ==============  ==============  ==============  ==============  ==============
+A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57              72              103             117
+A0              ``dpc``             SIGNOFF PASS    35, 39          58              73              104             118
+B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61              76              107             121
+B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62              77              108             122
+C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63          74              105             119
+C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64          75              106             120
+B1              ``dpc_b1``          SIGNOFF PASS    --              --              78, 79          109             123
+B2              ``dpc_tile_b2``     SIGNOFF PASS    --              --              --              110, 112        124
+B2              ``dpc_b2``          SIGNOFF PASS    --              --              --              111, 113        125
+B3              ``dpc_b3``          SIGNOFF PASS    --              --              --              --              116, 127, 128
+==============  ==================  ==============  ==============  ==============  ==============  ==============  ==============
+
+In release 1.4, ``make signoff`` ran whole in a fresh clone of commit
+c775d62 (runs 117 to 126). Its A0 to B2 configurations passed with the
+figures of release 1.3, and the hand-off manifests of A0, B0, C0, B1
+and B2 equal release 1.3's line by line, so those revisions build byte
+for byte as they shipped. Its run on ``dpc_b3`` (run 126) stopped at
+every check that reads B3's patched sources and reference netlist,
+which the build did not make. Commit fad28cb makes them in B3's top
+build. In the same clone, brought to that commit, they were made
+without redoing a stage, and ``dpc_b3`` passed with ``--record`` (run
+127) and ``--release`` (run 128). B3's routed DEF, netlist, GDS and list
+of changes from the clone are byte for byte those of its development
+build.
 
 In release 1.3, A0, B0, C0 and B1 wrote the figures of release 1.2 to
 the run record unchanged, and B2 those of its ECO runs (89 and 90). The
@@ -351,7 +367,7 @@ figures beside B2's.
 ==================================  ==============  ==============  ==============
 Figure                              Limit           B2 top          B3 top
 ==================================  ==============  ==============  ==============
-Verdict, runs                       SIGNOFF PASS    PASS, 111, 113  PASS, 116
+Verdict, runs                       SIGNOFF PASS    PASS, 111, 113  PASS, 127, 128
 Setup at SS                         not negative    +108.9 ps       +104.9 ps
 Hold at FF, 10 ps uncertainty       not negative    +11.05 ps       +11.05 ps
 Hold at SS                          not negative    --              +37.1 ps
@@ -477,5 +493,23 @@ the two used spare flops fall under the existing qualified entries.
   as hold buffers, which overstates that share. The spares' dont_touch
   is kept in the ECO's database and not in the DEF, so the checks do not
   see it.
+- B3's first mapping stopped in detailed routing at three end-of-line
+  faults at one spare NAND2 of ``s01``, and its next read up to 106 ps
+  on the layout's extraction at a used flop's output and at B1's AND5
+  nodes. The compare moved to B1's buffered copies at ``s00`` and every
+  used flop took a spare buffer (run record "B3, the metal-only ECO on
+  B2").
+- B3's first full sign-off run failed its design check at 13 bench runs
+  against at most 12, so the NaN tests run with the overflow tests as
+  ``+test=flags`` (run 115).
+- The release run's B3 sign-off run found no patched sources and no
+  reference netlist, which development had made by hand. The fix came
+  after the run, so B3's verdict of release 1.4 comes from a rerun in
+  the same clone at the fixed commit (runs 126 and 127).
+- B3 costs 13 masks (M1 to M7 and V1 to V6). A route held to fewer
+  layers was not tried.
+- The bench outcome check could report a printed failure as not seen
+  under load. It was seen once, in development, and was fixed after the
+  release run had started.
 - Every timing, power and drop figure rests on the memories' typical
   views and is an estimate.

@@ -231,6 +231,29 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
                         two failed
 116    dpc_b3    3      sign-off,      +104.9    0          +11.05    --        0         0     2,431.6      b3_eco
                         --record
+117    dpc_tile  3      sign-off,      +171.8    0          +7.5      +255.4    0         0     3,538.2      closure
+                        release 1.4
+118    dpc       3      sign-off,      +148.2    0          +11.4     --        0         0     2,389.1      closure
+                        release 1.4
+119    dpc_tile  3      sign-off,      +50.4     0          +6.1      +139.1    0         0     3,624.3      closure
+       _c0              release 1.4
+120    dpc_c0    3      sign-off,      +88.7     0          +9.4      --        0         0     2,611.0      closure
+                        release 1.4
+121    dpc_tile  3      sign-off,      +171.8    0          +9.95     +255.4    0         0     3,550.9      closure
+       _b0              release 1.4
+122    dpc_b0    3      sign-off,      +148.2    0          +10.4     --        0         0     2,389.4      closure
+                        release 1.4
+123    dpc_b1    3      sign-off,      +106.2    0          +10.65    --        0         0     2,396.2      closure
+                        release 1.4
+124    dpc_tile  3      sign-off,      +171.2    0          +9.29     +254.5    0         0     3,587.2      closure
+       _b2              release 1.4
+125    dpc_b2    3      sign-off,      +108.9    0          +11.05    --        0         0     2,431.6      closure
+                        release 1.4
+126    dpc_b3    3      sign-off,      --        --         --        --        --        --    --           closure
+                        no sources
+127    dpc_b3    3      sign-off,      +104.9    0          +11.05    --        0         0     2,431.6      closure
+                        release 1.4
+128    dpc_b3    3      --release      +104.9    0          +11.05    --        0         0     2,431.6      closure
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -430,3 +453,18 @@ Notes on the rows:
   after the bench moved its NaN tests into the overflow run
   (``+test=flags``), passed with ``--record`` and wrote B3's row to
   ``runs/signoff.csv`` (run record "B3, the metal-only ECO on B2").
+- Runs 117 to 126 are the sign-off runs of ``make signoff THREADS=8
+  SIGNOFF_FLAGS=--record`` of release 1.4, run once, whole, in a fresh
+  clone of commit c775d62 with an empty build folder. 21 of its 22 steps
+  passed in 147 minutes. Run 126, B3's, stopped at every check that
+  reads B3's patched sources or their synthesis, because the build did
+  not make them: B3's ECO needs neither, and in development they had
+  been made by hand. Commit fad28cb makes them in B3's top build and
+  changes nothing else that the build reads. The clone was brought to
+  fad28cb, ``make b3-top`` made the sources and the reference netlist
+  without redoing a stage, and run 127 passed with ``--record`` and
+  wrote B3's figures unchanged. Run 128 is ``signoff run --release`` on
+  ``dpc_b3`` in the same clone. The own checks of all six revisions,
+  the hand-off views and the comparison of A0 to B2 with release 1.3's
+  manifests passed in the same run, before the fix. The manifests stand
+  in ``runs/manifests/release-1.4/``.
