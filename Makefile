@@ -191,10 +191,10 @@ $(BUILD)/%/early.pass: $(BUILD)/%/place.odb FORCE
 # step also walks the C0 tile's stages, and two steps that walk the same
 # stage keys at once can both redo a stage. The patched C0 constraints
 # are made before the first stage, which two of its steps read, and so
-# are B1's and B3's patched sources, which B1's and B3's bench checks
-# both read from the same stage.
+# are B0's patched constraints and B1's and B3's patched sources, which
+# B1's and B3's bench checks both read from the same stage.
 .PHONY: ci ci-own
-ci: $(C0_SDC_FILES) $(B1_COPIES) $(B3_COPIES)
+ci: $(C0_SDC_FILES) $(B0_SDC_FILES) $(B1_COPIES) $(B3_COPIES)
 	tests/run_ci.sh bench-check bench-check-c0 model-test unit-test ci-top c0-tile-views -- \
 	  $(filter-out ci-top ci-tile-c0 bench-check-c0,$(CI_TARGETS)) ci-own -- ci-tile-c0
 
