@@ -192,11 +192,12 @@ $(BUILD)/%/early.pass: $(BUILD)/%/place.odb FORCE
 # stage keys at once can both redo a stage. The patched C0 constraints
 # are made before the first stage, which two of its steps read, and so
 # are B0's patched constraints and B1's and B3's patched sources, which
-# B1's and B3's bench checks both read from the same stage.
+# B1's and B3's bench checks both read. B3's bench check runs in the last
+# stage, because its mutants beside B1's ran the machine out of memory.
 .PHONY: ci ci-own
 ci: $(C0_SDC_FILES) $(B0_SDC_FILES) $(B1_COPIES) $(B3_COPIES)
 	tests/run_ci.sh bench-check bench-check-c0 model-test unit-test ci-top c0-tile-views -- \
-	  $(filter-out ci-top ci-tile-c0 bench-check-c0,$(CI_TARGETS)) ci-own -- ci-tile-c0
+	  $(filter-out ci-top ci-tile-c0 bench-check-c0 bench-check-b3,$(CI_TARGETS)) ci-own -- ci-tile-c0 bench-check-b3
 
 ci-own:
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top scan-shift-cases SCAN_STAGE=place

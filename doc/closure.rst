@@ -514,7 +514,9 @@ the two used spare flops fall under the existing qualified entries.
 - The first CI run after B3 failed B1's bench check, because B1's and
   B3's bench checks ran side by side and each made B1's patched copies
   under the other, and the next failed B3's check the same way on B0's
-  patched constraints. CI now makes the constraints and both sets of
-  copies before its first stage.
+  patched constraints, and the third ran both checks' mutants side by
+  side, which ran the machine out of memory. CI now makes the
+  constraints and both sets of copies before its first stage, and runs
+  B3's bench check in its last stage.
 - Every timing, power and drop figure rests on the memories' typical
   views and is an estimate.
