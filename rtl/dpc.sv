@@ -54,6 +54,7 @@ module dpc
   logic                              core_reset_n;
   logic                              port_reset_n;
   logic                              ring_reset_n;
+  logic                              ring_core_reset_n;
   logic [PAIRS-1:0]                  pair_reset_n;
 
   dpc_reset_sync u_core_reset_sync (
@@ -76,6 +77,15 @@ module dpc
     .reset_n_async (ring_rst_n),
     .test_mode     (test_mode),
     .reset_n       (ring_reset_n)
+  );
+
+  // Copy of the core reset in the ring domain, so that the ring stop
+  // refuses from the fall of rst_n without waiting for core_held
+  dpc_reset_sync u_ring_core_reset_sync (
+    .clk           (ring_clk),
+    .reset_n_async (rst_n),
+    .test_mode     (test_mode),
+    .reset_n       (ring_core_reset_n)
   );
 
   dpc_reset_distribution u_reset_distribution (
@@ -288,6 +298,7 @@ module dpc
   dpc_ring_stop u_ring_stop (
     .ring_clk           (ring_clk),
     .ring_reset_n       (ring_reset_n),
+    .core_reset_n       (ring_core_reset_n),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
     .ring_id            (ring_id),

@@ -100,6 +100,13 @@ reason = "refresh data held from the request toggle until its acknowledge, taken
 
 [[crossing]]
 scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_ring_core_reset_sync.*"]
+modes  = ["func"]
+reason = "copy of the core reset in the ring domain, asserted with rst_n so that the ring stop refuses packets from the fall of the pin, and released by its own synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into its reset synchronizer"
@@ -108,7 +115,7 @@ reason = "asynchronous reset pins, each into its reset synchronizer"
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers in scan test, so the tester drives the internal resets from the pins"
+reason = "test_mode bypasses every reset synchronizer in scan test, so the tester drives the internal resets from the pins"
 
 [[crossing]]
 scheme = "other"

@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -149,6 +149,15 @@
+@@ -152,6 +152,15 @@
                              every row. One falls right after a row end of a last chunk,
                              with earlier results still in the collector, and a pass
                              follows.
@@ -16,7 +16,7 @@
  ==========================  ===============================================================
  
  4 Review findings
-@@ -266,9 +275,30 @@
+@@ -269,9 +278,30 @@
  or two ring edges after it went in. The bench measures the latency once
  and holds every packet to it.
  
@@ -70,7 +70,7 @@
      if (expected.row != row)
        fail($sformatf("tile %0d column %0d: result of row %0d, expected row %0d next", tile, column, row,
                       expected.row));
-@@ -1492,8 +1496,8 @@
+@@ -1484,8 +1488,8 @@
          data = response.packet[31:0];
          if (register == REGISTER_STATUS && (data[5:4] != 2'(COLUMNS) || data[31:6] != 26'd0 || data[3]))
            fail($sformatf("STATUS reads %08h, expected COLUMNS %0d in [5:4] and zeros above", data, COLUMNS));
@@ -81,7 +81,7 @@
          if (register > REGISTER_STATUS && data != 32'd0)
            fail($sformatf("unlisted register %0d reads %08h", register, data));
          return;
-@@ -1528,6 +1532,9 @@
+@@ -1520,6 +1524,9 @@
      logic [31:0] data;
      logic [31:0] allowed;
  
@@ -91,7 +91,7 @@
      allowed = error_expected | error_maybe;
      ring_expect(REGISTER_ERROR, error_expected, error_expected, what);
      ring_read(REGISTER_ERROR, data);
-@@ -1535,7 +1542,7 @@
+@@ -1527,7 +1534,7 @@
        fail($sformatf("%s: ERROR reads %08h, expected %08h (and maybe %08h)", what, data, error_expected,
                       error_maybe));
      if (allowed != 32'd0) begin
@@ -100,7 +100,7 @@
        error_expected = 32'd0;
        error_maybe    = 32'd0;
        ring_expect(REGISTER_ERROR, 32'd0, 32'hFFFF_FFFF, {what, " after clearing"});
-@@ -1717,6 +1724,14 @@
+@@ -1709,6 +1716,14 @@
      end
    endtask
  
@@ -115,7 +115,7 @@
    function automatic int results_waiting();
      int count;
  
-@@ -1975,7 +1990,7 @@
+@@ -1967,7 +1982,7 @@
      bench_setup();
      bench_start();
      if (!(test_name inside {"workload", "tables", "random", "stalls", "loads", "ring", "resets", "collide", "limits",
@@ -124,7 +124,7 @@
        fail($sformatf("no test named %s", test_name));
        finish_run();
      end
-@@ -2064,5 +2079,13 @@
+@@ -2056,5 +2071,13 @@
        tests_done = 1'b1;
      end
    end
@@ -190,7 +190,7 @@
      error_expected = 32'd0;
  
      // Idle again
-@@ -1324,3 +1332,361 @@
+@@ -1339,3 +1347,361 @@
        random_row(2, 4, 0, 1'b0);
      wait_quiet();
    endtask

@@ -1,6 +1,6 @@
 --- a/rtl/dpc.sv
 +++ b/rtl/dpc.sv
-@@ -256,9 +256,15 @@
+@@ -266,9 +266,15 @@
    logic                              mirror_request;
    logic                              mirror_acknowledge;
    logic [16:0]                       mirror_shape;
@@ -17,7 +17,7 @@
    dpc_registers u_registers (
      .clk                (clk),
      .reset_n            (core_reset_n),
-@@ -280,6 +286,7 @@
+@@ -290,6 +296,7 @@
      .error_code3        (error_code3),
      .error_change       (error_change),
      .error_cut          (error_cut),
@@ -75,7 +75,7 @@
    end
 --- a/rtl/spine/dpc_ring_stop.sv
 +++ b/rtl/spine/dpc_ring_stop.sv
-@@ -26,7 +26,7 @@
+@@ -27,7 +27,7 @@
    // Core domain, mirror handshake
    input  logic                 mirror_request,
    input  logic [16:0]          mirror_shape,
@@ -84,7 +84,7 @@
    input  logic [2:0]           mirror_status,
    output logic                 mirror_acknowledge
  );
-@@ -113,7 +113,7 @@
+@@ -141,7 +141,7 @@
    logic [31:0]                 answer_data;
  
    logic [16:0]                 shape_copy;
@@ -93,7 +93,7 @@
    logic [2:0]                  status_copy;
  
    assign command     = packet[47:46];
-@@ -129,7 +129,7 @@
+@@ -158,7 +158,7 @@
    always_comb begin
      case (address)
        ADDRESS_SHAPE:  read_value = {14'd0, shape_copy[16:15], 1'b0, shape_copy[14:0]};

@@ -10,7 +10,7 @@
  Order and tags                 Within a column, results come in row order, and each tag
                                 names the tile, column and row that the model expects.
  Count                          Every row end of a last chunk gives 8 x ``COLUMNS``
-@@ -158,6 +161,23 @@
+@@ -161,6 +164,23 @@
                              that edge, kept by a ring reset and cleared
                              by a core reset, and reads in the first ring cycles after
                              each reset.
@@ -34,7 +34,7 @@
  ==========================  ===============================================================
  
  4 Review findings
-@@ -300,6 +320,20 @@
+@@ -303,6 +323,20 @@
  transfer. The same case for CODE3, CHANGE and CUT is not reached,
  because their set edge is not given at the ports.
  
@@ -86,7 +86,7 @@
      if (expected.row != row)
        fail($sformatf("tile %0d column %0d: result of row %0d, expected row %0d next", tile, column, row,
                       expected.row));
-@@ -1496,8 +1502,8 @@
+@@ -1488,8 +1494,8 @@
          data = response.packet[31:0];
          if (register == REGISTER_STATUS && (data[5:4] != 2'(COLUMNS) || data[31:6] != 26'd0 || data[3]))
            fail($sformatf("STATUS reads %08h, expected COLUMNS %0d in [5:4] and zeros above", data, COLUMNS));
@@ -97,7 +97,7 @@
          if (register > REGISTER_STATUS && data != 32'd0)
            fail($sformatf("unlisted register %0d reads %08h", register, data));
          return;
-@@ -1532,8 +1538,8 @@
+@@ -1524,8 +1530,8 @@
      logic [31:0] data;
      logic [31:0] allowed;
  
@@ -108,7 +108,7 @@
        wait_results();
      allowed = error_expected | error_maybe;
      ring_expect(REGISTER_ERROR, error_expected, error_expected, what);
-@@ -1724,10 +1730,10 @@
+@@ -1716,10 +1722,10 @@
      end
    endtask
  
@@ -121,7 +121,7 @@
            return 1'b1;
      return 1'b0;
    endfunction
-@@ -1990,7 +1996,7 @@
+@@ -1982,7 +1988,7 @@
      bench_setup();
      bench_start();
      if (!(test_name inside {"workload", "tables", "random", "stalls", "loads", "ring", "resets", "collide", "limits",
@@ -130,7 +130,7 @@
        fail($sformatf("no test named %s", test_name));
        finish_run();
      end
-@@ -2087,5 +2093,25 @@
+@@ -2079,5 +2085,25 @@
        tests_done = 1'b1;
      end
    end
@@ -232,7 +232,7 @@
  
      // First core reset: in a restoring pass, with ring traffic running
      ready_mode    = READY_RANDOM;
-@@ -1604,7 +1611,9 @@
+@@ -1619,7 +1626,9 @@
      error_settled(32'd0, "largest finite results");
      overflow_pass("NaN from an A scale", 1, 1'b0, CANONICAL_NAN, 8'hFF);
      wait_quiet();
@@ -243,7 +243,7 @@
  
      // Either infinity sets it; a write of one to bit 3 alone clears it
      overflow_pass("positive infinity", 1, 1'b0, 32'h7F80_0000);
-@@ -1690,3 +1699,337 @@
+@@ -1705,3 +1714,337 @@
        fail($sformatf("ERROR reads %08h after a core reset, expected 0", data));
      error_settled(32'd0, "after a core reset");
    endtask

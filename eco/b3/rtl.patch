@@ -1,6 +1,6 @@
 --- a/rtl/dpc.sv
 +++ b/rtl/dpc.sv
-@@ -256,7 +256,7 @@
+@@ -266,7 +266,7 @@
    logic                              mirror_request;
    logic                              mirror_acknowledge;
    logic [16:0]                       mirror_shape;
@@ -9,7 +9,7 @@
    logic [2:0]                        mirror_status;
  
    // A result of either infinity taken on the port, seen at the port
-@@ -265,6 +265,11 @@
+@@ -275,6 +275,11 @@
  
    assign error_overflow = res_valid & res_ready & (res_data[30:0] == 31'h7F80_0000);
  
@@ -21,7 +21,7 @@
    dpc_registers u_registers (
      .clk                (clk),
      .reset_n            (core_reset_n),
-@@ -287,6 +292,7 @@
+@@ -297,6 +302,7 @@
      .error_change       (error_change),
      .error_cut          (error_cut),
      .error_overflow     (error_overflow),
@@ -79,7 +79,7 @@
    end
 --- a/rtl/spine/dpc_ring_stop.sv
 +++ b/rtl/spine/dpc_ring_stop.sv
-@@ -26,7 +26,7 @@
+@@ -27,7 +27,7 @@
    // Core domain, mirror handshake
    input  logic                 mirror_request,
    input  logic [16:0]          mirror_shape,
@@ -88,7 +88,7 @@
    input  logic [2:0]           mirror_status,
    output logic                 mirror_acknowledge
  );
-@@ -113,7 +113,7 @@
+@@ -141,7 +141,7 @@
    logic [31:0]                 answer_data;
  
    logic [16:0]                 shape_copy;
@@ -97,7 +97,7 @@
    logic [2:0]                  status_copy;
  
    assign command     = packet[47:46];
-@@ -129,7 +129,7 @@
+@@ -158,7 +158,7 @@
    always_comb begin
      case (address)
        ADDRESS_SHAPE:  read_value = {14'd0, shape_copy[16:15], 1'b0, shape_copy[14:0]};

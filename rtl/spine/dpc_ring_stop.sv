@@ -7,6 +7,7 @@ module dpc_ring_stop
 (
   input  logic                 ring_clk,
   input  logic                 ring_reset_n,
+  input  logic                 core_reset_n,
 
   // Ring
   input  logic                 ring_in_valid,
@@ -75,6 +76,32 @@ module dpc_ring_stop
       ring_held <= core_held_sync;
   end
 
+  // core_held reaches ring_held three ring edges late, so the stop also
+  // holds on its own copy of the core reset. core_reset_n falls with
+  // rst_n and rises at the second ring edge after rst_n rises. core_wait
+  // stretches it by two ring edges: by then ring_held has been taken
+  // from a sample of core_held at least one ring cycle after the rise,
+  // when core_held is 1 for any reset, a pulse with no clk edge in it
+  // included, until the core has seen ring_held. core_hold samples the
+  // stretched copy at the edge that samples the packet, so a packet's
+  // answer depends only on the state at that edge.
+  logic [1:0]                  core_wait;
+  logic                        core_hold;
+  logic                        held;
+
+  always_ff @(posedge ring_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      core_wait <= 2'b00;
+    else
+      core_wait <= {core_wait[0], 1'b1};
+  end
+
+  always_ff @(posedge ring_clk) begin
+    core_hold <= ~core_wait[1];
+  end
+
+  assign held = ring_held | core_hold;
+
   // ====================================================================
   // Packet registers
   // ====================================================================
@@ -108,6 +135,7 @@ module dpc_ring_stop
   logic                        buffer_full;
   logic                        mirror_valid;
   logic                        write_accept;
+  logic                        read_accept;
   logic                        answer_acknowledge;
   logic [31:0]                 read_value;
   logic [31:0]                 answer_data;
@@ -123,8 +151,9 @@ module dpc_ring_stop
   assign addressed   = packet_valid & (stop == ring_id) & ((command == RING_READ) | (command == RING_WRITE));
   assign buffer_full = (write_request != write_acknowledge_sync);
 
-  assign write_accept       = addressed & (command == RING_WRITE) & ~buffer_full & ~ring_held;
-  assign answer_acknowledge = (command == RING_WRITE) ? write_accept : mirror_valid;
+  assign write_accept       = addressed & (command == RING_WRITE) & ~buffer_full & ~held;
+  assign read_accept        = mirror_valid & ~held;
+  assign answer_acknowledge = (command == RING_WRITE) ? write_accept : read_accept;
 
   always_comb begin
     case (address)
@@ -135,7 +164,7 @@ module dpc_ring_stop
     endcase
   end
 
-  assign answer_data = ((command == RING_READ) & mirror_valid) ? read_value : data;
+  assign answer_data = ((command == RING_READ) & read_accept) ? read_value : data;
 
   always_ff @(posedge ring_clk) begin
     if (addressed)
@@ -149,7 +178,7 @@ module dpc_ring_stop
   // ====================================================================
 
   always_ff @(posedge ring_clk) begin
-    if (ring_held)
+    if (held)
       write_request <= 1'b0;
     else if (write_accept)
       write_request <= ~write_request;
@@ -169,10 +198,10 @@ module dpc_ring_stop
 
   logic                        mirror_copy;
 
-  assign mirror_copy = ~ring_held & (mirror_request_sync != mirror_acknowledge);
+  assign mirror_copy = ~held & (mirror_request_sync != mirror_acknowledge);
 
   always_ff @(posedge ring_clk) begin
-    if (ring_held) begin
+    if (held) begin
       mirror_acknowledge <= 1'b0;
       mirror_valid       <= 1'b0;
     end else if (mirror_copy) begin

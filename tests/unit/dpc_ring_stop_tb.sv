@@ -25,6 +25,8 @@ module dpc_ring_stop_tb;
   logic                 ring_rst_n;
   logic                 core_reset_n;
   logic                 ring_reset_n;
+  logic                 ring_core_reset_n;
+  logic                 stop_core_reset_n;
 
   logic                 ring_in_valid;
   logic [47:0]          ring_in_data;
@@ -89,6 +91,21 @@ module dpc_ring_stop_tb;
     .reset_n       (ring_reset_n)
   );
 
+  dpc_reset_sync u_ring_core_reset_sync (
+    .clk           (ring_clk),
+    .reset_n_async (rst_n),
+    .test_mode     (1'b0),
+    .reset_n       (ring_core_reset_n)
+  );
+
+  // RING_COPY_CUT builds the bad case, a stop that learns of a core reset
+  // only through core_held
+`ifdef RING_COPY_CUT
+  assign stop_core_reset_n = ring_reset_n;
+`else
+  assign stop_core_reset_n = ring_core_reset_n;
+`endif
+
   dpc_registers u_registers (
     .clk                (clk),
     .reset_n            (core_reset_n),
@@ -118,6 +135,7 @@ module dpc_ring_stop_tb;
   dpc_ring_stop u_ring_stop (
     .ring_clk           (ring_clk),
     .ring_reset_n       (ring_reset_n),
+    .core_reset_n       (stop_core_reset_n),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
     .ring_id            (STOP_ID),
@@ -285,6 +303,286 @@ module dpc_ring_stop_tb;
     end while (!(command == RING_ACKNOWLEDGE && data == expected) && tries < 40);
     if (data !== expected || command != RING_ACKNOWLEDGE)
       fail($sformatf("%s: read %h, expected %h", what, data, expected));
+  endtask
+
+  // ====================================================================
+  // Core resets under ring traffic
+  // ====================================================================
+
+  localparam real        RING_PERIOD     = 2.0 * RING_HALF;
+  localparam real        CLK_MARGIN      = 0.02;
+  localparam int         RECOVERY_EDGES  = 60;
+  localparam int         EDGES           = 128;
+  localparam int         KIND_IDLE       = 0;
+  localparam int         KIND_WRITE      = 1;
+  localparam int         KIND_READ       = 2;
+  localparam real        SHORT_PULSE     = 0.3;
+  localparam int         LONG_RESET      = 80;
+
+  real                  pulse_phases [5] = '{0.3, 2.45, 4.9, 7.35, 9.8};
+  real                  clk_edge_time = 0.0;
+  real                  clk_half_measured = CORE_HALF;
+  int                   pulse_clk_edges;
+  real                  pulse_offset;
+  real                  pulse_width;
+  real                  fall_time;
+  real                  rise_time;
+  logic                 shape_at_reset_value = 1'b0;
+
+  int                   edge_kind [EDGES];
+  logic [47:0]          edge_packet [EDGES];
+  real                  edge_time [EDGES];
+
+  int                   recovery_resets;
+  int                   most_write_edges;
+  int                   most_read_edges;
+  int                   least_write_edges;
+  int                   least_read_edges;
+
+  always @(clk) begin
+    if (rst_n === 1'b0)
+      pulse_clk_edges++;
+    clk_half_measured = $realtime - clk_edge_time;
+    clk_edge_time     = $realtime;
+  end
+
+  // From the fall of rst_n until a write is acknowledged after the reset,
+  // SHAPE in the core holds its reset value
+  always @(posedge clk) begin
+    if (shape_at_reset_value && core_reset_n === 1'b1 && shape_word !== SHAPE_RESET) begin
+      fail($sformatf("SHAPE %h in the core after a core reset, before any write was acknowledged, pulse %0.3f ns, fall %0.2f ns after a ring edge",
+                     shape_word, pulse_width, pulse_offset));
+      shape_at_reset_value = 1'b0;
+    end
+  end
+
+  function automatic logic [31:0] shape_random();
+    return {14'd0, 2'($urandom_range(3)), 1'b0, 7'($urandom_range(1, 127)), 8'($urandom())};
+  endfunction
+
+  // True where no clk edge falls within the margin of [from, to]
+  function automatic bit clk_free(input real from, input real to);
+    real next_edge;
+    next_edge = clk_edge_time;
+    while (next_edge < from - CLK_MARGIN)
+      next_edge += clk_half_measured;
+    return next_edge > to + CLK_MARGIN;
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    return (kind == KIND_WRITE) ? "write" : "read";
+  endfunction
+
+  // The pulse starts offset after the ring edge that the caller waited for
+  task automatic start_core_reset(input real offset, input real width);
+    pulse_offset    = offset;
+    pulse_width     = width;
+    pulse_clk_edges = 0;
+    fall_time       = 1.0e12;
+    rise_time       = 1.0e12;
+    fork
+      begin
+        #(pulse_offset);
+        rst_n                = 1'b0;
+        fall_time            = $realtime;
+        shape_at_reset_value = 1'b1;
+        #(pulse_width);
+        rst_n                = 1'b1;
+        rise_time            = $realtime;
+      end
+    join_none
+  endtask
+
+  // One core reset under a packet at every ring edge. Up to the rise,
+  // writes and reads alternate, or the first four edges after the fall
+  // carry early_kind only. A write and then a read follow the rise at
+  // once. After them first_kind is sent at every edge until one is
+  // acknowledged, and then the other kind.
+  task automatic reset_under_traffic(input real offset, input real width, input int early_kind,
+                                     input int first_kind);
+    logic [31:0] before_value;
+    logic [31:0] early_value;
+    logic [31:0] after_value;
+    logic [47:0] request;
+    logic [47:0] answer;
+    logic [1:0]  command;
+    logic [4:0]  address;
+    string       context_text;
+    int          edges_in_reset;
+    int          planned_after;
+    int          after_rise;
+    int          kind;
+    int          tries;
+    int          write_edge;
+    int          read_edge;
+    int          write_index;
+    bit          write_seen;
+    bit          read_seen;
+    bit          in_reset;
+    int          changes_before;
+
+    before_value = shape_random();
+    early_value  = shape_random();
+    after_value  = shape_random();
+    while (early_value == before_value)
+      early_value = shape_random();
+    while (after_value == before_value || after_value == early_value)
+      after_value = shape_random();
+    context_text = $sformatf("pulse %0.3f ns, fall %0.2f ns after a ring edge", width, offset);
+
+    // SHAPE and ERROR.CODE3 set, and both in the mirror
+    write_taken(5'd0, before_value);
+    settle_shape(before_value, {"SHAPE before a core reset, ", context_text});
+    @(posedge clk);
+    #0.1;
+    error_code3 = 1'b1;
+    @(posedge clk);
+    #0.1;
+    error_code3 = 1'b0;
+    read_until(5'd1, 32'd1, {"ERROR before a core reset, ", context_text});
+
+    // A pulse shorter than a clk phase waits for a ring edge that leaves
+    // it between two clk edges, since the two clocks drift slowly
+    @(posedge ring_clk);
+    tries = 0;
+    while (width < CORE_HALF && !clk_free($realtime + offset, $realtime + offset + width) && tries < 5000) begin
+      @(posedge ring_clk);
+      tries++;
+    end
+    if (tries == 5000)
+      fail({"no room between clk edges for ", context_text});
+
+    start_core_reset(offset, width);
+    edges_in_reset = int'($floor((offset + width) / RING_PERIOD));
+
+    // Packet stream
+    write_seen  = 1'b0;
+    read_seen   = 1'b0;
+    write_edge  = 0;
+    read_edge   = 0;
+    write_index = EDGES;
+    for (int index = 0; index < EDGES - 1; index++) begin
+      #0.1;
+      if (index > 0)
+        edge_time[index] = $realtime - 0.1;
+
+      // Answer to the packet of the edge before
+      if (index >= 2 && edge_kind[index - 1] != KIND_IDLE) begin
+        request  = edge_packet[index - 1];
+        answer   = ring_out_data;
+        command  = answer[47:46];
+        address  = request[36:32];
+        in_reset = edge_time[index - 1] > fall_time && edge_time[index - 1] < rise_time;
+        after_rise = (edge_time[index - 1] > rise_time) ? int'($ceil((edge_time[index - 1] - rise_time) / RING_PERIOD)) : 0;
+        if (ring_out_valid !== 1'b1)
+          fail($sformatf("no packet out for %h, %s", request, context_text));
+        else if (answer[45:32] !== request[45:32])
+          fail($sformatf("answer %h to %h has the wrong stop or register, %s", answer, request, context_text));
+        else if (command != RING_ACKNOWLEDGE && command != RING_REFUSED)
+          fail($sformatf("answer %h is neither acknowledge nor refused, %s", answer, context_text));
+        else if (command == RING_REFUSED && answer[31:0] !== request[31:0])
+          fail($sformatf("refusal %h does not carry the data of %h, %s", answer, request, context_text));
+        else if (command == RING_ACKNOWLEDGE && in_reset)
+          fail($sformatf("%s acknowledged at a ring edge in the core reset, %s",
+                         kind_name(edge_kind[index - 1]), context_text));
+        else if (command == RING_ACKNOWLEDGE && after_rise == 1)
+          fail($sformatf("%s acknowledged at the first ring edge after the core reset, %s",
+                         kind_name(edge_kind[index - 1]), context_text));
+
+        // Recovery and read values
+        if (command == RING_ACKNOWLEDGE && after_rise > 0 && edge_kind[index - 1] == KIND_WRITE) begin
+          if (answer[31:0] !== request[31:0])
+            fail($sformatf("write answer %h does not carry the write, %s", answer, context_text));
+          if (!write_seen) begin
+            write_seen           = 1'b1;
+            write_edge           = after_rise;
+            write_index          = index - 1;
+            shape_at_reset_value = 1'b0;
+          end
+        end
+        if (command == RING_ACKNOWLEDGE && after_rise > 0 && edge_kind[index - 1] == KIND_READ) begin
+          if (!read_seen) begin
+            read_seen = 1'b1;
+            read_edge = after_rise;
+          end
+          if (address == 5'd1 && answer[31:0] !== 32'd0)
+            fail($sformatf("ERROR read %h after the core reset, %s", answer[31:0], context_text));
+          if (address == 5'd0 && answer[31:0] !== SHAPE_RESET
+              && !(write_index < index - 1 && answer[31:0] === after_value))
+            fail($sformatf("SHAPE read %h after the core reset, before %h, written %h, %s",
+                           answer[31:0], before_value, after_value, context_text));
+        end
+      end
+
+      // Packet for the next edge
+      planned_after = index + 1 - edges_in_reset;
+      if (planned_after <= 0)
+        kind = (early_kind != KIND_IDLE && index < 4) ? early_kind : ((index % 2 == 0) ? KIND_WRITE : KIND_READ);
+      else if (planned_after == 1)
+        kind = KIND_WRITE;
+      else if (planned_after == 2)
+        kind = KIND_READ;
+      else if (!(first_kind == KIND_WRITE ? write_seen : read_seen))
+        kind = first_kind;
+      else if (!write_seen)
+        kind = KIND_WRITE;
+      else if (!read_seen)
+        kind = KIND_READ;
+      else
+        kind = KIND_IDLE;
+      if (planned_after > RECOVERY_EDGES)
+        kind = KIND_IDLE;
+
+      edge_kind[index + 1] = kind;
+      if (kind == KIND_WRITE) begin
+        edge_packet[index + 1] = packet(RING_WRITE, STOP_ID, 5'd0, (planned_after <= 0) ? early_value : after_value);
+      end else if (kind == KIND_READ) begin
+        edge_packet[index + 1] = packet(RING_READ, STOP_ID, (index % 4 < 2) ? 5'd0 : 5'd1, $urandom());
+      end
+      ring_in_valid = (kind != KIND_IDLE);
+      ring_in_data  = (kind != KIND_IDLE) ? edge_packet[index + 1] : {$urandom(), $urandom()};
+      if (kind != KIND_IDLE)
+        sent++;
+
+      if (index > 0 && edge_kind[index] == KIND_IDLE && kind == KIND_IDLE)
+        break;
+      @(posedge ring_clk);
+    end
+    ring_in_valid        = 1'b0;
+    shape_at_reset_value = 1'b0;
+
+    // Landing, read back and no late change
+    if (!write_seen)
+      fail($sformatf("no write acknowledged within %0d ring edges after the core reset, %s",
+                     RECOVERY_EDGES, context_text));
+    if (!read_seen)
+      fail($sformatf("no read acknowledged within %0d ring edges after the core reset, %s",
+                     RECOVERY_EDGES, context_text));
+    if (width < CORE_HALF && pulse_clk_edges != 0)
+      fail({"a clk edge fell inside the short pulse, ", context_text});
+    repeat (30)
+      @(posedge ring_clk);
+    if (write_seen && shape_word !== after_value)
+      fail($sformatf("acknowledged write %h did not land, SHAPE %h in the core, %s",
+                     after_value, shape_word, context_text));
+    changes_before = shape_changes;
+    read_until(5'd0, after_value, {"SHAPE read back after a core reset, ", context_text});
+    read_until(5'd1, 32'd0, {"ERROR read back after a core reset, ", context_text});
+    repeat (20)
+      @(posedge ring_clk);
+    if (shape_changes != changes_before)
+      fail({"SHAPE changed late after a core reset, ", context_text});
+
+    // Recovery figures, from the kind that went first
+    recovery_resets++;
+    if (first_kind == KIND_WRITE && write_seen) begin
+      most_write_edges  = (write_edge > most_write_edges) ? write_edge : most_write_edges;
+      least_write_edges = (write_edge < least_write_edges) ? write_edge : least_write_edges;
+    end
+    if (first_kind == KIND_READ && read_seen) begin
+      most_read_edges  = (read_edge > most_read_edges) ? read_edge : most_read_edges;
+      least_read_edges = (read_edge < least_read_edges) ? read_edge : least_read_edges;
+    end
   endtask
 
   // ====================================================================
@@ -464,6 +762,43 @@ module dpc_ring_stop_tb;
       write_taken(5'd0, value);
       settle_shape(value, $sformatf("round %0d: SHAPE after recovery", round));
     end
+
+    // Core resets of 1 to 20 clk cycles, and a pulse between two clk
+    // edges, at five phases of ring_clk and in both recovery orders
+    recovery_resets   = 0;
+    most_write_edges  = 0;
+    most_read_edges   = 0;
+    least_write_edges = EDGES;
+    least_read_edges  = EDGES;
+    foreach (pulse_phases[phase]) begin
+      for (int cycles = 0; cycles <= 20; cycles++) begin
+        reset_under_traffic(pulse_phases[phase], (cycles == 0) ? SHORT_PULSE : cycles * 2.0 * CORE_HALF,
+                            KIND_IDLE, KIND_WRITE);
+        reset_under_traffic(pulse_phases[phase], (cycles == 0) ? SHORT_PULSE : cycles * 2.0 * CORE_HALF,
+                            KIND_IDLE, KIND_READ);
+      end
+    end
+
+    // Short pulses and resets of one clk cycle at every phase of ring_clk
+    // in steps of 0.2 ns. A pulse that ends just before a ring edge, with
+    // the next clk edge after that edge, reaches ring_held latest.
+    for (int step = 0; step < 50; step++) begin
+      for (int cycles = 0; cycles <= 1; cycles++) begin
+        reset_under_traffic(0.1 + 0.2 * step, (cycles == 0) ? SHORT_PULSE : 2.0 * CORE_HALF, KIND_IDLE, KIND_WRITE);
+        reset_under_traffic(0.1 + 0.2 * step, (cycles == 0) ? SHORT_PULSE : 2.0 * CORE_HALF, KIND_IDLE, KIND_READ);
+      end
+    end
+
+    // Long core reset, writes or reads at the first four ring edges
+    for (int phase = 0; phase < 5; phase += 2) begin
+      for (int early_kind = KIND_WRITE; early_kind <= KIND_READ; early_kind++) begin
+        reset_under_traffic(pulse_phases[phase], LONG_RESET * 2.0 * CORE_HALF, early_kind, KIND_WRITE);
+        reset_under_traffic(pulse_phases[phase], LONG_RESET * 2.0 * CORE_HALF, early_kind, KIND_READ);
+      end
+    end
+
+    $display("reset recovery: first acknowledged write at ring edge %0d at most (%0d at least), first acknowledged read at ring edge %0d at most (%0d at least), counted from the rise of rst_n over %0d core resets",
+             most_write_edges, least_write_edges, most_read_edges, least_read_edges, recovery_resets);
 
     repeat (2)
       @(posedge ring_clk);
