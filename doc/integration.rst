@@ -352,11 +352,12 @@ reset alone keeps it. In A0, B0 and C0 the bit reads 0 and a write of
 it has no effect.
 
 A ring read returns the ring stop's mirror of ERROR, which the core
-domain refreshes continuously. A set or a clear therefore shows in a
-read only a few ring cycles after it happened, and a read that reaches
-the cluster right after the last result of a pass can still return the
-old value. Software that reads a 0 at once should read ERROR again a few
-ring cycles later before it takes the pass as free of overflow. The
+domain refreshes continuously. A set or a clear therefore shows in every
+read that reaches the cluster more than five ring cycles after it
+(specification, section 6.3), but a read that reaches the cluster right
+after the last result of a pass can still return the old value.
+Software that reads a 0 at once should read ERROR again, six or more
+ring cycles later, before it takes the pass as free of overflow. The
 Biggar-DPC interface, section 4, gives the bit in full, with its
 collisions and its behaviour under each reset.
 

@@ -11,10 +11,12 @@ Biggar-DPC interface
 ===============
 
 Every data interface of ``dpc`` is valid/ready. A transfer happens at a
-rising edge of ``clk`` where valid and ready are both 1. Every port is
-registered next to its pin. Every ready is a register output, gated
-by the synchronized core reset so that it falls at the assertion of
-``rst_n``.
+rising edge of ``clk`` where valid and ready are both 1. ``a_valid`` and
+``b_valid`` may fall, and their data change, before the transfer. Once
+``res_valid`` is 1, it, ``res_data`` and ``res_tag`` hold until the
+transfer, except at a core reset. Every port is registered next to its
+pin. Every ready is a register output, gated by the synchronized core
+reset so that it falls at the assertion of ``rst_n``.
 
 Table 1 lists the ports of ``dpc``.
 
@@ -121,17 +123,17 @@ No.  Case                            Outcome                                    
      of one memory                   4. The later word stays.
 6    B word to a target that is not  Accepted, and nothing is written.                     5.5
      present
-7    Ring write to SHAPE during a    Applied to SHAPE a few ring cycles after its          4.3, 6.2
-     pass                            acknowledge. The pass in progress keeps the shape
-                                     that it took at its start, and the next pass takes
-                                     the new one.
+7    Ring write to SHAPE during a    Applied to SHAPE within two ring cycles of the ring   4.3, 6.2
+     pass                            edge that samples the write. The pass in progress
+                                     keeps the shape that it took at its start, and the
+                                     next pass takes the new one.
 8    Ring write applied to SHAPE at  The pass takes the value that SHAPE held before that  4.3
      the edge where a pass starts    edge.
 9    ERROR bit set by the hardware   The bit stays set.                                    6.4
      in the cycle that a ring write
      clears it
-10   Ring write to STATUS or to an   Acknowledged, with no effect.                         6.4
-     unlisted address
+10   Ring write to STATUS or to an   Acknowledged, with no effect, where the write buffer  6.2, 6.4
+     unlisted address                is free, and refused as in case 11 where it is full.
 11   Second ring write to the        The second is refused (COMMAND 3) and must be sent    6.2
      cluster while the first is      again. The first is applied, and no write is lost.
      still in the write buffer
@@ -169,8 +171,10 @@ No.  Case                            Outcome                                    
                                      the saved word.
 23   Core reset alone, in            ``a_ready`` and ``b_ready`` are 0 from the assertion  7.2
      mid-traffic                     of ``rst_n`` until the reset has left the tiles, and
-                                     ``res_valid`` is 0. Beats, words and results in
-                                     flight are lost. SHAPE takes its reset value, ERROR
+                                     ``res_valid`` is 0. Beats and results in flight are
+                                     lost. A B word accepted at the last edge before
+                                     the assertion of ``rst_n`` is lost, and earlier
+                                     ones are written. SHAPE takes its reset value, ERROR
                                      is cleared and memory contents are kept. The ring
                                      stop forwards packets, refuses writes while the core
                                      is in reset and refuses reads until the first
@@ -302,8 +306,9 @@ sections 6.4 and 7.2). A set and a clear in one cycle leave it set. A
 core reset clears it, and a ring reset alone keeps it. The ring reads it
 through the mirror, so a change of the bit, a set or a clear, shows in a
 ring read only once a refresh that began after the change has reached
-the ring stop, a few ring cycles later. Whether a read in between
-returns the old or the new value is free.
+the ring stop. A read that the stop samples more than five ring cycles
+after the change returns the new value (specification, section 6.3).
+Whether a read before that returns the old or the new value is free.
 
 NAN is set at the rising edge of ``clk`` where ``res_valid`` and
 ``res_ready`` are both 1 and ``res_data`` holds a NaN: an exponent field

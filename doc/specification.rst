@@ -252,7 +252,8 @@ of a block whose code differs from the first beat's is accepted, its
 term is undefined, and the row gives NaN. A beat with code 3 adds no
 term. A block that opens with code 3 sets ERROR.CODE3. A later beat
 whose code differs from the first beat's, code 3 included, sets
-ERROR.CHANGE only.
+ERROR.CHANGE only. ERROR.CODE3, ERROR.CHANGE and ERROR.CUT (section 4.2)
+are set at the edge after the one that accepts the beat.
 
 Within a row, beat b of the row reads B memory word b, and block k reads
 scale memory word k.
@@ -264,7 +265,8 @@ A row holds ``SHAPE.BLOCKS`` blocks (0 means 256). The row ends with the
 last beat of its last block. A row holds at most 256 beats, the depth of
 the B memories. Beats beyond the 256th are accepted but cut: they read
 no memory, add nothing, and the row gives NaN and sets ERROR.CUT. The
-row still ends with the last beat of its last block.
+row still ends with the last beat of its last block. Cut beats still set
+ERROR.CODE3 and ERROR.CHANGE by the rules of section 4.1.
 
 4.3 Passes
 ----------
@@ -426,9 +428,10 @@ synchronizer, data held stable while the request is open). The
 acknowledge packet carries the written data.
 
 A write is refused, and the buffer left as it is, where the buffer is
-still full or the core domain is in reset. The sender must retry. A
-write is applied in the core domain a few ring cycles after it is
-acknowledged on the ring.
+still full or the core domain is in reset. The sender must retry. An
+acknowledged write is applied within two ring cycles of the ring edge
+that samples it. A write sampled three or more ring edges after an
+accepted write finds the buffer free.
 
 6.3 Reads
 ---------
@@ -436,8 +439,12 @@ acknowledged on the ring.
 A read returns the ring-domain mirror of the register. The core domain
 refreshes the mirror continuously through a second toggle handshake
 that carries SHAPE, ERROR and STATUS together, so the three are always
-from one core cycle. From a reset of either domain until the first
-refresh after it, the mirror is invalid and every read is refused.
+from one core cycle. A read returns a snapshot taken at most five ring
+cycles before the ring edge that samples it. From a reset of either
+domain until the first refresh after it, the mirror is invalid and
+every read is refused. The first read after a reset of either domain is
+acknowledged at most RESET_READ_EDGES ring edges after the reset pin
+rises.
 
 6.4 Registers
 -------------
@@ -455,7 +462,8 @@ Address  Name    Access  Reset        Fields
                                       14.2), [4] NAN (B3, section 16.2)
 2        STATUS  RO      --           [0] pass active (START, PASS or
                                       DRAIN), [1] B load open (IDLE),
-                                      [2] a result is waiting,
+                                      [2] a result is held in the
+                                      collector or on the results port,
                                       [5:4] COLUMNS
 =======  ======  ======  ===========  ========================================
 
@@ -485,14 +493,17 @@ synchronous release. Inside the cluster both resets are synchronous.
 Each synchronized reset ends at the second rising edge of its clock
 after the pin rises, and the core reset then takes three more edges to
 reach the tiles' logic. The ring stop ignores ``ring_in_valid`` until its
-reset has ended.
+reset has ended. ``rst_n`` has no minimum pulse width. A pulse with no
+``clk`` edge in it resets the core as a long one does.
 
 A core reset alone clears the sequencer, the pipelines, the collector
-and the B-load path. Words, beats and results in flight are lost. SHAPE
-returns to its reset value and ERROR is cleared. Memory contents are
-kept. A partial-sum save whose write edge comes 8 or more edges after
-the assertion of ``rst_n`` is lost, and its row keeps the word saved
-before. A save within 7 edges of the assertion may or may not be
+and the B-load path. Beats and results in flight are lost. A B word
+accepted at the last edge before the assertion of ``rst_n`` is lost,
+and one accepted earlier is written. SHAPE returns to its reset value
+and ERROR is cleared. Memory contents are kept. A partial-sum save
+whose write edge comes 8 or more edges after the assertion of
+``rst_n`` is lost, and its row keeps the word saved before. A save
+within 7 edges of the assertion may or may not be
 written. The ring stop keeps forwarding packets, refuses every write while
 the core is in reset, and refuses reads until the first refresh after
 the core reset. The ring side of both handshakes is cleared too and the
@@ -506,7 +517,9 @@ A ring reset alone clears the ring stop: packets in its registers are
 lost, the write buffer is emptied and the mirror becomes invalid. The
 core side of both handshakes is cleared too, so that the toggles of the
 two sides agree. SHAPE and ERROR are kept, and a pass in progress goes
-on.
+on. ``ring_clk`` may be stopped while ``ring_rst_n`` is held low, and
+the core then runs with SHAPE as it stands, which after a core reset is
+its reset value.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``a_ready``, ``b_ready`` and ``res_valid`` are 0 from the assertion of
@@ -2008,12 +2021,13 @@ later beat of a block with another code   4.1       CHANGE           NAN
 beat beyond the 256th of its row          4.2       CUT              NAN
 ========================================  ========  ===============  =================
 
-The bits set by the beat are set within a few edges of its acceptance,
-and NAN only when the row's result is transferred, so a read in between
-can show CODE3, CHANGE or CUT without NAN. In a chunk that is not the
-last, the row's NaN flag is saved with its partial sum (section 3.6),
-and NAN is set by the result of its last. The new compare taps B1's overflow compare only where a node is
-exactly a term that it needs, and section 16.4 names every tapped net.
+The bits set by the beat are set at the edge after the one that accepts
+the beat, and NAN only when the row's result is transferred, so a read in
+between can show CODE3, CHANGE or CUT without NAN. In a chunk that is not
+the last, the row's NaN flag is saved with its partial sum (section 3.6),
+and NAN is set by the result of its last. The new compare taps B1's
+overflow compare only where a node is exactly a term that it needs, and
+section 16.4 names every tapped net.
 
 ERROR[4] is a spare flop of the register block, and a spare flop has
 neither a reset pin nor an enable. The synchronous core reset therefore
