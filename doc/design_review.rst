@@ -141,6 +141,17 @@ No.  Failing case                                  Severity  Fix, with its secti
      next. The restored value and 2^45 of new                                                        beats of -128 x -128.
      terms pass 2^46, the top-bit correction no
      longer holds, and the sum wraps.
+17   The ring stop learnt of a core reset only     high      The top adds a copy of ``rst_n`` on     Ring stop unit bench: core resets of 1
+     through ``core_held`` and its synchronizer,             ``ring_clk`` with asynchronous          to 20 clk cycles and a 0.3 ns pulse with
+     three ring edges late. SHAPE holds                      assertion. The stop stretches it by     no clk edge, at every phase of the ring
+     0x00010203, ``rst_n`` pulses for one clk                two ring edges and holds on it and on   clock in 0.2 ns steps, each followed at
+     cycle just after a ring edge, and a SHAPE               ``ring_held``, so it refuses from the   once by a write and a read, and 80-cycle
+     write sampled 0.9 ring cycles after the rise            assertion of ``rst_n`` to the fourth    resets with a write or a read at each of
+     was acknowledged, then dropped when                     ring edge after its rise, for a pulse   the first four ring edges after the
+     ``ring_held`` rose. SHAPE kept 0x00030000,              of any width, and every acknowledged    fall. Its bad case, the copy cut, fails.
+     and the next pass waited for 256 blocks of              write is applied (6.3, 7.2).            ``+test=pulses`` (ERROR read and SHAPE
+     beats. Reads in those edges returned the                                                        written at once after a one-cycle
+     mirror taken before the reset.                                                                  reset).
 ===  ============================================  ========  ======================================  ========================================
 
 

@@ -211,10 +211,12 @@ The chip may reset either domain alone, and the specification, section
 7.2, states what each reset does. The core reset ends inside at the
 second rising edge of ``clk`` after ``rst_n`` rises and reaches the
 tiles three edges later. Until then ``a_ready``, ``b_ready`` and
-``res_valid`` are 0, and they fall at the assertion of ``rst_n``. The
-ring stop ignores ``ring_in_valid`` while it is in reset. The
-constraints bound each reset pin to one period of the clock that it
-resets.
+``res_valid`` are 0, and they fall at the assertion of ``rst_n``.
+``rst_n`` also reaches a synchronizer on ``ring_clk``, so that the ring
+stop refuses reads and writes from the assertion of ``rst_n`` to the
+fourth ring edge after its rise, however short the pulse. The ring stop
+ignores ``ring_in_valid`` while it is in reset. The constraints bound
+each reset pin to one period of the clock that it resets.
 
 7 Register ring
 ===============
@@ -247,16 +249,17 @@ Mode       ``clk``     ``ring_clk``  ``scan_en``  ``test_mode``
 =========  ==========  ============  ===========  =============
 
 ``scan_en`` selects the scan inputs of every flop and opens every clock
-gate. ``test_mode`` bypasses the spine's three reset synchronizers (core,
-port and ring), so that the pins drive the internal resets directly,
-and it reaches nothing else. Capture with ``test_mode`` at 1 and
-``scan_en`` at 0 is not a constrained mode.
+gate. ``test_mode`` bypasses the spine's four reset synchronizers (core,
+port, ring and the ring stop's copy of the core reset), so that the pins
+drive the internal resets directly, and it reaches nothing else. Capture
+with ``test_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode.
 
-Every flop is on a chain except the reset synchronizers' flops and the
-first stage of each data synchronizer. Each tile has four chains and the
-spine six, 38 in all, each on ports of its own. Table 9 gives the chains
-with their lengths on the layouts of commit 8be9ba9 (tile of run 23,
-top of run 22).
+Every flop is on a chain except the reset synchronizers' flops, the ring
+stop's two flops that stretch its copy of the core reset, and the first
+stage of each data synchronizer. Each tile has four chains and the spine
+six, 38 in all, each on ports of its own. Table 9 gives the chains with
+their lengths on the layouts of commit 8be9ba9 (tile of run 23, top of
+run 22).
 
 =======================================  =============================  ============  ===================
 Ports                                    Chain                          Shift clock   Length (flops)

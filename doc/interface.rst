@@ -137,8 +137,13 @@ No.  Case                            Outcome                                    
 11   Second ring write to the        The second is refused (COMMAND 3) and must be sent    6.2
      cluster while the first is      again. The first is applied, and no write is lost.
      still in the write buffer
-12   Ring write while the core is    Refused.                                              6.2, 7.2
-     in reset
+12   Ring write while the core is    Refused from the assertion of ``rst_n`` to the        6.2, 7.2
+     in reset, or just after it      fourth ring edge after its rise, whatever the length
+                                     of the reset, then until the core side of the
+                                     handshakes has left reset. A write sampled at the
+                                     seventh ring edge after the rise is acknowledged
+                                     where the buffer is free, and every acknowledged
+                                     write is applied.
 13   Ring read while a refresh is    Returns the mirror as it stands at that ring edge.    6.3
      under way                       SHAPE, ERROR and STATUS are always from one core
                                      cycle, and whether the read sees the new refresh is
@@ -176,12 +181,16 @@ No.  Case                            Outcome                                    
                                      the assertion of ``rst_n`` is lost, and earlier
                                      ones are written. SHAPE takes its reset value, ERROR
                                      is cleared and memory contents are kept. The ring
-                                     stop forwards packets, refuses writes while the core
-                                     is in reset and refuses reads until the first
-                                     refresh after it.
-24   Ring write acknowledged but     Lost. The core reset clears both sides of both        7.2
-     not yet applied when ``rst_n``  handshakes, so that the toggles agree and no write
-     is asserted                     is applied after the reset.
+                                     stop forwards packets, refuses writes and reads
+                                     from the assertion of ``rst_n`` as in case 12, and
+                                     refuses reads until the first refresh after the
+                                     reset.
+24   Ring write acknowledged but     No effect, as for a write applied just before the     7.2
+     not yet applied when ``rst_n``  reset, which clears it. The core reset clears both
+     is asserted                     sides of both handshakes, so that the toggles agree
+                                     and the write is never applied after the reset. A
+                                     write sampled after the assertion is refused (case
+                                     12).
 25   First cycle after a core reset  The sequencer is in IDLE. A B word is accepted at     5.1, 7.2
                                      the first edge with ``b_ready`` at 1. An A beat
                                      moves the sequencer to START and is accepted no

@@ -440,11 +440,12 @@ A read returns the ring-domain mirror of the register. The core domain
 refreshes the mirror continuously through a second toggle handshake
 that carries SHAPE, ERROR and STATUS together, so the three are always
 from one core cycle. A read returns a snapshot taken at most five ring
-cycles before the ring edge that samples it. From a reset of either
-domain until the first refresh after it, the mirror is invalid and
-every read is refused. The first read after a reset of either domain is
-acknowledged at most RESET_READ_EDGES ring edges after the reset pin
-rises.
+cycles before the ring edge that samples it. From the assertion of a reset
+of either domain until the first refresh after it, the mirror is invalid
+and every read is refused. A read sampled at the sixth ring edge after
+``ring_rst_n`` rises, or at the tenth after ``rst_n`` rises, is
+acknowledged. A synchronizer that resolves late can delay either by one
+ring edge.
 
 6.4 Registers
 -------------
@@ -504,14 +505,20 @@ and ERROR is cleared. Memory contents are kept. A partial-sum save
 whose write edge comes 8 or more edges after the assertion of
 ``rst_n`` is lost, and its row keeps the word saved before. A save
 within 7 edges of the assertion may or may not be
-written. The ring stop keeps forwarding packets, refuses every write while
-the core is in reset, and refuses reads until the first refresh after
-the core reset. The ring side of both handshakes is cleared too and the
-write buffer is emptied, so a write that was acknowledged on the ring
-but not yet applied is lost and is never applied twice. Writes are
-refused from about two ring cycles after the assertion of ``rst_n``
-until a few ring cycles after it rises, and a write acknowledged within
-the first two ring cycles of the core reset is lost.
+written. The ring stop keeps forwarding packets. It has its own copy of the
+core reset on ``ring_clk``, asserted with ``rst_n``, so every write and
+every read sampled at a ring edge from the assertion of ``rst_n`` to the
+fourth ring edge after its rise is refused, whatever the length of the
+reset. The stop then stays held until the core side of both handshakes
+has left reset, and reads stay refused until the first refresh after
+the reset. The ring
+side of both handshakes is cleared and the write buffer is emptied. A
+write acknowledged before the assertion but not yet applied has the
+effect of one applied just before the reset, which clears it, and it is
+never applied afterwards. Every write acknowledged after the reset is
+applied. A write sampled at the seventh ring edge after ``rst_n`` rises
+is acknowledged where the buffer is free, and a read at the tenth (a
+synchronizer that resolves late can delay either by one ring edge).
 
 A ring reset alone clears the ring stop: packets in its registers are
 lost, the write buffer is emptied and the mirror becomes invalid. The
@@ -531,14 +538,15 @@ The ring stop ignores ``ring_in_valid`` while in reset.
 8 Test
 ======
 
-``test_mode`` = 1 bypasses the three reset synchronizers (core, port
-and ring), so the pins drive the internal resets directly. Each bypass
-is a gate of its own, so that ``test_mode`` = 0 cuts the pin from the
-logic behind it. Scan is full scan on every flip-flop but
-the reset synchronizers' flops (which have an asynchronous clear) and
-the first stage of each data synchronizer. ASAP7's scan flop SDFH has
-only an inverted output, so chains invert. In ``shift`` mode
-``scan_en`` is 1 and both clocks run at 10 ns.
+``test_mode`` = 1 bypasses the four reset synchronizers (core, port,
+ring and the ring stop's copy of the core reset), so the pins drive the
+internal resets directly. Each bypass is a gate of its own, so that
+``test_mode`` = 0 cuts the pin from the logic behind it. Scan is full
+scan on every flip-flop but the reset synchronizers' flops and the ring
+stop's two stretch flops (which have an asynchronous clear) and the
+first stage of each data synchronizer. ASAP7's scan flop SDFH has only
+an inverted output, so chains invert. In ``shift`` mode ``scan_en`` is 1
+and both clocks run at 10 ns.
 
 Each tile has four chains. The spine has five chains in the core domain
 and one in the ring domain. The top-level chain ports are given in
@@ -1003,7 +1011,7 @@ shift  both          10 ns     33 ps              5 ps      10 ps
 
 ``clk`` and ``ring_clk`` are asynchronous in both modes. In ``shift``
 mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` ends at the
-spine's three reset synchronizers, and the tile has no such port. The
+spine's four reset synchronizers, and the tile has no such port. The
 tile's ``shift`` mode holds only ``scan_en`` at 1, and its ``func`` mode
 leaves ``scan_en`` free, so that the layout also repairs the paths
 through the scan inputs of the flops.
