@@ -231,6 +231,7 @@ set cluster_place [dict create]
 set touched [dict create]
 set used_leaves [dict create]
 set linked  {}
+set far_flops {}
 set report  {}
 foreach entry $clusters {
     lassign $entry name region x y mix length
@@ -342,6 +343,7 @@ foreach entry $clusters {
             set repeater [new_cell spare_${name}_link_[dict get $numbers link] buf]
             set link_net [odb::dbNet_create $block spare_${name}_${kind}_${number}_$side]
             if {$side eq "in"} {
+                lappend far_flops $flop
                 set term [$flop findITerm SI]
                 $term disconnect
                 [$repeater findITerm A] connect $source
@@ -366,12 +368,22 @@ foreach entry $clusters {
 
     # Cells start in a block of short rows centred on the cluster's
     # place, or in one row of the plan's length with the kinds taken in
-    # turn, and the legalizer takes them to the nearest free sites
+    # turn, and the legalizer takes them to the nearest free sites. A
+    # kind with one cell stands in the row's middle, because the plan
+    # counts the reach of a cluster from its centre, and at an end of a
+    # long row it left a cell 25.1 um from the nearest inverter.
     if {$length > 0} {
         set by_kind [dict create]
+        set singles {}
         foreach inst $cells {
             regexp {^spare_[st]\d+_([a-z0-9]+)_} [$inst getName] - kind
             dict lappend by_kind $kind $inst
+        }
+        dict for {kind insts} $by_kind {
+            if {[llength $insts] == 1} {
+                lappend singles {*}$insts
+                dict unset by_kind $kind
+            }
         }
         set ordered {}
         while {[dict size $by_kind]} {
@@ -384,6 +396,8 @@ foreach entry $clusters {
                 }
             }
         }
+        set half    [expr {[llength $ordered] / 2}]
+        set ordered [concat [lrange $ordered 0 [expr {$half - 1}]] $singles [lrange $ordered $half end]]
         set step [expr {$length * $micron / max([llength $ordered] - 1, 1)}]
         set left [expr {round(($x - $length / 2.0) * $micron)}]
         foreach inst $ordered index [lsearch -all $ordered *] {
@@ -651,6 +665,44 @@ foreach inst $added {
     }
 }
 check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------
+
+# A spare flop whose scan input comes through a link repeater stands far
+# from the flop it follows, so where the level's plan asks for it, it
+# takes the scan enable of the start flop nearest to it rather than that
+# flop's. Otherwise the enable leaf of a
+# distant group carries the long stub: one such spare, 33 um from its
+# neighbour, took the leaf to 91 ps at SS, over the 90 ps limit.
+if {!$far_flop_enable_nearest} {
+    set far_flops {}
+}
+foreach flop $far_flops {
+    lassign [$flop getLocation] left bottom
+    set x [expr {$left / double($micron)}]
+    set y [expr {$bottom / double($micron)}]
+    set nearest ""
+    set nearest_distance 1e12
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
+        set distance [distance_to $inst $x $y]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $inst
+        }
+    }
+    set term [$flop findITerm SE]
+    set old_net [$term getNet]
+    set new_net [[$nearest findITerm SE] getNet]
+    if {$new_net ne $old_net} {
+        $term disconnect
+        $term connect $new_net
+        dict set touched [$new_net getName] $new_net
+    }
+    puts [format "spares: %s takes the scan enable of %s, %.1f um away" [$flop getName] [plain_name $nearest] $nearest_distance]
+}
 
 # ----------------------------------------------------------------------
 # Change against the start

@@ -8,6 +8,11 @@ set spare_limit 345
 # and above this share of the start's standard-cell area
 set spare_area_limit 1.5
 
+# A spare flop far from the flop it follows takes the nearest start
+# flop's scan enable, since the spine's enable leaves run short and a
+# long stub put one over the slew limit
+set far_flop_enable_nearest 1
+
 # ----------------------------------------------------------------------
 # Mixes
 # ----------------------------------------------------------------------

@@ -8,6 +8,10 @@ set spare_limit 558
 # and above this share of the start's standard-cell area
 set spare_area_limit 1.5
 
+# A spare flop far from the flop it follows keeps that flop's scan
+# enable, since the tile's enable leaves meet the slew limit as they are
+set far_flop_enable_nearest 0
+
 # ----------------------------------------------------------------------
 # Mixes
 # ----------------------------------------------------------------------

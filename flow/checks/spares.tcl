@@ -449,6 +449,24 @@ judge outputs [llength $loaded] \
 # Flops
 # ----------------------------------------------------------------------
 
+# The start's scan flop nearest to an instance, by Manhattan distance
+# between their origins
+proc nearest_start_flop {inst} {
+    lassign [$inst getLocation] x y
+    set nearest NULL
+    set nearest_distance 1e18
+    foreach other [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$other getName]] || ![is_scan_flop [$other getMaster]]} continue
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $other
+        }
+    }
+    return $nearest
+}
+
 proc is_scan_flop {master} {
     expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}
 }
@@ -621,10 +639,12 @@ foreach inst $flops {
 
     # Chain: after a flop of its own leaf, into exactly one scan input
     set before NULL
+    set far 0
     set si_net [[$inst findITerm SI] getNet]
     if {$si_net ne "NULL" && [driver $si_net] ne "NULL"} {
         set before [[driver $si_net] getInst]
         if {[dict exists $kind_of [$before getName]] && [lindex [dict get $kind_of [$before getName]] 1] in $link_kinds} {
+            set far 1
             set link_input [input_net $before]
             set before [expr {$link_input ne "NULL" && [driver $link_input] ne "NULL" ? [[driver $link_input] getInst] : "NULL"}]
         }
@@ -648,12 +668,20 @@ foreach inst $flops {
     }
     dict set neighbours $name [list $before [expr {[lindex $after 0] eq "flop" ? [lindex $after 1] : "NULL"}]]
 
-    # Scan enable: its neighbour's, from the scan_en port
+    # Scan enable, from the scan_en port: its neighbour's, or, where a
+    # link repeater carries its scan input, the nearest start flop's
     set enable_net [[$inst findITerm SE] getNet]
+    set allowed {}
+    if {$before ne "NULL"} {
+        lappend allowed [[$before findITerm SE] getNet]
+    }
+    if {$far} {
+        lappend allowed [[[nearest_start_flop $inst] findITerm SE] getNet]
+    }
     if {$enable_net eq "NULL" || [driving_port $enable_net] ne "scan_en"} {
         lappend enable_faults "$name SE is not on a scan enable net"
-    } elseif {$before ne "NULL" && [[$before findITerm SE] getNet] ne $enable_net} {
-        lappend enable_faults "$name SE on [$enable_net getName], [$before getName] on another"
+    } elseif {[llength $allowed] && $enable_net ni $allowed} {
+        lappend enable_faults "$name SE on [$enable_net getName], neither its neighbour's nor the nearest flop's"
     }
 }
 
