@@ -250,8 +250,8 @@ b0-top-and-views: b0-top top-views b0-top-views
 	$(MAKE) --no-print-directory b2-tile b2-top b2-top-views
 	$(MAKE) --no-print-directory b3-top b3-top-views
 
-# The hand-off views of every revision, then every revision that release
-# 1.3 shipped held to its manifests, and the bad case of that comparison
+# The hand-off views of every revision, then every revision held to its
+# release manifests, and the bad case of that comparison
 .PHONY: handoff-release
 handoff-release: handoff
 	$(MAKE) --no-print-directory handoff-unchanged

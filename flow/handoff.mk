@@ -85,13 +85,15 @@ handoff: $(HANDOFF_MANIFESTS)
 # Shipped revisions unchanged
 # ----------------------------------------------------------------------
 
-# Every revision that an earlier release shipped must build byte for
-# byte as it did. Each manifest of this build is compared line by line
-# with the one that release committed. No view carries a write date, so
-# no line is left out: the GDS time fields are zero and the parasitics'
+# Every revision must build byte for byte as its release manifest gives.
+# Each manifest of this build is compared line by line with the one that
+# release 1.5 committed, and each tile's also with release 1.4's, since
+# the tiles have not changed since. No view carries a write date, so no
+# line is left out: the GDS time fields are zero and the parasitics'
 # *DATE is empty.
-HANDOFF_RELEASE := runs/manifests/release-1.3
-HANDOFF_SHIPPED := a0 b0 c0 b1 b2
+HANDOFF_RELEASE       := runs/manifests/release-1.5
+HANDOFF_SHIPPED       := a0 b0 c0 b1 b2 b3
+HANDOFF_TILE_RELEASE  := runs/manifests/release-1.4
 
 # $(call handoff_same,RELEASED,BUILT)
 handoff_same = { test -s $(1) && test -s $(2) && cmp -s $(1) $(2) && echo "same   $(2)"; } \
@@ -105,8 +107,10 @@ handoff-unchanged:
 	    $(call handoff_same,$(HANDOFF_RELEASE)/$${revision}_$$level.txt,$(HANDOFF)/$$revision/$$level/manifest.txt) \
 	      || failed=$$((failed+1)); \
 	  done; \
+	  $(call handoff_same,$(HANDOFF_TILE_RELEASE)/$${revision}_dpc_tile.txt,$(HANDOFF)/$$revision/dpc_tile/manifest.txt) \
+	    || failed=$$((failed+1)); \
 	done; \
-	echo "$(words $(HANDOFF_SHIPPED)) revisions against $(HANDOFF_RELEASE), $$failed manifests differ"; \
+	echo "$(words $(HANDOFF_SHIPPED)) revisions against $(HANDOFF_RELEASE), tiles also against $(HANDOFF_TILE_RELEASE), $$failed manifests differ"; \
 	test $$failed -eq 0
 
 # Bad case: B2's top manifest with one hash changed must differ

@@ -51,10 +51,10 @@ $(BUILD)/dpc_b3/synth.v: | b2-tile-views
 # Start
 # ----------------------------------------------------------------------
 
-# B3's metal must fit the B2 base that release 1.3 shipped, so the
-# rebuilt B2 top's GDS and netlist are held to that release's manifest
+# B3's metal must fit the B2 base that its mapping was written for, so
+# the rebuilt B2 top's GDS and netlist are held to that base's manifest
 # before anything is mapped
-B3_START_MANIFEST := runs/manifests/release-1.3/b2_dpc.txt
+B3_START_MANIFEST := runs/manifests/release-1.5/b2_dpc.txt
 
 $(BUILD)/dpc_b3/start.pass: $(BUILD)/dpc_b2/finish.gds $(BUILD)/dpc_b2/finish.v $(B3_START_MANIFEST) eco/b3/start.sh
 	mkdir -p $(@D)
@@ -129,8 +129,8 @@ doc/dpc_b3.png: $(BUILD)/dpc_b3/change.png
 # Load, transition at SS and the load that each tapped net could still
 # take within 90 ps, in B2 before the change and in B3 after it, both
 # on the layout's own extraction
-B3_TAPPED_NETS := net7777 net7778 net7780 net7779 net3251 net7735 net7774 net3700 net7782 _10059_ \
-                  _09985_ _09986_ _09934_ _09836_ _09843_ _09866_ \
+B3_TAPPED_NETS := net7922 net7923 net7925 net7924 net3241 net7887 net7920 net5972 _10055_ _10074_ \
+                  _09999_ _10000_ _09948_ _09844_ _09858_ _09881_ \
                   spare_s06_flop_1_scan spare_s07_flop_1_scan spare_s08_flop_1_scan
 
 # $(call b3_tapped,LEVEL,REPORT)

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ----------------------------------------------------------------------
-# start.sh    rebuilt B2 top against release 1.3's manifest
+# start.sh    rebuilt B2 top against its release manifest
 # ----------------------------------------------------------------------
 
 # start.sh MANIFEST NAME=FILE...
@@ -34,4 +34,4 @@ for pair in "$@"; do
   fi
   echo "start: $file is the released $name ($bytes bytes, $hash)"
 done
-echo "start: the rebuilt base is the one that release 1.3 shipped"
+echo "start: the rebuilt base is the one that $manifest names"
