@@ -419,12 +419,12 @@ Chain  Level  Clock         Start  B2   Added
 1      tile   ``clk``       634    639  5
 2      tile   ``clk``       633    643  10
 3      tile   ``clk``       634    642  8
-32     top    ``clk``       588    596  8
-33     top    ``clk``       589    589  0
-34     top    ``clk``       590    604  14
-35     top    ``clk``       588    590  2
-36     top    ``clk``       589    590  1
-37     top    ``ring_clk``  151    153  2
+32     top    ``clk``       589    596  7
+33     top    ``clk``       589    591  2
+34     top    ``clk``       589    605  16
+35     top    ``clk``       588    588  0
+36     top    ``clk``       589    589  0
+37     top    ``ring_clk``  152    154  2
 =====  =====  ============  =====  ===  =====
 
 Table 14 lists the spare clusters, for the engineer who makes a later
@@ -499,67 +499,67 @@ t28      tile   reach              27.8    85.1    nand2 1, nor2 1, inv 1, aoi22
                                                    oai22 1, xnor2 1, buf 1, gflop 1
 t29      tile   reach              103.8   17.6    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-s00      top    result port        152.7   98.0    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s00      top    result port        170.2   97.3    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s01      top    result port        173.8   95.8    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s01      top    result port        186.9   97.0    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s02      top    result port        201.9   96.2    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s02      top    result port        219.8   96.6    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s03      top    result port        219.7   96.2    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s03      top    result port        233.9   96.2    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s04      top    result port        226.5   96.7    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s04      top    result port        238.6   96.6    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s05      top    result port        230.6   95.5    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s05      top    result port        243.1   97.1    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s06      top    register block     125.6   101.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s06      top    register block     140.5   98.9    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                 west                               oai22 1, xnor2 1, buf 1, flop 1
-s07      top    register block     134.4   99.5    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s07      top    register block     151.6   98.2    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                 east                               oai22 1, xnor2 1, buf 1, flop 1
-s08      top    ring stop          119.7   100.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``ring_clk``  none        0
+s08      top    ring stop          133.6   97.7    nand2 1, nor2 1, inv 1, aoi22 1,  ``ring_clk``  none        0
                                                    oai22 1, xnor2 1, buf 1, flop 2
-s09      top    strip              12.1    103.7   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s09      top    strip              12.0    103.0   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s10      top    strip              36.9    103.3   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s10      top    strip              37.1    103.0   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s11      top    strip              62.2    104.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s11      top    strip              62.0    102.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s12      top    strip              86.8    103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s12      top    strip              86.7    102.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s13      top    strip              111.8   102.6   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
+s13      top    strip              111.7   102.3   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s14      top    strip              153.9   103.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s14      top    strip              137.3   102.7   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s15      top    strip              179.5   103.0   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s15      top    strip              170.0   101.9   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s16      top    strip              203.7   102.7   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s16      top    strip              203.6   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s17      top    strip              245.9   103.5   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s17      top    strip              236.2   102.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s18      top    strip              271.6   102.3   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s18      top    strip              261.4   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s19      top    strip              296.6   102.6   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s19      top    strip              286.2   102.0   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s20      top    strip              321.2   102.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s20      top    strip              310.9   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s21      top    strip              346.1   103.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
+s21      top    strip              335.8   101.9   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s22      top    strip              371.2   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s22      top    strip              360.8   102.3   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s23      top    strip              396.0   103.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s23      top    strip              385.7   102.9   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s24      top    strip              420.8   103.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
+s24      top    strip              410.6   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s25      top    strip              444.2   103.1   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
+s25      top    strip              435.4   103.2   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
                                                    oai22 1, xnor2 1, buf 1, flop 1
 =======  =====  =================  ======  ======  ================================  ============  ==========  =====
 
-The spine's spares of Table 14 take 1.48% of the top's standard-cell
+The spine's spares of Table 14 take 1.47% of the top's standard-cell
 area, against the 1.5% that the specification allows. That bounds a
 later base: a larger mix in the spine needs a new area budget, or fewer
 clusters elsewhere.
 
 Both tables were printed by ``python3 eco/b2/tables.py`` from the B2
-build of commit b27df3e. It reads the spare report and chain file of
+build of commit c174b09. It reads the spare report and chain file of
 each level, the chain files of the starts, and the spare instances and
 clock nets of each level's final DEF.
 
@@ -603,7 +603,7 @@ top under ``dpc``. The B3 top must be used with the B2 tile's views.
 
 Table 15 gives the spares of the spine that B3 uses and those left, by
 cluster. Clusters that B3 does not touch keep every spare of Table 14.
-B2's spares already take 1.48% of the top's cell area against the 1.5%
+B2's spares already take 1.47% of the top's cell area against the 1.5%
 that the specification allows, so a later base cannot hold a larger
 spine mix in the same area without a new budget.
 

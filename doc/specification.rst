@@ -1725,8 +1725,10 @@ below the arrays leave no other site within reach of the product cells.
 In the spine, the result port register's flops are sorted along the
 strip and cut into six groups of equal count. Each group takes a port
 cluster laid out in one row along it, at least 8 um long, with the
-kinds taken in turn, so that the clusters crowd where the flops do and
-every weak flop has spares within a few um. A change that taps these
+kinds taken in turn and each kind of one cell in the middle of the row,
+so that the clusters crowd where the flops do, every weak flop has
+spares within a few um, and the reach counted from the cluster's centre
+holds for its single kinds. A change that taps these
 flops can then load them through a short stub only. The register block
 is split at its middle, and the ring stop's cluster stands beside its
 synchronizers. The strip clusters follow from west to east, one
@@ -1774,7 +1776,11 @@ wiring and leaves the clock tree's topology alone:
 - A leaf takes at most one spare flop, so it gains one clock pin (about
   0.5 fF). Hold is checked again at FF with 10 ps of uncertainty.
 - The scan enable pin is on the scan enable net of the flop that the
-  spare follows, from ``scan_en``. The data input is on ``TIELO``.
+  spare follows, from ``scan_en``. In the spine, a spare whose scan
+  input comes through a link repeater stands far from that flop, and it
+  takes the scan enable net of the nearest start flop instead, so that
+  the enable leaf does not carry the long stub. The data input is on
+  ``TIELO``.
 - The spare is stitched into its chain right after a flop on the same
   leaf. It takes that flop's scan output and drives the scan input
   that the flop drove before. The flop it follows is chosen near the
@@ -1971,7 +1977,7 @@ Frozen              ports, pins, pin order,       ports, pins, pin order, outlin
                     wiring of the tile and of
                     the top below M8
 Start check         --                            the rebuilt B2 top's views against release
-                                                  1.3's manifests
+                                                  1.5's manifests
 Equivalence         tile to the frozen RTL, top   to B3's patched RTL
                     to B1's patched RTL
 Limits              B0's of the tile, B1's of     B2's of the top
@@ -1990,18 +1996,19 @@ result, the throughput of section 1 and the latency of section 5.3 are
 B2's. A0, B0, C0, B1 and B2 still build from the same commit, and
 ``make signoff`` covers ten configurations.
 
-B3's metal must fit the base that was made for B2, not a B2 rebuilt in
-the same run, which a changed tool could alter. Before the ECO starts,
-the build therefore compares the rebuilt B2 top's GDS and netlist with
-their hashes in release 1.3's committed manifest, and refuses to start
-on any mismatch (``eco/b3/start.sh``). The GDS holds the
-master, place and orientation of every cell, fill included, so a match
-shows that the base is the one that was made. A0, B0, C0, B1 and B2 are
-compared with the same manifests view by view (``make
-handoff-unchanged``). A view that carried a write date would be
-compared with that line taken out, but no view carries one. The stream writes zero time fields into
-the GDS, the netlist has no date line, and the parasitics' ``*DATE`` is
-empty, so every view is compared whole, and no line is taken out.
+B3's metal must fit the base that its mapping was written for, not a B2
+rebuilt in the same run, which a changed tool could alter. Before the
+ECO starts, the build therefore compares the rebuilt B2 top's GDS and
+netlist with their hashes in release 1.5's committed manifest, and
+refuses to start on any mismatch (``eco/b3/start.sh``). The GDS holds
+the master, place and orientation of every cell, fill included, so a
+match shows that the base is the one that was mapped. Every revision is
+compared with the same manifests view by view, and every tile also with
+release 1.4's (``make handoff-unchanged``). A view that carried a write
+date would be compared with that line taken out, but no view carries
+one. The stream writes zero time fields into the GDS, the netlist has no
+date line, and the parasitics' ``*DATE`` is empty, so every view is
+compared whole, and no line is taken out.
 
 16.2 Flag
 ---------
@@ -2135,15 +2142,16 @@ ring stop's write registers, held since the request toggled. The
 refresh copy and the mirror bit take one select each, and the read
 joins the answer register in the ring domain at 10 ns. Table 42 of
 section 16.4 bounds every tapped net. The sign-off run gave these
-slacks on B3's new paths (run 116, ``func`` mode):
+slacks on B3's new paths (``func`` mode, on the sign-off extraction of
+the layout that release 1.5 ships):
 
 ===================================  ==========================  ==========  ========
 Path end                             Worst start                 Setup, SS   Hold, FF
 ===================================  ==========================  ==========  ========
-ERROR[4], ``spare_s06_flop_1``       ``res_ready``               +208.8 ps   +44.4 ps
-refresh copy, ``spare_s07_flop_1``   core reset synchronizer     +308.1 ps   +55.5 ps
-mirror bit, ``spare_s08_flop_1``     refresh copy (crossing)     +882.4 ps   +40.8 ps
-answer bit 4,                        ``packet[38]``              +9.04 ns    +75.6 ps
+ERROR[4], ``spare_s06_flop_1``       ``res_ready``               +60.0 ps    +75.7 ps
+refresh copy, ``spare_s07_flop_1``   core reset synchronizer     +303.9 ps   +53.1 ps
+mirror bit, ``spare_s08_flop_1``     refresh copy (crossing)     +872.4 ps   +47.4 ps
+answer bit 4,                        ``packet[38]``              +9.11 ns    +73.8 ps
 ``ring_out_data[4]``
 ===================================  ==========================  ==========  ========
 
@@ -2170,31 +2178,37 @@ the run record of the ECO.
 =========================  ====================================  ======  =====  ========  =====  =====
 Net                        Content                               B2 fF   B2 ps  Bound fF  B3 fF  B3 ps
 =========================  ====================================  ======  =====  ========  =====  =====
-``net7777``                fraction bits 7:0 zero, copy          0.34    56.2   11.25     0.98   68.9
-``net7778``                fraction bits 15:8 zero, copy         0.38    58.8   17.00     0.88   64.5
-``net7780``                bits 22:16 zero, bit 23 one, copy     0.33    63.1   11.50     0.83   70.9
-``net7779``                exponent 30:24 ones, output valid     0.32    44.1   11.25     0.83   59.5
-``net3251``                ``res_data[23]``, copy                0.37    42.1   27.75     0.87   45.8
-``net7735``                ``res_ready``, copy                   0.29    48.7   23.25     0.93   55.6
-``net7774``                port reset, copy                      0.35    49.2   11.25     0.71   62.8
-``net3700``                core reset                            3.88    61.4   11.75     4.55   66.5
-``net7782``                ERROR write applied                   1.58    62.7   9.75      2.22   71.3
-``_10059_``                ``write_fields[4]``                   0.95    36.4   4.50      1.46   73.2
-``_09985_``                ``mirror_take``                       2.76    68.5   7.00      3.18   73.2
-``_09986_``                ``mirror_take`` inverted              4.04    61.7   12.25     4.43   66.7
-``_09934_``                ``mirror_copy``                       2.81    65.5   6.50      3.65   76.4
-``_09836_``                packet addressed to this stop         2.64    52.2   7.50      3.14   66.5
-``_09843_``                not a read of ERROR                   0.42    21.6   5.25      0.95   51.9
-``spare_s06_flop_1_scan``  ERROR[4] inverted, scan link          0.42    33.2   4.50      0.79   43.8
-``spare_s07_flop_1_scan``  refresh copy inverted, scan link      0.42    40.4   4.50      0.79   48.1
-``spare_s08_flop_1_scan``  mirror bit inverted, scan link        0.42    44.6   4.50      1.42   69.4
+``net7922``                fraction bits 7:0 zero, copy          0.36    57.0   28.25     1.00   61.2
+``net7923``                fraction bits 15:8 zero, copy         0.40    64.2   17.00     0.90   69.2
+``net7925``                bits 22:16 zero, bit 23 one, copy     0.34    69.9   27.75     0.85   74.9
+``net7924``                exponent 30:24 ones, output valid     0.33    61.1   11.50     0.84   72.0
+``net3241``                ``res_data[23]``, copy                1.91    49.1   40.00     2.42   52.1
+``net7887``                ``res_ready``, copy                   0.28    50.9   28.00     0.94   55.9
+``net7920``                port reset, copy                      0.34    45.5   28.25     0.71   48.0
+``net5972``                core reset, copy                      4.27    48.4   21.50     4.94   51.7
+``_10055_``                ERROR write applied                   1.58    73.5   3.50      2.22   91.3
+``_10074_``                ``write_fields[4]``                   0.95    30.1   4.75      1.46   60.8
+``_09999_``                ``mirror_take``                       2.90    56.6   7.00      3.32   81.6
+``_10000_``                ``mirror_take`` inverted              2.10    57.5   8.75      2.49   64.9
+``_09948_``                ``mirror_copy``                       3.32    57.4   11.00     4.16   64.5
+``_09844_``                packet addressed to this stop         2.40    45.0   8.25      2.91   61.0
+``_09858_``                not a read of ERROR                   0.42    23.0   5.25      0.95   53.7
+``_09881_``                answer bit 4 as B2 computes it        0.41    49.4   5.25      0.42   58.6
+``spare_s06_flop_1_scan``  ERROR[4] inverted, scan link          0.42    39.7   4.50      0.79   50.2
+``spare_s07_flop_1_scan``  refresh copy inverted, scan link      0.42    37.6   4.50      0.79   44.6
+``spare_s08_flop_1_scan``  mirror bit inverted, scan link        0.42    51.9   4.50      1.42   79.8
 =========================  ====================================  ======  =====  ========  =====  =====
 
-The load columns hold the pins' capacitance; the wire's shows in the
-transition. The bound is the wire load, in steps of 0.25 fF, that could
-be added to the B2 net before its worst transition passes 90 ps. Every
-tapped net stays under 77 ps, and no net of the port register's flops
-is tapped. ``make b3-tapped`` writes the table from both routed levels.
+The load columns hold the pins' capacitance, and the wire's shows in
+the transition. The bound is the wire load, in steps of 0.25 fF, that
+could be added to the B2 net before its worst transition passes 90 ps.
+No net of the port register's flops is tapped. ``make b3-tapped`` writes
+the table from both routed levels. One net passes 90 ps in this table:
+the ERROR write select ``_10055_``, an AND3x1 with no buffered copy in
+this B2, reads 91.3 ps, since the tap adds more than its 3.5 fF bound.
+The sign-off run's timer reads 87.8 ps on every pin of that net, and its
+electrical check passes B3. The two timers read the same extraction, and
+the cause of the 3.5 ps between them was not traced.
 
 16.5 Verification
 -----------------
@@ -2262,13 +2276,13 @@ SLVT                  at most 35% of the top's cells
 Static drop           at most 2.1% per rail at the top
 Layout change         metal only: every cell of B2's routed top in its place, no base layer
                       different from B2's, and M8, V8 and M9 unchanged
-Start                 the rebuilt B2 top's views equal to release 1.3's committed manifests
+Start                 the rebuilt B2 top's views equal to release 1.5's committed manifests
 Function              the routed netlist equal to B3's patched RTL synthesized (``equiv``),
                       and that reference equal to the patched RTL (``rtl``)
 Throughput            192, 384 and 768 MACs a cycle in MXINT8, MXINT4 and MXINT2
 Latency               at most 10 edges (section 5.3)
-Earlier revisions     A0, B0, C0, B1 and B2 unchanged byte for byte against release 1.3's
-                      manifests
+Earlier revisions     A0, B0, C0, B1 and B2 equal byte for byte to release 1.5's manifests,
+                      and their tiles to release 1.4's
 ====================  ======================================================================
 
 The closure note, section 9, gives the measured figures.
