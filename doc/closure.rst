@@ -12,8 +12,9 @@ Closure note, A0, B0, C0, B1, B2 and B3
 
 The three revisions of the cluster, its 1.0 GHz grade, the B1 top, the
 B2 base with spare cells and the B3 top, made on that base in metal
-alone, are signed off. Table 1 gives the verdict of each sign-off
-configuration in the five release runs, each ``make signoff`` from a
+alone, were signed off in releases 1.0 to 1.4. Release 1.5 changes
+every top, and section 10 gives which of its sign-off runs have ended. Table 1 gives the verdict of each sign-off
+configuration in the release runs, each ``make signoff`` from a
 fresh clone with an empty build folder followed by ``signoff run
 --release``: release 1.0 from commit dccdfef, release 1.1 from commit
 244e159, which added C0, release 1.2 from commit 0131975, which added
@@ -408,8 +409,72 @@ routed top with no exception, and M8, V8 and M9. It proved the routed
 top equal to B3's patched RTL (``equiv``, ``rtl``), and the crossings of
 the two used spare flops fall under the existing qualified entries.
 
-10 What failed or went unchecked
+10 Release 1.5, the ring stop at a core reset
+=============================================
+
+Release 1.5 mends the ring stop in every revision: it refuses reads and
+writes from the fall of ``rst_n`` to the fourth ring edge after its
+rise, for a pulse of any width, and every acknowledged write is applied
+(specification, section 7.2, run record "Ring stop held from the fall
+of rst_n"). The change adds a reset synchronizer on ``ring_clk``, two
+stretch flops and a sampling flop to the spine (16 cells), so no tile
+changes and every top is built again. A0's and C0's tops are new runs of
+the flow from the changed RTL, and B0, B1, B2 and B3 are their ECOs on
+the new starts by the same scripts, with B3 still a metal-only change on
+B2. Table 10 gives each top's figures in release 1.4 and in release 1.5.
+
+=========  ==========================  =======================  ==========================  ========================
+Top        Setup at SS, 1.4 and 1.5    Hold at FF, 1.4 and 1.5  Worst transition, 1.4, 1.5  Run of the 1.5 figures
+=========  ==========================  =======================  ==========================  ========================
+A0         +148.2 ps, +168.2 ps        +11.4 ps, +10.87 ps      89.5 ps, 83.8 ps            133, release run
+B0         +148.2 ps, +168.2 ps        +10.4 ps, +11.02 ps      84.2 ps, 83.8 ps            quick run
+C0         +88.7 ps, +66.7 ps          +9.4 ps, +12.03 ps       80.5 ps, 68.6 ps            development run
+B1         +106.2 ps, +44.9 ps         +10.65 ps, +11.04 ps     87.4 ps, 87.9 ps            quick run
+B2         +108.9 ps, +41.4 ps         +11.05 ps, +9.17 ps      88.1 ps, 88.0 ps            quick run 130
+B3         +104.9 ps, +38.4 ps         +11.05 ps, +8.64 ps      88.1 ps, 88.0 ps            quick run 131
+=========  ==========================  =======================  ==========================  ========================
+
+Hold counts the uncertainty of each revision (5 ps for A0, 10 ps for the
+others), so every figure above 0 ps meets it. B1's top lost about 60 ps
+of setup against release 1.4 on the path into ERROR[3], whose copied
+cells the ECO placed on the new start, and B2 and B3 follow it. The
+development runs read the layouts that the release clone built, which
+match them by the committed manifests.
+
+At this commit the release run has passed A0's tile and top and the
+tiles of C0, B0 and B2 (runs 132 to 136). The tops of C0 and B0 to B3
+stay open until their runs in the release clone end.
+
+The ECOs stay inside their budgets on the new starts. B0's top took 15
+buffers and 1 resize for hold, B1's copied 22 cells, took 15 nets from
+the routed netlist and added 45 buffers in its slew repair, and B2 added
+335 spares in 26 clusters of the spine (1.47% of its standard-cell
+area, against 1.5%). B3 takes the same 25 spares by name, reconnects the
+same pin and routes 49 nets. Its tapped nets were found again by their
+function, and the ERROR write select, tapped on its AND3 driver since
+this B1 has no buffered copy of it, is the net of B3 with the least
+margin (specification, section 16.4).
+
+11 What failed or went unchecked
 ================================
+
+- Release 1.5's ``make signoff`` ran whole in a fresh clone of commit
+  c174b09 through its third stage (A0's and C0's levels, B0's tile, the
+  own checks of A0 and C0, and the B0 to B3 builds). Its later stages
+  would have run past the time the machine had left, so their steps run
+  by hand in the same clone, with the same targets and flags. Two of
+  them, C0's and B0's top runs (137 and 138), were killed by the
+  machine's memory limit with three top runs and a tile run side by
+  side, and run again with at most two top runs at once.
+- On the rebuilt B2, a spare flop 33 um from its chain neighbour put
+  that neighbour's scan-enable leaf over 90 ps (91.1 ps), and the spare
+  check found one cell 25.1 um from the nearest inverter spare. Both
+  rules of the spare ECO changed (run record, section 3).
+- The tapped-net table reads 91.3 ps on B3's ERROR write select, where
+  the sign-off run's timer reads 87.8 ps on every pin of that net. The
+  cause of the difference was not traced.
+- The ring stop's stretch has one ring edge of margin that no test
+  shows: a stop with one edge less also passes the unit bench.
 
 - In the release 1.0 run, the own checks of B0 stopped at the scan shift,
   which found no chain file in B0's folders. It now reads A0's chain

@@ -254,6 +254,23 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 127    dpc_b3    3      sign-off,      +104.9    0          +11.05    --        0         0     2,431.6      closure
                         release 1.4
 128    dpc_b3    3      --release      +104.9    0          +11.05    --        0         0     2,431.6      closure
+129    dpc_b2    3      quick run      --        --         --           --        --        --    --           ring-stop-reset
+130    dpc_b2    3      quick run      +41.4     0          +9.17     --        --        --    --           ring-stop-reset
+131    dpc_b3    3      quick run      +38.4     0          +8.64     --        --        --    --           ring-stop-reset
+132    dpc_tile  3      sign-off,      +171.8    0          +7.5      +255.4    0         0     3,538.2      closure
+                        release 1.5
+133    dpc       3      sign-off,      +168.2    0          +10.87    --        0         0     2,414.3      closure
+                        release 1.5
+134    dpc_tile  3      sign-off,      +50.4     0          +6.1      +139.1    0         0     3,624.3      closure
+       _c0              release 1.5
+135    dpc_tile  3      sign-off,      +171.8    0          +9.95     +255.4    0         0     3,550.9      closure
+       _b0              release 1.5
+136    dpc_tile  3      sign-off,      +171.2    0          +9.29     +254.5    0         0     3,587.2      closure
+       _b2              release 1.5
+137    dpc_c0    3      sign-off,      --        --         --        --        --        --    --           closure
+                        killed
+138    dpc_b0    3      sign-off,      --        --         --        --        --        --    --           closure
+                        killed
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -468,3 +485,18 @@ Notes on the rows:
   the hand-off views and the comparison of A0 to B2 with release 1.3's
   manifests passed in the same run, before the fix. The manifests stand
   in ``runs/manifests/release-1.4/``.
+- Runs 129 to 131 are quick runs (``parasitics``, ``slack`` and
+  ``electrical``) of the development build of release 1.5, after the
+  ring stop's change. Run 129 on B2's top failed electrical: ten pins of
+  one scan-enable leaf at 91.1 ps, from a spare flop 33 um from its chain
+  neighbour. Run 130 passed after the spine's far spare flops took the
+  nearest flop's scan enable, with ``frozen`` too. Run 131 on B3, mapped
+  again onto that B2, passed ``equiv``, ``rtl``, ``frozen``,
+  ``crossings``, ``electrical`` and ``slack``. The run record is "Ring
+  stop held from the fall of rst_n".
+- Runs 132 to 138 are the sign-off runs of release 1.5's ``make signoff``
+  with ``--record`` in a fresh clone of commit c174b09. Runs 132 to 136
+  passed. Runs 137 (C0's top) and 138 (B0's top) were killed by the
+  machine's memory limit, with three top runs and a tile run side by
+  side, after every check that had ended passed. Each such run is
+  started again with at most two top runs at once.

@@ -11,19 +11,19 @@ dpc,bench_short_row_cycles_mxint4,24
 dpc,bench_short_row_cycles_mxint8,24
 dpc,bench_workload_from_ns,4661
 dpc,bench_workload_to_ns,13805
-dpc,cell_area_um2,2389.09
+dpc,cell_area_um2,2414.33
 dpc,core_area_um2,8202.18
 dpc,die_area_um2,92395.2
-dpc,excepted_endpoints,792
+dpc,excepted_endpoints,806
 dpc,exceptions,24
-dpc,hold_slack_ns,0.011352
+dpc,hold_slack_ns,0.010866
 dpc,max_delays_ns,11.111
 dpc,period_ns,1.111
-dpc,power_mw,361.35
-dpc,setup_slack_ns,0.148157
-dpc,synth_cells,9722
-dpc,timed_endpoints,15537
-dpc,wire_length_um,282124
+dpc,power_mw,361.383
+dpc,setup_slack_ns,0.168157
+dpc,synth_cells,9738
+dpc,timed_endpoints,15554
+dpc,wire_length_um,281212
 dpc_b0,bench_cycles,12461
 dpc_b0,bench_latency_mxint2,6
 dpc_b0,bench_latency_mxint4,7
@@ -61,19 +61,19 @@ dpc_b1,bench_short_row_cycles_mxint4,24
 dpc_b1,bench_short_row_cycles_mxint8,24
 dpc_b1,bench_workload_from_ns,4661
 dpc_b1,bench_workload_to_ns,13805
-dpc_b1,cell_area_um2,2396.19
+dpc_b1,cell_area_um2,2422.16
 dpc_b1,core_area_um2,8202.18
 dpc_b1,die_area_um2,92395.2
-dpc_b1,excepted_endpoints,804
+dpc_b1,excepted_endpoints,818
 dpc_b1,exceptions,24
-dpc_b1,hold_slack_ns,0.010654
+dpc_b1,hold_slack_ns,0.011042
 dpc_b1,max_delays_ns,11.111
 dpc_b1,period_ns,1.111
-dpc_b1,power_mw,361.538
-dpc_b1,setup_slack_ns,0.106225
-dpc_b1,synth_cells,9758
-dpc_b1,timed_endpoints,15549
-dpc_b1,wire_length_um,284168
+dpc_b1,power_mw,361.571
+dpc_b1,setup_slack_ns,0.044878
+dpc_b1,synth_cells,9766
+dpc_b1,timed_endpoints,15566
+dpc_b1,wire_length_um,283078
 dpc_b2,bench_cycles,12461
 dpc_b2,bench_latency_mxint2,6
 dpc_b2,bench_latency_mxint4,7
