@@ -254,7 +254,7 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
 127    dpc_b3    3      sign-off,      +104.9    0          +11.05    --        0         0     2,431.6      closure
                         release 1.4
 128    dpc_b3    3      --release      +104.9    0          +11.05    --        0         0     2,431.6      closure
-129    dpc_b2    3      quick run      --        --         --           --        --        --    --           ring-stop-reset
+129    dpc_b2    3      quick run      --        --         --        --        --        --    --           ring-stop-reset
 130    dpc_b2    3      quick run      +41.4     0          +9.17     --        --        --    --           ring-stop-reset
 131    dpc_b3    3      quick run      +38.4     0          +8.64     --        --        --    --           ring-stop-reset
 132    dpc_tile  3      sign-off,      +171.8    0          +7.5      +255.4    0         0     3,538.2      closure
