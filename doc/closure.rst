@@ -442,8 +442,13 @@ development runs read the layouts that the release clone built, which
 match them by the committed manifests.
 
 At this commit the release run has passed A0's tile and top and the
-tiles of C0, B0 and B2 (runs 132 to 136). The tops of C0 and B0 to B3
-stay open until their runs in the release clone end.
+tiles of C0, B0 and B2 (runs 132 to 136). B1's top failed (run 139):
+its frozen exception named the removed gate by its release 1.4 name
+(``_16505_``, now ``_16531_``), its bench failed the overflow run at
+one set of OVERFLOW against its clear, at the RTL and on both netlists,
+and its routing has two M6 spacing markers against ``u_tile_1``. These
+stand in ``signoff/pending``. The tops of C0 and B0 to B3 stay open
+until their runs in the release clone end.
 
 The ECOs stay inside their budgets on the new starts. B0's top took 15
 buffers and 1 resize for hold, B1's copied 22 cells, took 15 nets from
@@ -475,6 +480,15 @@ margin (specification, section 16.4).
   cause of the difference was not traced.
 - The ring stop's stretch has one ring edge of margin that no test
   shows: a stop with one edge less also passes the unit bench.
+- B1's bench and B3's were not run on the new RTL before the release
+  run, only the locked bench and the unit bench were, so the failure of
+  B1's overflow run was first seen in run 139. Its cause is not yet
+  found: the write that clears OVERFLOW applied at another edge than
+  the bench's calibration of the apply edge gave, or the calibration
+  itself changed with the stop's hold after each core reset pulse.
+- B1's ECO routing passed its router's own check but left two M6
+  spacing markers against a tile's layout, which only the sign-off run
+  reads. No repair was tried.
 
 - In the release 1.0 run, the own checks of B0 stopped at the scan shift,
   which found no chain file in B0's folders. It now reads A0's chain

@@ -271,6 +271,8 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
                         killed
 138    dpc_b0    3      sign-off,      --        --         --        --        --        --    --           closure
                         killed
+139    dpc_b1    3      sign-off,      +44.9     0          +11.04    --        0         2     --           closure
+                        failed
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -500,3 +502,8 @@ Notes on the rows:
   machine's memory limit, with three top runs and a tile run side by
   side, after every check that had ended passed. Each such run is
   started again with at most two top runs at once.
+- Run 139 is B1's top in the same release clone, which failed frozen
+  (the removed gate's exception named its release 1.4 name), bench and
+  gatesim (B1's overflow run, one set of OVERFLOW against its clear),
+  and routing (two M6 spacing markers against ``u_tile_1``). Its other
+  checks passed. The failures stand in ``signoff/pending``.

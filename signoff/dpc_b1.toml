@@ -36,7 +36,7 @@ except = [
   "u_registers.error[3]$_SDFF_PP0_",
   "u_registers.mirror_error[3]$_DFFE_PP_",
   "u_ring_stop.error_copy[3]$_DFFE_PP_",
-  "_16505_",
+  "_16531_",
 ]
 
 # ----------------------------------------------------------------------
