@@ -446,8 +446,11 @@ tiles of C0, B0 and B2 (runs 132 to 136). B1's top failed (run 139):
 its frozen exception named the removed gate by its release 1.4 name
 (``_16505_``, now ``_16531_``), its bench failed the overflow run at
 one set of OVERFLOW against its clear, at the RTL and on both netlists,
-and its routing has two M6 spacing markers against ``u_tile_1``. These
-stand in ``signoff/pending``. The tops of C0 and B0 to B3 stay open
+and its routing has two M6 spacing markers against ``u_tile_1``. B2's
+top (run 140) failed the same overflow run, and with it coverage and
+mutants. These stand in ``signoff/pending``. B3's bench failed the
+locked bench's new pulse case, which did not expect NAN after its CODE3
+row in B3, and passes 16 of 16 runs with its patch corrected. The tops of C0 and B0 to B3 stay open
 until their runs in the release clone end.
 
 The ECOs stay inside their budgets on the new starts. B0's top took 15

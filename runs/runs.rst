@@ -273,6 +273,8 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
                         killed
 139    dpc_b1    3      sign-off,      +44.9     0          +11.04    --        0         2     --           closure
                         failed
+140    dpc_b2    3      sign-off,      +41.4     0          +9.17     --        0         0     --           closure
+                        failed
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -507,3 +509,7 @@ Notes on the rows:
   gatesim (B1's overflow run, one set of OVERFLOW against its clear),
   and routing (two M6 spacing markers against ``u_tile_1``). Its other
   checks passed. The failures stand in ``signoff/pending``.
+- Run 140 is B2's top in the same release clone. It failed bench and
+  gatesim on B1's overflow run, as run 139, and coverage and mutants,
+  which need every bench run to pass. Routing and its other checks
+  passed. The failures stand in ``signoff/pending``.

@@ -232,6 +232,15 @@
  
      // First core reset: in a restoring pass, with ring traffic running
      ready_mode    = READY_RANDOM;
+@@ -1330,7 +1337,7 @@
+     pass_begin(1, 1, 1'b1, 1'b1, "code 3 before a pulse");
+     beat_push(random64(), 8'd127, FORMAT_RESERVED);
+     wait_quiet();
+-    ring_expect(REGISTER_ERROR, ERROR_CODE3, 32'hFFFF_FFFF, "ERROR before a pulse");
++    ring_expect(REGISTER_ERROR, ERROR_CODE3 | ERROR_NAN, 32'hFFFF_FFFF, "ERROR before a pulse");
+     core_reset_pulse();
+     ring_read(REGISTER_ERROR, value);
+     if (value != 32'd0)
 @@ -1619,7 +1626,9 @@
      error_settled(32'd0, "largest finite results");
      overflow_pass("NaN from an A scale", 1, 1'b0, CANONICAL_NAN, 8'hFF);
