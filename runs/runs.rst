@@ -275,6 +275,8 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
                         failed
 140    dpc_b2    3      sign-off,      +41.4     0          +9.17     --        0         0     --           closure
                         failed
+141    dpc_b3    3      sign-off,      +38.4     0          +8.64     --        0         0     --           closure
+                        failed
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -513,3 +515,8 @@ Notes on the rows:
   gatesim on B1's overflow run, as run 139, and coverage and mutants,
   which need every bench run to pass. Routing and its other checks
   passed. The failures stand in ``signoff/pending``.
+- Run 141 is B3's top in the same release clone, with B3's bench patch
+  of c174b09. It failed the locked bench's new pulse run, which did not
+  expect NAN after a CODE3 row in B3, and gatesim, coverage and mutants
+  with it. Routing, frozen, equivalence, electrical, slack and its other
+  checks passed. The patch now expects NAN there.

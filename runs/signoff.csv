@@ -86,19 +86,19 @@ dpc_b2,bench_short_row_cycles_mxint4,24
 dpc_b2,bench_short_row_cycles_mxint8,24
 dpc_b2,bench_workload_from_ns,4661
 dpc_b2,bench_workload_to_ns,13805
-dpc_b2,cell_area_um2,2431.61
+dpc_b2,cell_area_um2,2457.78
 dpc_b2,core_area_um2,8202.18
 dpc_b2,die_area_um2,92395.2
-dpc_b2,excepted_endpoints,804
+dpc_b2,excepted_endpoints,818
 dpc_b2,exceptions,24
-dpc_b2,hold_slack_ns,0.01105
+dpc_b2,hold_slack_ns,0.009169
 dpc_b2,max_delays_ns,11.111
 dpc_b2,period_ns,1.111
-dpc_b2,power_mw,361.956
-dpc_b2,setup_slack_ns,0.10892
-dpc_b2,synth_cells,9758
-dpc_b2,timed_endpoints,15603
-dpc_b2,wire_length_um,285362
+dpc_b2,power_mw,362.003
+dpc_b2,setup_slack_ns,0.041406
+dpc_b2,synth_cells,9766
+dpc_b2,timed_endpoints,15620
+dpc_b2,wire_length_um,284345
 dpc_b3,bench_cycles,12461
 dpc_b3,bench_latency_mxint2,6
 dpc_b3,bench_latency_mxint4,7
@@ -111,19 +111,19 @@ dpc_b3,bench_short_row_cycles_mxint4,24
 dpc_b3,bench_short_row_cycles_mxint8,24
 dpc_b3,bench_workload_from_ns,4661
 dpc_b3,bench_workload_to_ns,13805
-dpc_b3,cell_area_um2,2431.61
+dpc_b3,cell_area_um2,2457.78
 dpc_b3,core_area_um2,8202.18
 dpc_b3,die_area_um2,92395.2
-dpc_b3,excepted_endpoints,816
+dpc_b3,excepted_endpoints,830
 dpc_b3,exceptions,24
-dpc_b3,hold_slack_ns,0.011049
+dpc_b3,hold_slack_ns,0.008641
 dpc_b3,max_delays_ns,11.111
 dpc_b3,period_ns,1.111
-dpc_b3,power_mw,361.956
-dpc_b3,setup_slack_ns,0.10491
-dpc_b3,synth_cells,9790
-dpc_b3,timed_endpoints,15609
-dpc_b3,wire_length_um,285569
+dpc_b3,power_mw,362.004
+dpc_b3,setup_slack_ns,0.038377
+dpc_b3,synth_cells,9761
+dpc_b3,timed_endpoints,15626
+dpc_b3,wire_length_um,284595
 dpc_c0,bench_cycles,12471
 dpc_c0,bench_latency_mxint2,6
 dpc_c0,bench_latency_mxint4,7
