@@ -132,3 +132,15 @@ dpc_b1     parasitics, slack, electrical         pass
   during reset" at 69 ns, and a count of packets in and out that
   differs). The project runs it from a zero start, and the cause was not
   traced.
+- B1's bench fails its overflow run on the new RTL (run 139): the set of
+  OVERFLOW against its clear at offset 0 reads ERROR 0 where 8 is
+  expected, although the calibration finds the clear's apply edge at
+  E + 11 as before. B3's bench, which holds the same overflow cases in
+  its ``flags`` run, passes. The cause was not found, and B1's and B2's
+  bench, gatesim, coverage and mutants stand in ``signoff/pending``.
+- B1's ECO routing left two M6 spacing markers against ``u_tile_1``
+  (run 139), which its router's own check did not report. B2's routing
+  passed. No repair was tried.
+- B3's bench patch did not expect NAN after the new pulse case's CODE3
+  row (run 141), and now does. B3's whole run with the corrected patch
+  was not made.
