@@ -441,8 +441,10 @@ cells the ECO placed on the new start, and B2 and B3 follow it. The
 development runs read the layouts that the release clone built, which
 match them by the committed manifests.
 
-At this commit the release run has passed A0's tile and top and the
-tiles of C0, B0 and B2 (runs 132 to 136). B1's top failed (run 139):
+At this commit the release run has passed A0's tile and top, the tiles
+of C0, B0 and B2 and C0's top (runs 132 to 136 and 142). B0's top (run
+143) failed only routing, on two M6 spacing markers between a tile and
+one net that its hold ECO routed. B1's top failed (run 139):
 its frozen exception named the removed gate by its release 1.4 name
 (``_16505_``, now ``_16531_``), its bench failed the overflow run at
 one set of OVERFLOW against its clear, at the RTL and on both netlists,
@@ -450,8 +452,7 @@ and its routing has two M6 spacing markers against ``u_tile_1``. B2's
 top (run 140) failed the same overflow run, and with it coverage and
 mutants. These stand in ``signoff/pending``. B3's bench failed the
 locked bench's new pulse case, which did not expect NAN after its CODE3
-row in B3, and passes 16 of 16 runs with its patch corrected. The tops of C0 and B0 to B3 stay open
-until their runs in the release clone end.
+row in B3, and passes 16 of 16 runs with its patch corrected. The tops of B0 to B3 stay open.
 
 The ECOs stay inside their budgets on the new starts. B0's top took 15
 buffers and 1 resize for hold, B1's copied 22 cells, took 15 nets from
@@ -489,9 +490,9 @@ margin (specification, section 16.4).
   found: the write that clears OVERFLOW applied at another edge than
   the bench's calibration of the apply edge gave, or the calibration
   itself changed with the stop's hold after each core reset pulse.
-- B1's ECO routing passed its router's own check but left two M6
+- B0's hold ECO routing passed its router's own check but left two M6
   spacing markers against a tile's layout, which only the sign-off run
-  reads. No repair was tried.
+  reads (runs 139 and 143). No repair was tried.
 
 - In the release 1.0 run, the own checks of B0 stopped at the scan shift,
   which found no chain file in B0's folders. It now reads A0's chain

@@ -277,6 +277,10 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
                         failed
 141    dpc_b3    3      sign-off,      +38.4     0          +8.64     --        0         0     --           closure
                         failed
+142    dpc_c0    3      sign-off,      +66.7     0          +12.03    --        0         0     2,628.4      closure
+                        release 1.5
+143    dpc_b0    3      sign-off,      +168.2    0          +11.02    --        0         2     2,415.4      closure
+                        failed
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -520,3 +524,7 @@ Notes on the rows:
   expect NAN after a CODE3 row in B3, and gatesim, coverage and mutants
   with it. Routing, frozen, equivalence, electrical, slack and its other
   checks passed. The patch now expects NAN there.
+- Runs 142 and 143 run C0's and B0's tops again in the same clone, with
+  at most two top runs at once. C0's passed. B0's failed only routing,
+  on the two M6 spacing markers of run 139, so they come from B0's hold
+  ECO routing, which B1 keeps. The row stands in ``signoff/pending``.

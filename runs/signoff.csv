@@ -36,19 +36,19 @@ dpc_b0,bench_short_row_cycles_mxint4,24
 dpc_b0,bench_short_row_cycles_mxint8,24
 dpc_b0,bench_workload_from_ns,4661
 dpc_b0,bench_workload_to_ns,13805
-dpc_b0,cell_area_um2,2389.41
+dpc_b0,cell_area_um2,2415.44
 dpc_b0,core_area_um2,8202.18
 dpc_b0,die_area_um2,92395.2
-dpc_b0,excepted_endpoints,792
+dpc_b0,excepted_endpoints,806
 dpc_b0,exceptions,24
-dpc_b0,hold_slack_ns,0.010399
+dpc_b0,hold_slack_ns,0.011017
 dpc_b0,max_delays_ns,11.111
 dpc_b0,period_ns,1.111
-dpc_b0,power_mw,361.529
-dpc_b0,setup_slack_ns,0.148157
-dpc_b0,synth_cells,9722
-dpc_b0,timed_endpoints,15537
-dpc_b0,wire_length_um,282132
+dpc_b0,power_mw,361.563
+dpc_b0,setup_slack_ns,0.168157
+dpc_b0,synth_cells,9738
+dpc_b0,timed_endpoints,15554
+dpc_b0,wire_length_um,281223
 dpc_b1,bench_cycles,12461
 dpc_b1,bench_latency_mxint2,6
 dpc_b1,bench_latency_mxint4,7
@@ -136,19 +136,19 @@ dpc_c0,bench_short_row_cycles_mxint4,24
 dpc_c0,bench_short_row_cycles_mxint8,24
 dpc_c0,bench_workload_from_ns,4206
 dpc_c0,bench_workload_to_ns,12436
-dpc_c0,cell_area_um2,2611.03
+dpc_c0,cell_area_um2,2628.39
 dpc_c0,core_area_um2,8202.18
 dpc_c0,die_area_um2,92395.2
-dpc_c0,excepted_endpoints,792
+dpc_c0,excepted_endpoints,806
 dpc_c0,exceptions,24
-dpc_c0,hold_slack_ns,0.00941
+dpc_c0,hold_slack_ns,0.012027
 dpc_c0,max_delays_ns,11
 dpc_c0,period_ns,1
-dpc_c0,power_mw,402.774
-dpc_c0,setup_slack_ns,0.088705
-dpc_c0,synth_cells,9738
-dpc_c0,timed_endpoints,15537
-dpc_c0,wire_length_um,281941
+dpc_c0,power_mw,402.779
+dpc_c0,setup_slack_ns,0.066681
+dpc_c0,synth_cells,9733
+dpc_c0,timed_endpoints,15554
+dpc_c0,wire_length_um,281168
 dpc_tile,bench_cycles,12461
 dpc_tile,bench_latency_mxint2,6
 dpc_tile,bench_latency_mxint4,7

@@ -138,9 +138,9 @@ dpc_b1     parasitics, slack, electrical         pass
   E + 11 as before. B3's bench, which holds the same overflow cases in
   its ``flags`` run, passes. The cause was not found, and B1's and B2's
   bench, gatesim, coverage and mutants stand in ``signoff/pending``.
-- B1's ECO routing left two M6 spacing markers against ``u_tile_1``
-  (run 139), which its router's own check did not report. B2's routing
-  passed. No repair was tried.
+- B0's hold ECO routing left two M6 spacing markers against
+  ``u_tile_1`` (runs 139 and 143), which its router's own check did not
+  report. B1 keeps them, and B2's routing passed. No repair was tried.
 - B3's bench patch did not expect NAN after the new pulse case's CODE3
   row (run 141), and now does. B3's whole run with the corrected patch
   was not made.
