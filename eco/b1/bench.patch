@@ -190,7 +190,7 @@
      error_expected = 32'd0;
  
      // Idle again
-@@ -1339,3 +1347,361 @@
+@@ -1339,3 +1347,365 @@
        random_row(2, 4, 0, 1'b0);
      wait_quiet();
    endtask
@@ -239,16 +239,20 @@
 +  endtask
 +
 +  // Sends a packet into the stop at a ring edge at least 60 ps away from
-+  // every clk edge, and gives the first clk edge after it
++  // every clk edge, and gives the first clk edge after it. The time is
++  // taken into a real first: the simulator gives $realtime times a
++  // constant in whole nanoseconds.
 +  task automatic ring_send_timed(logic [47:0] packet, output int id, output int first_edge);
-+    int period_ps;
-+    int offset_ps;
++    int  period_ps;
++    int  offset_ps;
++    real now_ns;
 +
 +    period_ps = clock_high_ps + clock_low_ps;
 +    forever begin
 +      @(negedge ring_clk);
 +      #(0.001);
-+      offset_ps = ($rtoi($realtime * 1000.0 + 0.5) + 5000 - clock_low_ps) % period_ps;
++      now_ns    = $realtime;
++      offset_ps = ($rtoi(now_ns * 1000.0 + 0.5) + 5000 - clock_low_ps) % period_ps;
 +      if (offset_ps >= 60 && offset_ps <= period_ps - 60)
 +        break;
 +      repeat (100) @(negedge ring_clk);

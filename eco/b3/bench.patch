@@ -241,7 +241,7 @@
      core_reset_pulse();
      ring_read(REGISTER_ERROR, value);
      if (value != 32'd0)
-@@ -1619,7 +1626,9 @@
+@@ -1623,7 +1630,9 @@
      error_settled(32'd0, "largest finite results");
      overflow_pass("NaN from an A scale", 1, 1'b0, CANONICAL_NAN, 8'hFF);
      wait_quiet();
@@ -252,7 +252,7 @@
  
      // Either infinity sets it; a write of one to bit 3 alone clears it
      overflow_pass("positive infinity", 1, 1'b0, 32'h7F80_0000);
-@@ -1705,3 +1714,337 @@
+@@ -1709,3 +1718,337 @@
        fail($sformatf("ERROR reads %08h after a core reset, expected 0", data));
      error_settled(32'd0, "after a core reset");
    endtask
