@@ -58,7 +58,7 @@ eco_parasitics = $(BUILD)/signoff/$($(1)_A0)/parasitics
 define eco_rule
 $(BUILD)/$(1)/finish.odb: $(BUILD)/$($(1)_A0)/finish.odb $($(1)_SDC_MODES) FORCE
 	eco/same_layout.py $(BUILD)/signoff/$($(1)_A0)/report.json $(BUILD)/$($(1)_A0)/finish.def
-	$$(call keyed,$(BUILD)/$(1)/finish.key,$(BUILD)/$($(1)_A0)/finish.key eco/eco.tcl eco/$($(1)_BLOCK).tcl \
+	$$(call keyed,$(BUILD)/$(1)/finish.key,$(BUILD)/$($(1)_A0)/finish.key eco/eco.tcl eco/abstract.tcl eco/$($(1)_BLOCK).tcl \
 	  $(sort $(wildcard flow/lib/*.tcl)) flow/$($(1)_BLOCK)/setup.tcl $($(1)_SDC_MODES) $($(1)_LEF) $($(1)_LIB) \
 	  $(call eco_parasitics,$(1))/SS.spef $(call eco_parasitics,$(1))/FF.spef tools/tools.mk tools/eco.mk tools/hooks.tcl,\
 	  $($(1)_TOP) $($(1)_MACROS) $$(LAYOUT_VERSION),\

@@ -5,6 +5,7 @@
 source flow/lib/flow.tcl
 source flow/$flow_block/setup.tcl
 source eco/$flow_block.tcl
+source eco/abstract.tcl
 
 # The routed A0 database, timed with the B0 constraints and with the
 # parasitics that A0's sign-off run extracted from the same layout
@@ -145,6 +146,40 @@ foreach inst $changed {
         dict set rerouted [$net getName] $net
     }
 }
+
+# ----------------------------------------------------------------------
+# Abstracts newer than the database
+# ----------------------------------------------------------------------
+
+# The database holds the abstracts that A0 was routed against, and the
+# level is judged against the abstracts named in FLOW_LEF, which differ
+# where a macro's own ECO rerouted its wires (the B0 tile under the top).
+# Each routing obstruction of such an abstract that the database's
+# master lacks goes into the block, over every instance of the master,
+# as an obstruction for this routing. It is grown by the spacing that
+# the layer asks from a shape of its width, less the layer's minimum
+# spacing, since the router keeps the minimum spacing from it. Every net
+# with a wire or via on that layer closer than that spacing to the
+# obstruction is routed again. The obstructions are taken out before the
+# database is written.
+
+set newer_obstructions {}
+set grown [newer_obstructions]
+if {[llength $grown]} {
+    set near [nets_near $grown]
+    dict for {name net} $near {
+        if {[$net getSigType] eq "CLOCK"} {
+            fail "clock net $name comes within a spacing of a newer macro obstruction"
+        }
+        puts "eco.abstract: net $name routed again, near a newer macro obstruction"
+        dict set rerouted $name $net
+    }
+    foreach item $grown {
+        lassign $item layer spacing x1 y1 x2 y2 gx1 gy1 gx2 gy2
+        lappend newer_obstructions [odb::dbObstruction_create $block $layer $gx1 $gy1 $gx2 $gy2]
+    }
+    puts [format "eco.abstract: %d obstructions placed, %d nets near them" [llength $grown] [dict size $near]]
+}
 dict for {name net} $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -186,6 +221,9 @@ detailed_route \
     -output_drc      $flow_reports/eco.drc.rpt \
     -droute_end_iter 64
 set antennas [check_antennas -report_file $flow_reports/eco.antenna.rpt]
+foreach obstruction $newer_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # ----------------------------------------------------------------------
 # Fill and checks
