@@ -15,10 +15,13 @@ ring stop's hold on the core reset into every revision, which changes
 every top and no tile: the tile manifests equal release 1.4's line by
 line.
 
-The files were written by the development build of the commit that
-added them, before the release run, because B3's metal change is mapped
-onto B2's routed top and its build holds the rebuilt B2 top to
-``b2_dpc.txt`` before anything is mapped. The release run rebuilds every
+The files were written before the release run, because B3's metal
+change is mapped onto B2's routed top and its build holds the rebuilt B2
+top to ``b2_dpc.txt`` before anything is mapped. The A0, C0 and tile
+files come from the development build of the ring stop's fix. The B0,
+B1, B2 and B3 top files were written again by a build of commit aaa44fe,
+whose B0 top ECO reroutes three nets against the B0 tile's abstract;
+that build's A0, C0 and tile manifests equalled the files here. The release run rebuilds every
 level from an empty build folder, and ``make handoff-unchanged`` then
 compares each manifest it wrote with these, and each tile's also with
 release 1.4's. The run records in ``runs/runs.rst`` give the outcome.
