@@ -48,7 +48,7 @@ dpc_b0,power_mw,361.563
 dpc_b0,setup_slack_ns,0.168157
 dpc_b0,synth_cells,9738
 dpc_b0,timed_endpoints,15554
-dpc_b0,wire_length_um,281223
+dpc_b0,wire_length_um,281229
 dpc_b1,bench_cycles,12461
 dpc_b1,bench_latency_mxint2,6
 dpc_b1,bench_latency_mxint4,7
@@ -66,14 +66,14 @@ dpc_b1,core_area_um2,8202.18
 dpc_b1,die_area_um2,92395.2
 dpc_b1,excepted_endpoints,818
 dpc_b1,exceptions,24
-dpc_b1,hold_slack_ns,0.011042
+dpc_b1,hold_slack_ns,0.011044
 dpc_b1,max_delays_ns,11.111
 dpc_b1,period_ns,1.111
 dpc_b1,power_mw,361.571
-dpc_b1,setup_slack_ns,0.044878
+dpc_b1,setup_slack_ns,0.042221
 dpc_b1,synth_cells,9766
 dpc_b1,timed_endpoints,15566
-dpc_b1,wire_length_um,283078
+dpc_b1,wire_length_um,283077
 dpc_b2,bench_cycles,12461
 dpc_b2,bench_latency_mxint2,6
 dpc_b2,bench_latency_mxint4,7
@@ -94,11 +94,11 @@ dpc_b2,exceptions,24
 dpc_b2,hold_slack_ns,0.009169
 dpc_b2,max_delays_ns,11.111
 dpc_b2,period_ns,1.111
-dpc_b2,power_mw,362.003
-dpc_b2,setup_slack_ns,0.041406
+dpc_b2,power_mw,362.002
+dpc_b2,setup_slack_ns,0.04038
 dpc_b2,synth_cells,9766
 dpc_b2,timed_endpoints,15620
-dpc_b2,wire_length_um,284345
+dpc_b2,wire_length_um,284309
 dpc_b3,bench_cycles,12461
 dpc_b3,bench_latency_mxint2,6
 dpc_b3,bench_latency_mxint4,7
@@ -116,14 +116,14 @@ dpc_b3,core_area_um2,8202.18
 dpc_b3,die_area_um2,92395.2
 dpc_b3,excepted_endpoints,830
 dpc_b3,exceptions,24
-dpc_b3,hold_slack_ns,0.008641
+dpc_b3,hold_slack_ns,0.008627
 dpc_b3,max_delays_ns,11.111
 dpc_b3,period_ns,1.111
-dpc_b3,power_mw,362.004
-dpc_b3,setup_slack_ns,0.038377
+dpc_b3,power_mw,362.003
+dpc_b3,setup_slack_ns,0.036898
 dpc_b3,synth_cells,9761
 dpc_b3,timed_endpoints,15626
-dpc_b3,wire_length_um,284595
+dpc_b3,wire_length_um,284563
 dpc_c0,bench_cycles,12471
 dpc_c0,bench_latency_mxint2,6
 dpc_c0,bench_latency_mxint4,7
