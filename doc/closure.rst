@@ -12,30 +12,42 @@ Closure note, A0, B0, C0, B1, B2 and B3
 
 The three revisions of the cluster, its 1.0 GHz grade, the B1 top, the
 B2 base with spare cells and the B3 top, made on that base in metal
-alone, were signed off in releases 1.0 to 1.4. Release 1.5 changes
-every top, and section 10 gives which of its sign-off runs have ended. Table 1 gives the verdict of each sign-off
+alone, were signed off in releases 1.0 to 1.4, and again in release
+1.5, which changes every top (section 10). Table 1 gives the verdict of each sign-off
 configuration in the release runs, each ``make signoff`` from a
 fresh clone with an empty build folder followed by ``signoff run
 --release``: release 1.0 from commit dccdfef, release 1.1 from commit
 244e159, which added C0, release 1.2 from commit 0131975, which added
-B1, release 1.3 from commit 61a7c4c, which added B2, and release 1.4
-from commit fad28cb, which added B3. Each later release ran the earlier
-configurations again.
+B1, release 1.3 from commit 61a7c4c, which added B2, release 1.4 from
+commit fad28cb, which added B3, and release 1.5 from commit 7fbe68e,
+which mends the ring stop at a core reset. Each later release ran the
+earlier configurations again.
 
-==============  ==================  ==============  ==============  ==============  ==============  ==============  ==============
-Revision        Level               Verdict         Runs, 1.0       Runs, 1.1       Runs, 1.2       Runs, 1.3       Runs, 1.4
-==============  ==================  ==============  ==============  ==============  ==============  ==============  ==============
-A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57              72              103             117
-A0              ``dpc``             SIGNOFF PASS    35, 39          58              73              104             118
-B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61              76              107             121
-B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62              77              108             122
-C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63          74              105             119
-C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64          75              106             120
-B1              ``dpc_b1``          SIGNOFF PASS    --              --              78, 79          109             123
-B2              ``dpc_tile_b2``     SIGNOFF PASS    --              --              --              110, 112        124
-B2              ``dpc_b2``          SIGNOFF PASS    --              --              --              111, 113        125
-B3              ``dpc_b3``          SIGNOFF PASS    --              --              --              --              116, 127, 128
-==============  ==================  ==============  ==============  ==============  ==============  ==============  ==============
+==============  ==================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Revision        Level               Verdict         Runs, 1.0       Runs, 1.1       Runs, 1.2       Runs, 1.3       Runs, 1.4       Runs, 1.5
+==============  ==================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+A0              ``dpc_tile``        SIGNOFF PASS    34, 38          57              72              103             117             158
+A0              ``dpc``             SIGNOFF PASS    35, 39          58              73              104             118             159
+B0              ``dpc_tile_b0``     SIGNOFF PASS    36, 40          61              76              107             121             162
+B0              ``dpc_b0``          SIGNOFF PASS    37, 41          62              77              108             122             163
+C0              ``dpc_tile_c0``     SIGNOFF PASS    --              59, 63          74              105             119             160
+C0              ``dpc_c0``          SIGNOFF PASS    --              60, 64          75              106             120             161
+B1              ``dpc_b1``          SIGNOFF PASS    --              --              78, 79          109             123             164
+B2              ``dpc_tile_b2``     SIGNOFF PASS    --              --              --              110, 112        124             165
+B2              ``dpc_b2``          SIGNOFF PASS    --              --              --              111, 113        125             166
+B3              ``dpc_b3``          SIGNOFF PASS    --              --              --              --              116, 127, 128   167, 168
+==============  ==================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+
+In release 1.5, ``make signoff`` ran whole in a fresh clone of commit
+7fbe68e with an empty build folder (runs 158 to 167, 164 minutes). All
+ten configurations passed, and the hand-off manifests of every revision
+equal those committed for release 1.5, which the same commit's build
+wrote before the run; every tile's also equals release 1.4's. Of the own
+checks, B3's failed two steps on expectation files that did not list
+the locked bench's new pulse run on B3's RTL and on B2; commit abd40ed
+lists it and B3's own checks then passed in the same clone. ``signoff
+run --release`` passed on ``dpc_b3`` (run 168). Section 10 gives the
+earlier release runs of the fix, which found two faults.
 
 In release 1.4, ``make signoff`` ran whole in a fresh clone of commit
 c775d62 (runs 117 to 126). Its A0 to B2 configurations passed with the
@@ -426,33 +438,41 @@ B2. Table 10 gives each top's figures in release 1.4 and in release 1.5.
 =========  ==========================  =======================  ==========================  ========================
 Top        Setup at SS, 1.4 and 1.5    Hold at FF, 1.4 and 1.5  Worst transition, 1.4, 1.5  Run of the 1.5 figures
 =========  ==========================  =======================  ==========================  ========================
-A0         +148.2 ps, +168.2 ps        +11.4 ps, +10.87 ps      89.5 ps, 83.8 ps            133, release run
-B0         +148.2 ps, +168.2 ps        +10.4 ps, +11.02 ps      84.2 ps, 83.8 ps            quick run
-C0         +88.7 ps, +66.7 ps          +9.4 ps, +12.03 ps       80.5 ps, 68.6 ps            development run
-B1         +106.2 ps, +44.9 ps         +10.65 ps, +11.04 ps     87.4 ps, 87.9 ps            quick run
-B2         +108.9 ps, +41.4 ps         +11.05 ps, +9.17 ps      88.1 ps, 88.0 ps            quick run 130
-B3         +104.9 ps, +38.4 ps         +11.05 ps, +8.64 ps      88.1 ps, 88.0 ps            quick run 131
+A0         +148.2 ps, +168.2 ps        +11.4 ps, +10.87 ps      89.5 ps, 83.8 ps            159
+B0         +148.2 ps, +168.2 ps        +10.4 ps, +11.02 ps      84.2 ps, 83.8 ps            163
+C0         +88.7 ps, +66.7 ps          +9.4 ps, +12.03 ps       80.5 ps, 68.6 ps            161
+B1         +106.2 ps, +42.2 ps         +10.65 ps, +11.04 ps     87.4 ps, 85.8 ps            164
+B2         +108.9 ps, +40.4 ps         +11.05 ps, +9.17 ps      88.1 ps, 86.5 ps            166
+B3         +104.9 ps, +36.9 ps         +11.05 ps, +8.63 ps      88.1 ps, 89.4 ps            167
 =========  ==========================  =======================  ==========================  ========================
 
 Hold counts the uncertainty of each revision (5 ps for A0, 10 ps for the
 others), so every figure above 0 ps meets it. B1's top lost about 60 ps
 of setup against release 1.4 on the path into ERROR[3], whose copied
-cells the ECO placed on the new start, and B2 and B3 follow it. The
-development runs read the layouts that the release clone built, which
-match them by the committed manifests.
+cells the ECO placed on the new start, and B2 and B3 follow it. B3's
+worst transition, 89.4 ps at the ERROR write select that B3 taps
+(specification, section 16.4), is 0.6 ps under its limit.
 
-At this commit the release run has passed A0's tile and top, the tiles
-of C0, B0 and B2 and C0's top (runs 132 to 136 and 142). B0's top (run
-143) failed only routing, on two M6 spacing markers between a tile and
-one net that its hold ECO routed. B1's top failed (run 139):
-its frozen exception named the removed gate by its release 1.4 name
-(``_16505_``, now ``_16531_``), its bench failed the overflow run at
-one set of OVERFLOW against its clear, at the RTL and on both netlists,
-and its routing has two M6 spacing markers against ``u_tile_1``. B2's
-top (run 140) failed the same overflow run, and with it coverage and
-mutants. These stand in ``signoff/pending``. B3's bench failed the
-locked bench's new pulse case, which did not expect NAN after its CODE3
-row in B3, and passes 16 of 16 runs with its patch corrected. The tops of B0 to B3 stay open.
+The first release run (runs 132 to 143, commit c174b09) passed A0's
+tile and top, the tiles of C0, B0 and B2 and C0's top, and found two
+faults. B1's bench failed its overflow run at one set of OVERFLOW
+against its clear, on B1's and B2's tops (runs 139 and 140): the bench
+took the phase of a timed ring packet from ``$realtime`` times a
+constant, which the simulator evaluates in whole nanoseconds, so one
+packet went in at a ring edge that fell on a clk edge, where the write
+applied one edge late. And B0's top failed routing on two M6 spacing
+markers against ``u_tile_1`` (runs 139 and 143): its ECO had opened
+A0's database, whose tile master is A0's abstract, and one of A0's
+wires stood 32 nm from an obstruction that only the B0 tile's abstract
+has, 0.8 um high, where the layer asks 72 nm. The bench now reads the
+time into a real first, and B0's top ECO routes against the B0
+abstract's new obstructions and reroutes the three nets near them (run
+record "Ring stop held from the fall of rst_n", section 5). A second
+release run of commit 9760bac (runs 144 to 148) was stopped after its
+third stage to take both mends, and the release run of 7fbe68e then
+passed every configuration. B1's frozen exception names the gate that
+B1 removes by its name on the rebuilt B0 (``_16531_``), and B3's bench
+patch expects NAN after the new pulse case's CODE3 row.
 
 The ECOs stay inside their budgets on the new starts. B0's top took 15
 buffers and 1 resize for hold, B1's copied 22 cells, took 15 nets from
@@ -467,32 +487,46 @@ margin (specification, section 16.4).
 11 What failed or went unchecked
 ================================
 
-- Release 1.5's ``make signoff`` ran whole in a fresh clone of commit
-  c174b09 through its third stage (A0's and C0's levels, B0's tile, the
-  own checks of A0 and C0, and the B0 to B3 builds). Its later stages
-  would have run past the time the machine had left, so their steps run
-  by hand in the same clone, with the same targets and flags. Two of
-  them, C0's and B0's top runs (137 and 138), were killed by the
+- Release 1.5's first ``make signoff`` ran whole in a fresh clone of
+  commit c174b09 through its third stage (A0's and C0's levels, B0's
+  tile, the own checks of A0 and C0, and the B0 to B3 builds). Its later
+  stages ran by hand in the same clone, with the same targets and flags.
+  Two of them, C0's and B0's top runs (137 and 138), were killed by the
   machine's memory limit with three top runs and a tile run side by
-  side, and run again with at most two top runs at once.
+  side, and run again with at most two top runs at once. The release
+  run of 7fbe68e then ran whole.
+- The release run of 7fbe68e failed two steps of B3's own checks,
+  because their expectation files had not been brought to the locked
+  bench's new pulse run, which neither the development runs nor the
+  first release run had reached. They passed at abd40ed, whose only
+  change is those files, on the same clone's bench logs.
 - On the rebuilt B2, a spare flop 33 um from its chain neighbour put
   that neighbour's scan-enable leaf over 90 ps (91.1 ps), and the spare
   check found one cell 25.1 um from the nearest inverter spare. Both
   rules of the spare ECO changed (run record, section 3).
-- The tapped-net table reads 91.3 ps on B3's ERROR write select, where
-  the sign-off run's timer reads 87.8 ps on every pin of that net. The
-  cause of the difference was not traced.
+- The tapped-net table of B3 (specification, section 16.4) reads the
+  extraction that the router's tool writes, and gives 92.5 ps on B3's
+  ERROR write select, where the sign-off command's own extraction gives
+  89.4 ps, 0.6 ps under the limit. The table's script on the command's
+  extraction reads the same 89.4 ps, so the difference is the
+  extraction's.
 - The ring stop's stretch has one ring edge of margin that no test
   shows: a stop with one edge less also passes the unit bench.
-- B1's bench and B3's were not run on the new RTL before the release
-  run, only the locked bench and the unit bench were, so the failure of
-  B1's overflow run was first seen in run 139. Its cause is not yet
-  found: the write that clears OVERFLOW applied at another edge than
-  the bench's calibration of the apply edge gave, or the calibration
-  itself changed with the stop's hold after each core reset pulse.
-- B0's hold ECO routing passed its router's own check but left two M6
-  spacing markers against a tile's layout, which only the sign-off run
-  reads (runs 139 and 143). No repair was tried.
+- B1's bench and B3's were not run on the new RTL before the first
+  release run, only the locked bench and the unit bench were, so the
+  failure of B1's overflow run was first seen in run 139. Its cause was
+  B1's guard on the phase of a timed ring packet, which had read whole
+  nanoseconds since B1 and held only by the timing of the earlier
+  benches (run record, section 5).
+- B0's top ECO routed against A0's tile abstract from release 1.0 on,
+  and B1's, B2's and B3's ECOs still route against the abstract that
+  their start's database holds. Each release's sign-off routing check,
+  which reads each revision's own tile abstract, is what found the two
+  markers of B0 in release 1.5; B1's to B3's pass on this layout.
+- Run once from a random start state, the ring stop unit bench counts
+  the stop's output valid at the first ring edge, before its
+  synchronous reset has cleared that flop, as a packet forwarded during
+  reset. The project runs the bench from a zero start.
 
 - In the release 1.0 run, the own checks of B0 stopped at the scan shift,
   which found no chain file in B0's folders. It now reads A0's chain

@@ -499,23 +499,23 @@ t28      tile   reach              27.8    85.1    nand2 1, nor2 1, inv 1, aoi22
                                                    oai22 1, xnor2 1, buf 1, gflop 1
 t29      tile   reach              103.8   17.6    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       column 1    0
                                                    oai22 1, xnor2 1, buf 1, gflop 1
-s00      top    result port        170.2   97.3    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s00      top    result port        170.4   97.3    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s01      top    result port        186.9   97.0    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s01      top    result port        186.8   97.2    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s02      top    result port        219.8   96.6    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s02      top    result port        219.7   96.5    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s03      top    result port        233.9   96.2    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s03      top    result port        233.9   96.1    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s04      top    result port        238.6   96.6    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
+s04      top    result port        238.7   96.5    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
 s05      top    result port        243.1   97.1    nand2 3, nor2 3, inv 1, aoi22 1,  ``clk``       none        0
                 register                           oai22 1, xnor2 1, buf 8, flop 1
-s06      top    register block     140.5   98.9    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s06      top    register block     140.4   99.0    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                 west                               oai22 1, xnor2 1, buf 1, flop 1
-s07      top    register block     151.6   98.2    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
+s07      top    register block     151.4   98.4    nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                 east                               oai22 1, xnor2 1, buf 1, flop 1
-s08      top    ring stop          133.6   97.7    nand2 1, nor2 1, inv 1, aoi22 1,  ``ring_clk``  none        0
+s08      top    ring stop          133.7   97.7    nand2 1, nor2 1, inv 1, aoi22 1,  ``ring_clk``  none        0
                                                    oai22 1, xnor2 1, buf 1, flop 2
 s09      top    strip              12.0    103.0   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
@@ -527,7 +527,7 @@ s12      top    strip              86.7    102.1   nand2 1, nor2 1, inv 1, aoi22
                                                    oai22 1, xnor2 1, buf 1, flop 1
 s13      top    strip              111.7   102.3   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        2
                                                    oai22 1, xnor2 1, buf 1, flop 1
-s14      top    strip              137.3   102.7   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
+s14      top    strip              137.5   102.8   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        1
                                                    oai22 1, xnor2 1, buf 1, flop 1
 s15      top    strip              170.0   101.9   nand2 1, nor2 1, inv 1, aoi22 1,  ``clk``       none        0
                                                    oai22 1, xnor2 1, buf 1, flop 1
@@ -559,7 +559,7 @@ later base: a larger mix in the spine needs a new area budget, or fewer
 clusters elsewhere.
 
 Both tables were printed by ``python3 eco/b2/tables.py`` from the B2
-build of commit c174b09. It reads the spare report and chain file of
+build of commit 7fbe68e. It reads the spare report and chain file of
 each level, the chain files of the starts, and the spare instances and
 clock nets of each level's final DEF.
 

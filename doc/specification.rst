@@ -2148,10 +2148,10 @@ the layout that release 1.5 ships):
 ===================================  ==========================  ==========  ========
 Path end                             Worst start                 Setup, SS   Hold, FF
 ===================================  ==========================  ==========  ========
-ERROR[4], ``spare_s06_flop_1``       ``res_ready``               +60.0 ps    +75.7 ps
-refresh copy, ``spare_s07_flop_1``   core reset synchronizer     +303.9 ps   +53.1 ps
-mirror bit, ``spare_s08_flop_1``     refresh copy (crossing)     +872.4 ps   +47.4 ps
-answer bit 4,                        ``packet[38]``              +9.11 ns    +73.8 ps
+ERROR[4], ``spare_s06_flop_1``       ``res_ready``               +62.8 ps    +72.6 ps
+refresh copy, ``spare_s07_flop_1``   core reset synchronizer     +301.9 ps   +52.6 ps
+mirror bit, ``spare_s08_flop_1``     refresh copy (crossing)     +871.3 ps   +48.9 ps
+answer bit 4,                        ``packet[38]``              +9.11 ns    +74.3 ps
 ``ring_out_data[4]``
 ===================================  ==========================  ==========  ========
 
@@ -2178,37 +2178,40 @@ the run record of the ECO.
 =========================  ====================================  ======  =====  ========  =====  =====
 Net                        Content                               B2 fF   B2 ps  Bound fF  B3 fF  B3 ps
 =========================  ====================================  ======  =====  ========  =====  =====
-``net7922``                fraction bits 7:0 zero, copy          0.36    57.0   28.25     1.00   61.2
-``net7923``                fraction bits 15:8 zero, copy         0.40    64.2   17.00     0.90   69.2
-``net7925``                bits 22:16 zero, bit 23 one, copy     0.34    69.9   27.75     0.85   74.9
-``net7924``                exponent 30:24 ones, output valid     0.33    61.1   11.50     0.84   72.0
-``net3241``                ``res_data[23]``, copy                1.91    49.1   40.00     2.42   52.1
-``net7887``                ``res_ready``, copy                   0.28    50.9   28.00     0.94   55.9
-``net7920``                port reset, copy                      0.34    45.5   28.25     0.71   48.0
+``net7922``                fraction bits 7:0 zero, copy          0.36    56.9   28.25     1.00   60.7
+``net7923``                fraction bits 15:8 zero, copy         0.40    65.7   17.00     0.90   70.7
+``net7925``                bits 22:16 zero, bit 23 one, copy     0.34    66.3   27.75     0.85   71.4
+``net7924``                exponent 30:24 ones, output valid     0.33    61.5   11.50     0.84   71.7
+``net3241``                ``res_data[23]``, copy                1.91    47.5   40.00     2.42   50.2
+``net7887``                ``res_ready``, copy                   0.28    51.2   28.00     0.94   56.1
+``net7920``                port reset, copy                      0.34    46.8   28.25     0.71   48.9
 ``net5972``                core reset, copy                      4.27    48.4   21.50     4.94   51.7
-``_10055_``                ERROR write applied                   1.58    73.5   3.50      2.22   91.3
-``_10074_``                ``write_fields[4]``                   0.95    30.1   4.75      1.46   60.8
-``_09999_``                ``mirror_take``                       2.90    56.6   7.00      3.32   81.6
-``_10000_``                ``mirror_take`` inverted              2.10    57.5   8.75      2.49   64.9
-``_09948_``                ``mirror_copy``                       3.32    57.4   11.00     4.16   64.5
-``_09844_``                packet addressed to this stop         2.40    45.0   8.25      2.91   61.0
+``_10055_``                ERROR write applied                   1.58    73.0   3.50      2.22   92.5
+``_10074_``                ``write_fields[4]``                   0.95    30.1   4.75      1.46   64.1
+``_09999_``                ``mirror_take``                       2.90    56.8   7.00      3.32   80.8
+``_10000_``                ``mirror_take`` inverted              2.10    55.8   8.75      2.49   63.4
+``_09948_``                ``mirror_copy``                       3.32    56.7   11.00     4.16   64.3
+``_09844_``                packet addressed to this stop         2.40    43.7   8.25      2.91   59.5
 ``_09858_``                not a read of ERROR                   0.42    23.0   5.25      0.95   53.7
-``_09881_``                answer bit 4 as B2 computes it        0.41    49.4   5.25      0.42   58.6
+``_09881_``                answer bit 4 as B2 computes it        0.41    49.4   5.25      0.42   57.7
 ``spare_s06_flop_1_scan``  ERROR[4] inverted, scan link          0.42    39.7   4.50      0.79   50.2
-``spare_s07_flop_1_scan``  refresh copy inverted, scan link      0.42    37.6   4.50      0.79   44.6
-``spare_s08_flop_1_scan``  mirror bit inverted, scan link        0.42    51.9   4.50      1.42   79.8
+``spare_s07_flop_1_scan``  refresh copy inverted, scan link      0.42    38.0   4.50      0.79   45.2
+``spare_s08_flop_1_scan``  mirror bit inverted, scan link        0.42    53.6   4.50      1.42   81.7
 =========================  ====================================  ======  =====  ========  =====  =====
 
 The load columns hold the pins' capacitance, and the wire's shows in
 the transition. The bound is the wire load, in steps of 0.25 fF, that
 could be added to the B2 net before its worst transition passes 90 ps.
 No net of the port register's flops is tapped. ``make b3-tapped`` writes
-the table from both routed levels. One net passes 90 ps in this table:
-the ERROR write select ``_10055_``, an AND3x1 with no buffered copy in
-this B2, reads 91.3 ps, since the tap adds more than its 3.5 fF bound.
-The sign-off run's timer reads 87.8 ps on every pin of that net, and its
-electrical check passes B3. The two timers read the same extraction, and
-the cause of the 3.5 ps between them was not traced.
+the table from both routed levels, on the extraction that the router's
+tool writes with each level. One net passes 90 ps in this table: the
+ERROR write select ``_10055_``, an AND3x1 with no buffered copy in this
+B2, reads 92.5 ps, since the tap adds more than its 3.5 fF bound. The
+sign-off command extracts the layout afresh, and on its extraction the
+same script reads 89.4 ps on that net, the worst transition of B3's
+electrical check, which passes with 0.6 ps to the limit. On the
+command's extraction the tapped nets of B3 read up to 5.5 ps less than
+in the table, and ``net7887`` 2.4 ps more.
 
 16.5 Verification
 -----------------

@@ -281,6 +281,50 @@ Run    Level     COLS   Stage reached  WNS (ps)  TNS (ps)   Hold      Loop      
                         release 1.5
 143    dpc_b0    3      sign-off,      +168.2    0          +11.02    --        0         2     2,415.4      closure
                         failed
+144    dpc_tile  3      sign-off,      +171.8    0          +7.5      --        0         0     3,538.2      closure
+                        stopped run
+145    dpc       3      sign-off,      +168.2    0          +10.87    --        0         0     2,414.3      closure
+                        stopped run
+146    dpc_tile  3      sign-off,      +50.4     0          +6.1      --        0         0     3,624.3      closure
+       _c0              stopped run
+147    dpc_c0    3      sign-off,      +66.7     0          +12.03    --        0         0     2,628.4      closure
+                        stopped run
+148    dpc_tile  3      sign-off,      +171.8    0          +9.95     --        0         0     3,550.9      closure
+       _b0              stopped run
+149    dpc_b1    3      bench          --        --         --        --        --        --    --           ring-stop-reset
+150    dpc_b1    3      bench          --        --         --        --        --        --    --           ring-stop-reset
+151    dpc_b3    3      bench          --        --         --        --        --        --    --           ring-stop-reset
+152    dpc_b0    3      routing        --        --         --        --        --        2     --           ring-stop-reset
+153    dpc_b0    3      routing        --        --         --        --        --        0     --           ring-stop-reset
+154    dpc_b0    3      routing        --        --         --        --        --        0     --           ring-stop-reset
+155    dpc_b1    3      routing,       --        --         --        --        --        0     --           ring-stop-reset
+                        frozen
+156    dpc_b2    3      routing,       --        --         --        --        --        0     --           ring-stop-reset
+                        frozen
+157    dpc_b3    3      routing,       --        --         --        --        --        0     --           ring-stop-reset
+                        frozen,
+                        equiv, rtl
+158    dpc_tile  3      sign-off,      +171.8    0          +7.5      --        0         0     3,538.2      closure
+                        release 1.5
+159    dpc       3      sign-off,      +168.2    0          +10.87    --        0         0     2,414.3      closure
+                        release 1.5
+160    dpc_tile  3      sign-off,      +50.4     0          +6.1      --        0         0     3,624.3      closure
+       _c0              release 1.5
+161    dpc_c0    3      sign-off,      +66.7     0          +12.03    --        0         0     2,628.4      closure
+                        release 1.5
+162    dpc_tile  3      sign-off,      +171.8    0          +9.95     --        0         0     3,550.9      closure
+       _b0              release 1.5
+163    dpc_b0    3      sign-off,      +168.2    0          +11.02    --        0         0     2,415.4      closure
+                        release 1.5
+164    dpc_b1    3      sign-off,      +42.2     0          +11.04    --        0         0     2,422.2      closure
+                        release 1.5
+165    dpc_tile  3      sign-off,      +171.2    0          +9.29     --        0         0     3,587.2      closure
+       _b2              release 1.5
+166    dpc_b2    3      sign-off,      +40.4     0          +9.17     --        0         0     2,457.8      closure
+                        release 1.5
+167    dpc_b3    3      sign-off,      +36.9     0          +8.63     --        0         0     2,457.8      closure
+                        release 1.5
+168    dpc_b3    3      --release      +36.9     0          +8.63     --        0         0     2,457.8      closure
 =====  ========  =====  =============  ========  =========  ========  ========  ========  ====  ===========  ====================
 
 Notes on the rows:
@@ -528,3 +572,29 @@ Notes on the rows:
   at most two top runs at once. C0's passed. B0's failed only routing,
   on the two M6 spacing markers of run 139, so they come from B0's hold
   ECO routing, which B1 keeps. The row stands in ``signoff/pending``.
+- Runs 144 to 148 are a second release run, ``make signoff`` with
+  ``--record`` in a fresh clone of commit 9760bac, stopped after its
+  third stage to take the two mends below. Its A0, C0 and B0 tile and
+  A0 and C0 top runs passed with the figures of runs 132 to 136 and 142.
+- Runs 149 to 151 run the bench alone (``--only bench``) in the
+  development build. Run 149 gave B1's overflow failure of run 139 on
+  commit 9760bac; runs 150 and 151 passed B1's bench (15 runs) and B3's
+  (16 runs) after B1's bench took the time into a real before scaling it
+  (commit 8e17785). The run record "Ring stop held from the fall of
+  rst_n", section 5, gives the cause.
+- Runs 152 and 153 run the routing check alone on the B0 top: run 152 on
+  the stopped release run's build, with the two M6 markers of run 143,
+  and run 153 on a development ECO of the B0 top that routes against the
+  B0 tile's abstract, with none.
+- Runs 154 to 157 run the routing check on the tops of B0 to B3 of a
+  build of commit aaa44fe, with ``frozen`` on B1 to B3 and ``equiv`` and
+  ``rtl`` on B3, before the release run. Each check passed.
+- Runs 158 to 167 are release 1.5's release run, ``make signoff`` with
+  ``--record`` run whole in a fresh clone of commit 7fbe68e with an
+  empty build folder (164 minutes). Every configuration passed. The
+  same run's own checks of B3 failed two steps on expectation files that
+  did not list the new pulse run, and passed in the same clone at commit
+  abd40ed, which lists it.
+- Run 168 is ``signoff run signoff/dpc_b3.toml --release`` in the same
+  clone, at commit af5e82a, whose run record figures are those of the
+  release run.

@@ -119,28 +119,110 @@ dpc_b1     parasitics, slack, electrical         pass
 4 Open or unchecked
 ===================
 
-- The tapped-net table (specification, section 16.4) reads 91.3 ps on
-  ``_10055_``, the ERROR write select, which has no buffered copy in
-  this B2, where the sign-off run's timer reads 87.8 ps on every pin of
-  the net. The cause of the difference was not traced.
+- The tapped-net table (specification, section 16.4) reads the
+  extraction that the router's tool writes with the level, and gives
+  92.5 ps on ``_10055_``, the ERROR write select, in the release run's
+  B3. The sign-off command extracts afresh and reads 89.4 ps there. The
+  table's script read on the command's SS extraction gives the same
+  89.4 ps, and 0 to 5.5 ps less than the table on the other tapped nets
+  but ``net7887`` (2.4 ps more), so the difference is the extraction's.
 - The margin of one ring edge in the stretch is not shown by any test.
 - The unit bench's new cases start with an empty write buffer, so a
   write acknowledged just before the fall (interface, case 24) is
   covered only by the bench's random rounds.
 - Run once from a random start state (``+verilator+rand+reset+2``), the
   ring stop unit bench fails in its oldest case ("packet forwarded
-  during reset" at 69 ns, and a count of packets in and out that
-  differs). The project runs it from a zero start, and the cause was not
-  traced.
-- B1's bench fails its overflow run on the new RTL (run 139): the set of
-  OVERFLOW against its clear at offset 0 reads ERROR 0 where 8 is
-  expected, although the calibration finds the clear's apply edge at
-  E + 11 as before. B3's bench, which holds the same overflow cases in
-  its ``flags`` run, passes. The cause was not found, and B1's and B2's
-  bench, gatesim, coverage and mutants stand in ``signoff/pending``.
-- B0's hold ECO routing left two M6 spacing markers against
-  ``u_tile_1`` (runs 139 and 143), which its router's own check did not
-  report. B1 keeps them, and B2's routing passed. No repair was tried.
-- B3's bench patch did not expect NAN after the new pulse case's CODE3
-  row (run 141), and now does. B3's whole run with the corrected patch
-  was not made.
+  during reset" at 69 ns, and one packet more out than in). The stop's
+  ``ring_out_valid`` has a synchronous reset, so until the first ring
+  edge of the reset it holds its start value, and the bench's monitor
+  counts it at that edge. The next stop on the ring is held by the same
+  ring reset at that edge. The project runs the bench from a zero
+  start.
+- B1's and B3's ECOs route on the database of the revision below them,
+  whose tile master is still A0's abstract, while sign-off judges B1
+  against the B0 tile's abstract and B2 and B3 against the B2 tile's.
+  Their routing checks pass on these layouts, but only B0's top ECO
+  routes against the newer abstract (section 5).
+
+5 Two failures of the first release runs
+========================================
+
+The first release runs of the fix (runs 132 to 143, commit c174b09)
+failed on two causes that the development runs had not met. Both are
+mended, and the second release run (section 6) builds the mended
+commit.
+
+B1's bench failed its overflow run (runs 139 and 140): the set of
+OVERFLOW against its clear at offset 0 read ERROR 0 where 8 was
+expected. A copy of the bench that printed each clk edge showed the
+result taken at the calibrated apply edge E + 11 and the clear applied
+at E + 12. The packet had gone out at the ring edge at 9887.345 ns,
+which falls on a clk edge to the picosecond, where the order of the two
+edges decides whether the write's request is sampled one clk edge
+later. B1's bench keeps a timed packet at least 60 ps from every clk
+edge, but it took the phase from ``$realtime * 1000.0``, which the
+simulator evaluates in whole nanoseconds; a three-line case showed
+2.346 ns giving 2000. The phase was thus wrong by the fraction of the
+time (765 ps here), and the guard had held only by the timing of the
+earlier runs, which the new locked bench moved. The bench now reads the
+time into a real first. B1's bench then passed its 15 runs and B3's its
+16 (development runs, ``--only bench``). The ring stop unit bench uses
+``$realtime`` only in sums and differences, which the same case showed
+to keep their picoseconds.
+
+B0's top failed routing on two M6 spacing markers between A0's wire of
+``_03900_`` and ``u_tile_1`` (runs 139 and 143). The wire is A0's, 32
+nm above an obstruction 0.8 um high that the B0 tile's abstract has and
+A0's has not: the B0 tile's hold ECO routed an M6 wire along the tile's
+top edge, and the abstract merges it with its neighbours, so the layer's
+spacing table asks 72 nm. The B0 top's ECO had opened A0's database,
+whose tile master is A0's abstract, so its router never saw the new
+obstruction. The ECO now takes the 79 routing obstructions of the B0
+tile's abstract that the database's master lacks, places them over
+every tile as obstructions for its own routing, grown by the spacing
+for their width less the layer's minimum, routes again the three nets
+that come within that spacing (``_03705_``, ``_03900_`` and
+``net2194``), and takes them out before the database is written. The B0
+tile's ECO finds no such obstruction and writes the same files as
+before. On a build of commit aaa44fe the sign-off command's routing
+check passed on the tops of B0, B1, B2 and B3, with ``frozen`` on B1,
+B2 and B3 and ``equiv`` and ``rtl`` on B3 (development runs, ``--only``).
+B3's mapping found every net it names on that B2 top and again took 25
+spares and routed 49 nets, and the manifests of the B0 to B3 tops in
+``runs/manifests/release-1.5`` were written again from that build.
+
+6 Release run
+=============
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran whole in a fresh
+clone of commit 7fbe68e with an empty build folder, in 164 minutes.
+Every layout was built again, the B0 top by the ECO of section 5, and
+the A0, C0 and tile manifests, and the B0 to B3 top manifests written
+before the run, matched. Table 3 gives its sign-off runs.
+
+===========  =====  =============  =========  ==========  ==========  ===========
+Level        Run    Verdict        Setup, SS  Hold, FF    Transition  Drop
+===========  =====  =============  =========  ==========  ==========  ===========
+dpc_tile     158    SIGNOFF PASS   +171.8 ps  +7.51 ps    87.7 ps     0.77%
+dpc          159    SIGNOFF PASS   +168.2 ps  +10.87 ps   83.8 ps     2.03%
+dpc_tile_c0  160    SIGNOFF PASS   +50.4 ps   +6.12 ps    82.0 ps     0.75%
+dpc_c0       161    SIGNOFF PASS   +66.7 ps   +12.03 ps   68.6 ps     1.78%
+dpc_tile_b0  162    SIGNOFF PASS   +171.8 ps  +9.95 ps    84.0 ps     0.77%
+dpc_b0       163    SIGNOFF PASS   +168.2 ps  +11.02 ps   83.8 ps     2.03%
+dpc_b1       164    SIGNOFF PASS   +42.2 ps   +11.04 ps   85.8 ps     2.03%
+dpc_tile_b2  165    SIGNOFF PASS   +171.2 ps  +9.29 ps    85.4 ps     0.77%
+dpc_b2       166    SIGNOFF PASS   +40.4 ps   +9.17 ps    86.5 ps     2.03%
+dpc_b3       167    SIGNOFF PASS   +36.9 ps   +8.63 ps    89.4 ps     2.03%
+===========  =====  =============  =========  ==========  ==========  ===========
+
+Hold counts each revision's uncertainty. The own checks of A0, C0, B0,
+B1 and B2 passed, and the hand-off comparison passed. B3's own checks
+failed two of 23 steps, B1's bench on B3's RTL and B3's bench on B2,
+whose expectation files did not list the new pulse run: its CODE3 row
+has a NaN result, which sets NAN in B3, so B1's bench reads bits above 3
+and B3's bench on B2 misses NAN. Commit abd40ed lists that run in both
+files and in the bad cases copied from them; in the same clone B3's own
+checks then passed all 23 steps, and every bad case failed for its own
+reason. ``signoff run signoff/dpc_b3.toml --release`` then passed in the
+same clone (run 168).
+
